@@ -14,6 +14,7 @@ export PLATFORM_DIR = $(ORFS_DIR)/platforms/asap7
 export BUILD_DIR    = $(MSE_ROOT)/build/flow/$(LEVEL)
 
 include $(FLOW_DIR)/floorplan.mk
+include $(FLOW_DIR)/route.mk
 include $(FLOW_DIR)/$(LEVEL)/config.mk
 include $(PLATFORM_DIR)/config.mk
 
@@ -30,7 +31,7 @@ SHELL       := /bin/bash
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 STAGE     = mkdir -p $(BUILD_DIR)/logs && $(3) $(OPENROAD) $(FLOW_DIR)/scripts/$(1).tcl 2>&1 | tee $(BUILD_DIR)/logs/$(2).log
 
-.PHONY: all synth floorplan pins pdn gplace place report cells abstract check run clean $(LEVELS)
+.PHONY: all synth floorplan pins pdn gplace place cts grt route finish gds final-report report cells abstract check run clean $(LEVELS)
 all: place report
 
 # ============================================================================
@@ -61,6 +62,12 @@ endif
 	cp $(BUILD_DIR)/orfs/reports/asap7/$(DESIGN_NICKNAME)/base/synth_stat.txt $(BUILD_DIR)/synth_stat.txt
 
 synth: $(BUILD_DIR)/synth.v
+
+# Liberty of each corner, for the stages from the clock tree on and for the
+# partition views
+export VIEW_LIBS_slow    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export VIEW_LIBS_fast    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export VIEW_LIBS_typical = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # ============================================================================
 # Floorplan, pins and power grid
@@ -104,6 +111,49 @@ gplace: $(BUILD_DIR)/3_2_scan.odb
 place: $(BUILD_DIR)/3_3_place.odb
 
 # ============================================================================
+# Clock tree, routing and GDS
+# ============================================================================
+LATE = $(SCRIPTS)/load_corners.tcl $(FLOW_DIR)/$(LEVEL)/config.mk $(FLOW_DIR)/route.mk $(SDC_FILE)
+
+$(BUILD_DIR)/4_1_cts.odb: $(BUILD_DIR)/3_3_place.odb $(SCRIPTS)/cts.tcl $(LATE) $(BLOCK_VIEWS)
+	$(call STAGE,cts,4_1_cts)
+
+$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_1_cts.odb $(SCRIPTS)/global_route.tcl $(LATE)
+	$(call STAGE,global_route,5_1_grt)
+
+$(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb $(SCRIPTS)/detail_route.tcl
+	$(call STAGE,detail_route,5_2_route)
+
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef &: $(BUILD_DIR)/5_2_route.odb $(SCRIPTS)/finish.tcl
+	$(call STAGE,finish,6_1_finish)
+
+# KLayout's technology names the LEFs relative to the DEF's folder.
+$(BUILD_DIR)/klayout.lyt: $(KLAYOUT_TECH_FILE)
+	$(PYTHON_EXE) $(ORFS_DIR)/util/generate_klayout_tech.py \
+	  --template $(KLAYOUT_TECH_FILE) --output $@ \
+	  --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(BLOCK_LEFS) \
+	  --reference-dir $(BUILD_DIR)
+
+# Partitions' layouts merged into the top's
+BLOCK_GDS ?=
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(BUILD_DIR)/klayout.lyt $(BLOCK_GDS)
+	cd $(BUILD_DIR) && klayout -zz -rd design_name=$(DESIGN_NAME) \
+	  -rd in_def=$(BUILD_DIR)/final.def \
+	  -rd in_files="$(GDS_FILES) $(BLOCK_GDS)" \
+	  -rd seal_file="" \
+	  -rd out_file=$@ \
+	  -rd tech_file=$(BUILD_DIR)/klayout.lyt \
+	  -rd layer_map=$(GDS_LAYER_MAP) \
+	  -r $(ORFS_DIR)/util/def2stream.py 2>&1 | tee $(BUILD_DIR)/logs/6_2_gds.log
+
+cts: $(BUILD_DIR)/4_1_cts.odb
+grt: $(BUILD_DIR)/5_1_grt.odb
+route: $(BUILD_DIR)/5_2_route.odb
+finish: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds
+
+# ============================================================================
 # Reports
 # ============================================================================
 MODES = func shift
@@ -112,6 +162,13 @@ $(BUILD_DIR)/reports/timing_%.rpt: $(BUILD_DIR)/3_3_place.odb $(SCRIPTS)/report_
 	mkdir -p $(BUILD_DIR)/reports
 	MODE=$* SDC_FILE=$(MSE_ROOT)/constraints/$(DESIGN_NAME)_$*.sdc \
 	  $(OPENROAD) $(SCRIPTS)/report_timing.tcl > $@ 2>&1
+
+$(BUILD_DIR)/reports/final_%.rpt: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(SCRIPTS)/report_final.tcl $(MSE_ROOT)/constraints/$(DESIGN_NAME)_%.sdc
+	mkdir -p $(BUILD_DIR)/reports
+	MODE=$* SDC_FILE=$(MSE_ROOT)/constraints/$(DESIGN_NAME)_$*.sdc \
+	  $(OPENROAD) $(SCRIPTS)/report_final.tcl > $@ 2>&1
+
+final-report: $(foreach mode,$(MODES),$(BUILD_DIR)/reports/final_$(mode).rpt)
 
 $(BUILD_DIR)/reports/cells_synth.rpt: $(BUILD_DIR)/synth.v $(SCRIPTS)/report_cells.tcl
 	mkdir -p $(BUILD_DIR)/reports
@@ -124,18 +181,12 @@ $(BUILD_DIR)/reports/cells_place.rpt: $(BUILD_DIR)/3_3_place.odb $(SCRIPTS)/repo
 cells: $(BUILD_DIR)/reports/cells_synth.rpt
 report: $(foreach mode,$(MODES),$(BUILD_DIR)/reports/timing_$(mode).rpt) $(BUILD_DIR)/reports/cells_place.rpt
 
-# ============================================================================
-# Partition views for the top
-# ============================================================================
-VIEW_LIBS_slow    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-VIEW_LIBS_fast    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-VIEW_LIBS_typical = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-$(BUILD_DIR)/$(DESIGN_NAME).lef $(BUILD_DIR)/$(DESIGN_NAME)_slow.lib &: $(BUILD_DIR)/3_3_place.odb $(SCRIPTS)/abstract.tcl
-	$(call STAGE,abstract,4_abstract_slow,VIEW_CORNER=slow LIB_FILES="$(VIEW_LIBS_slow)")
+$(BUILD_DIR)/$(DESIGN_NAME).lef $(BUILD_DIR)/$(DESIGN_NAME)_slow.lib &: $(BUILD_DIR)/final.odb $(SCRIPTS)/abstract.tcl
+	$(call STAGE,abstract,7_abstract_slow,VIEW_CORNER=slow LIB_FILES="$(VIEW_LIBS_slow)")
 
-$(BUILD_DIR)/$(DESIGN_NAME)_fast.lib $(BUILD_DIR)/$(DESIGN_NAME)_typical.lib: $(BUILD_DIR)/$(DESIGN_NAME)_%.lib: $(BUILD_DIR)/3_3_place.odb $(SCRIPTS)/abstract.tcl
-	$(call STAGE,abstract,4_abstract_$*,VIEW_CORNER=$* LIB_FILES="$(VIEW_LIBS_$*)")
+$(BUILD_DIR)/$(DESIGN_NAME)_fast.lib $(BUILD_DIR)/$(DESIGN_NAME)_typical.lib: $(BUILD_DIR)/$(DESIGN_NAME)_%.lib: $(BUILD_DIR)/final.odb $(SCRIPTS)/abstract.tcl
+	$(call STAGE,abstract,7_abstract_$*,VIEW_CORNER=$* LIB_FILES="$(VIEW_LIBS_$*)")
 
 abstract: $(BUILD_DIR)/$(DESIGN_NAME).lef $(BUILD_DIR)/$(DESIGN_NAME)_fast.lib $(BUILD_DIR)/$(DESIGN_NAME)_typical.lib
 

@@ -40,12 +40,16 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
 export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                           $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 
-# Partition views written from the placed partitions, slow corner
-export BLOCK_LEFS  = $(MSE_ROOT)/build/flow/mse_lane/mse_lane.lef \
-                     $(MSE_ROOT)/build/flow/mse_frame/mse_frame.lef
-export BLOCK_LIBS  = $(MSE_ROOT)/build/flow/mse_lane/mse_lane_slow.lib \
-                     $(MSE_ROOT)/build/flow/mse_frame/mse_frame_slow.lib
-BLOCK_VIEWS        = $(BLOCK_LEFS) $(BLOCK_LIBS)
+# Partition views written from the routed partitions, one file a corner
+PARTITIONS         = $(MSE_ROOT)/build/flow/mse_lane/mse_lane \
+                     $(MSE_ROOT)/build/flow/mse_frame/mse_frame
+export BLOCK_LEFS       = $(addsuffix .lef,$(PARTITIONS))
+export BLOCK_LIBS       = $(addsuffix _slow.lib,$(PARTITIONS))
+export BLOCK_LIBS_slow  = $(addsuffix _slow.lib,$(PARTITIONS))
+export BLOCK_LIBS_fast  = $(addsuffix _fast.lib,$(PARTITIONS))
+export BLOCK_GDS        = $(MSE_ROOT)/build/flow/mse_lane/final.gds \
+                          $(MSE_ROOT)/build/flow/mse_frame/final.gds
+BLOCK_VIEWS             = $(BLOCK_LEFS) $(BLOCK_LIBS_slow) $(BLOCK_LIBS_fast)
 
 # ============================================================================
 # Floorplan

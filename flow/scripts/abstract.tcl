@@ -6,12 +6,13 @@
 # with several corners gives every view the slow clock-to-output. The views
 # leave out the SDC's input driver, which the timing model would otherwise
 # count into every arc.
-set input_db $::env(BUILD_DIR)/3_3_place.odb
+set input_db $::env(BUILD_DIR)/final.odb
 set ::mse_abstract 1
+set ::clock_tree_built 1
 source $::env(FLOW_DIR)/scripts/load.tcl
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-estimate_parasitics -placement
+read_spef $::env(BUILD_DIR)/final.spef
+set_propagated_clock [all_clocks]
 
 set corner $::env(VIEW_CORNER)
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \

@@ -5,7 +5,9 @@
 module mse_frame import mse_pkg::*; (
   input  logic         clk,
   input  logic         rst_n,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic         scan_en,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic [3:0]   scan_in,
   output logic [3:0]   scan_out,
 
@@ -127,29 +129,16 @@ module mse_frame import mse_pkg::*; (
   end
 
   // --------------------------------------------------------------------------
-  // Broadcast stations
+  // Broadcast station
   // --------------------------------------------------------------------------
-  // The 864-bit context is written a few times per frame, so its registers
-  // run on gated clocks. Each chain has a station of its own at its edge of
-  // the partition, and separate clock gates keep synthesis from merging the
-  // two banks into one that would drive both edges.
-  logic broadcast_west_clk;
-  logic broadcast_east_clk;
-  logic station_valid;
-
-  mse_icg u_station_west_gate (
-    .clk         (clk),
-    .enable      (bc_in_valid),
-    .test_enable (scan_en),
-    .gated_clk   (broadcast_west_clk)
-  );
-
-  mse_icg u_station_east_gate (
-    .clk         (clk),
-    .enable      (bc_in_valid),
-    .test_enable (scan_en),
-    .gated_clk   (broadcast_east_clk)
-  );
+  // One bank feeds both chains. It runs on the free clock, because the top
+  // holds the context between frames and a clock gate here would need its
+  // enable straight from the port within the gate's early clock.
+  logic         station_valid;
+  logic         station_tag;
+  logic [255:0] station_key;
+  logic [511:0] station_hpow;
+  logic [95:0]  station_iv;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -159,22 +148,23 @@ module mse_frame import mse_pkg::*; (
     end
   end
 
-  always_ff @(posedge broadcast_west_clk) begin
-    bc_west_tag  <= bc_in_tag;
-    bc_west_key  <= bc_in_key;
-    bc_west_hpow <= bc_in_hpow;
-    bc_west_iv   <= bc_in_iv;
-  end
-
-  always_ff @(posedge broadcast_east_clk) begin
-    bc_east_tag  <= bc_in_tag;
-    bc_east_key  <= bc_in_key;
-    bc_east_hpow <= bc_in_hpow;
-    bc_east_iv   <= bc_in_iv;
+  always_ff @(posedge clk) begin
+    station_tag  <= bc_in_tag;
+    station_key  <= bc_in_key;
+    station_hpow <= bc_in_hpow;
+    station_iv   <= bc_in_iv;
   end
 
   assign bc_west_valid = station_valid;
+  assign bc_west_tag   = station_tag;
+  assign bc_west_key   = station_key;
+  assign bc_west_hpow  = station_hpow;
+  assign bc_west_iv    = station_iv;
   assign bc_east_valid = station_valid;
+  assign bc_east_tag   = station_tag;
+  assign bc_east_key   = station_key;
+  assign bc_east_hpow  = station_hpow;
+  assign bc_east_iv    = station_iv;
 
   // --------------------------------------------------------------------------
   // Ingress

@@ -409,8 +409,10 @@ module mse_frame_lookup import mse_pkg::*; (
     end
   end
 
+  // The request is taken in every idle cycle, so the port's valid does not
+  // fan out to the enables. Only the cycle with valid leaves idle.
   always_ff @(posedge clk) begin
-    if (cfg_state == CFG_IDLE && cfg_valid) begin
+    if (cfg_state == CFG_IDLE) begin
       cfg_op_held    <= cfg_op;
       cfg_sa_held    <= cfg_sa;
       cfg_word_held  <= cfg_word;

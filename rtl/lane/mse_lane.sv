@@ -75,10 +75,14 @@ module mse_lane
   // ==========================================================================
   // Reset station
   // ==========================================================================
-  logic reset_n;
+  logic       reset_n;
+  logic [1:0] lane_number;
 
+  // The lane number is a constant of each copy. It is registered here so
+  // that its wide fanout starts at a register and not at a port.
   always_ff @(posedge clk) begin
-    reset_n <= rst_n;
+    reset_n     <= rst_n;
+    lane_number <= lane_id;
   end
 
   assign scan_out = 2'b00;
@@ -86,7 +90,33 @@ module mse_lane
   // ==========================================================================
   // Input stations
   // ==========================================================================
-  logic broadcast_clk;
+  // The block decode is registered with the block, so that clock gate
+  // enables downstream start at registers.
+  logic commit;
+  logic stop;
+  logic keyed;
+  logic hashed;
+  logic in_own;
+  logic in_data;
+  logic in_mask;
+
+  assign in_own  = blk_in_valid && (blk_in_lane == lane_number);
+  assign in_data = blk_in_kind == KIND_DATA;
+  assign in_mask = blk_in_kind == KIND_AAD_MASK;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      commit <= 1'b0;
+      stop   <= 1'b0;
+      keyed  <= 1'b0;
+      hashed <= 1'b0;
+    end else begin
+      commit <= blk_in_valid && (blk_in_kind == KIND_INFO);
+      stop   <= in_own && (blk_in_kind == KIND_END);
+      keyed  <= in_own && (in_data || in_mask);
+      hashed <= in_own && (in_data || in_mask || (blk_in_kind == KIND_AAD) || (blk_in_kind == KIND_LEN));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -118,14 +148,10 @@ module mse_lane
     blk_out_data <= blk_in_data;
   end
 
-  mse_icg u_broadcast_icg (
-    .clk         (clk),
-    .enable      (bc_in_valid),
-    .test_enable (scan_en),
-    .gated_clk   (broadcast_clk)
-  );
-
-  always_ff @(posedge broadcast_clk) begin
+  // The broadcast runs on the free clock. The sender holds the context
+  // between frames, and a clock gate here would need its enable straight
+  // from the port within the gate's early clock.
+  always_ff @(posedge clk) begin
     bc_out_key  <= bc_in_key;
     bc_out_hpow <= bc_in_hpow;
     bc_out_iv   <= bc_in_iv;
@@ -135,22 +161,12 @@ module mse_lane
   // Message decode
   // ==========================================================================
   logic near;
-  logic own;
-  logic commit;
-  logic stop;
-  logic keyed;
-  logic hashed;
   logic is_data;
   logic is_mask;
 
-  assign near    = lane_id[1] ^ lane_id[0];
-  assign own     = blk_out_valid && (blk_out_lane == lane_id);
-  assign commit  = blk_out_valid && (blk_out_kind == KIND_INFO);
+  assign near    = lane_number[1] ^ lane_number[0];
   assign is_data = blk_out_kind == KIND_DATA;
   assign is_mask = blk_out_kind == KIND_AAD_MASK;
-  assign keyed   = own && (is_data || is_mask);
-  assign stop    = own && (blk_out_kind == KIND_END);
-  assign hashed  = own && (is_data || is_mask || (blk_out_kind == KIND_AAD) || (blk_out_kind == KIND_LEN));
 
   // ==========================================================================
   // Context store
@@ -192,7 +208,7 @@ module mse_lane
     .clk           (clk),
     .rst_n         (reset_n),
     .scan_en       (scan_en),
-    .lane_id       (lane_id),
+    .lane_id       (lane_number),
     .commit        (commit),
     .commit_tag    (blk_out_tag),
     .commit_blocks (blk_out_data[15:0]),
@@ -319,11 +335,11 @@ module mse_lane
       ct_out_kind  <= own_valid ? own_kind : ct_in_kind;
       ct_out_seq   <= own_valid ? own_seq : ct_in_seq;
       for (int lane = 0; lane < 4; lane++) begin
-        ct_out_ks_valid[lane] <= ct_in_ks_valid[lane] || (made && (lane_id == 2'(lane)));
-        ct_out_ks_tag[lane]   <= (made && (lane_id == 2'(lane))) ? made_tag : ct_in_ks_tag[lane];
+        ct_out_ks_valid[lane] <= ct_in_ks_valid[lane] || (made && (lane_number == 2'(lane)));
+        ct_out_ks_tag[lane]   <= (made && (lane_number == 2'(lane))) ? made_tag : ct_in_ks_tag[lane];
       end
       ph_out_valid <= ph_in_valid || hash_valid;
-      ph_out_lane  <= ph_in_valid ? ph_in_lane : lane_id;
+      ph_out_lane  <= ph_in_valid ? ph_in_lane : lane_number;
       ph_out_tag   <= ph_in_valid ? ph_in_tag : hash_tag;
     end
   end
@@ -341,7 +357,7 @@ module mse_lane
     !(own_valid && ct_in_valid));
 
   assert property (@(posedge clk) disable iff (!reset_n)
-    !(made && ct_in_ks_valid[lane_id]));
+    !(made && ct_in_ks_valid[lane_number]));
 
   assert property (@(posedge clk) disable iff (!reset_n)
     !(keyed && (!ready || (ready_tag != blk_out_tag))));

@@ -6,6 +6,7 @@ module mse_lane_aes (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         prepare,
   input  logic         start,
   input  logic         start_tag,
   input  logic [255:0] start_key,
@@ -138,9 +139,12 @@ module mse_lane_aes (
   // ==========================================================================
   // Datapath registers
   // ==========================================================================
+  // The datapath clock runs whenever a start may come. prepare is a
+  // register that covers every start, so the gate's enable never waits for
+  // the start decision. Rounds run while idle change nothing that is read.
   mse_icg u_datapath_icg (
     .clk         (clk),
-    .enable      (start || busy),
+    .enable      (prepare || busy),
     .test_enable (scan_en),
     .gated_clk   (datapath_clk)
   );
@@ -160,5 +164,8 @@ module mse_lane_aes (
   // ==========================================================================
   assert property (@(posedge clk) disable iff (!rst_n)
     !(start && busy));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(start && !prepare));
 
 endmodule

@@ -154,8 +154,9 @@ module mse_lane_ghash
   // Multiply control
   // ==========================================================================
   // Step 0 runs in the cycle of the start, so a multiply takes STEPS cycles.
-  // The sum register holds a closed hash until it is sent and is then cleared,
-  // so no multiply may start meanwhile.
+  // The sum register holds a closed hash until it is sent, so no multiply
+  // may start meanwhile. Once sent, the sum is marked spent and reads as
+  // zero at the next start.
 
   assign last_step    = running && (step == STEP_BITS'(STEPS - 1));
   assign take_close   = !running && !holding && head_valid && head_close;
@@ -204,6 +205,7 @@ module mse_lane_ghash
   // sum * x^DIGIT + digit * H, reduced by x^128 + x^7 + x^2 + x + 1.
   logic                 datapath_clk;
   logic [127:0]         sum;
+  logic                 sum_live;
   logic [REST-1:0]      operand;
   logic [127:0]         fresh;
   logic [127:0]         subkey;
@@ -220,7 +222,15 @@ module mse_lane_ghash
     return reversed;
   endfunction
 
-  assign fresh  = sum ^ reverse(head_block);
+  always_ff @(posedge clk) begin
+    if (!rst_n || hash_valid) begin
+      sum_live <= 1'b0;
+    end else if (start) begin
+      sum_live <= 1'b1;
+    end
+  end
+
+  assign fresh  = (sum & {128{sum_live}}) ^ reverse(head_block);
   assign subkey = reverse(power_value);
   assign digit  = start ? fresh[127 -: DIGIT] : operand[REST-1 -: DIGIT];
 
@@ -240,24 +250,20 @@ module mse_lane_ghash
 
   mse_icg u_datapath_icg (
     .clk         (clk),
-    .enable      (start || running || hash_valid || !rst_n),
+    .enable      (start || running),
     .test_enable (scan_en),
     .gated_clk   (datapath_clk)
   );
 
   always_ff @(posedge datapath_clk) begin
-    if (!rst_n || hash_valid) begin
-      sum <= '0;
-    end else begin
-      sum <= sum_next;
-    end
+    sum <= sum_next;
   end
 
   always_ff @(posedge datapath_clk) begin
     operand <= start ? fresh[REST-1:0] : (operand << DIGIT);
   end
 
-  assign hash_value = reverse(sum);
+  assign hash_value = reverse(sum & {128{sum_live}});
 
   // ==========================================================================
   // Checks

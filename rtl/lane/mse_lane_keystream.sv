@@ -232,6 +232,7 @@ module mse_lane_keystream (
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
+    .prepare     (current_valid),
     .start       (start),
     .start_tag   (current_tag),
     .start_key   (context_key),

@@ -1,0 +1,20 @@
+# ============================================================================
+# route.mk
+# Settings of the stages from the clock tree to GDS, shared by every level
+# ============================================================================
+# Clock tree: BUFx12 in the flops' threshold flavour from the root to the
+# leaves, wires on M4 to M6.
+export MIN_CLOCK_LAYER ?= M4
+export CTS_ROOT_BUF    ?= BUFx12_ASAP7_75t_L
+export CTS_BUF_LIST    ?= BUFx12_ASAP7_75t_L
+
+# Hold repair leaves 8 ps in hand at the fast corner: flat timing of a
+# partition reads hold 4 to 6 ps worse than the partition alone.
+export HOLD_MARGIN ?= 8
+
+# Global-route capacity left unused on each layer, as the platform's
+# default; M2 keeps more for pin access.
+export ROUTING_ADJUSTMENT ?= M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+
+# Cells without a layout of their own in the kit: the SRAMs.
+export GDS_ALLOW_EMPTY = fake.*

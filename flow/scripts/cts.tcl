@@ -1,0 +1,137 @@
+# ============================================================================
+# cts.tcl
+# Clock tree, then setup and hold repair on the propagated clocks
+# ============================================================================
+set input_db $::env(BUILD_DIR)/3_3_place.odb
+source $::env(FLOW_DIR)/scripts/load_corners.tcl
+
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# ============================================================================
+# SRAM clock pins
+# ============================================================================
+# The tree builder puts SRAMs on one macro tree with the partitions, which
+# clocks them far ahead of the registers. Their clock pins leave the tree
+# while it is built and join the register tree's nearest leaf net after.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [string match fake* [$master getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {clk wclk rclk} && [$iterm getNet] ne "NULL"} {
+        lappend memory_clocks [list $iterm [$iterm getNet]]
+        $iterm disconnect
+      }
+    }
+  }
+}
+
+# ============================================================================
+# Tree
+# ============================================================================
+repair_clock_inverters
+# Clustering is left to the tree builder: fixed clusters of 20 sinks within
+# 40 um left 180 ps between the gated branches of the lane.
+clock_tree_synthesis \
+  -root_buf $::env(CTS_ROOT_BUF) \
+  -buf_list $::env(CTS_BUF_LIST) \
+  -sink_clustering_enable \
+  -repair_clock_nets
+
+# Ungated leaf net of a clock nearest to a point
+proc nearest_leaf {root x y} {
+  set root [clock_root $root]
+  set best ""
+  if {$root eq ""} {
+    return ""
+  }
+  set best_distance 1e30
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set has_flop 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+        set has_flop 1
+        break
+      }
+    }
+    if {!$has_flop || [clock_root $net] ne $root} continue
+    set box [[$driver getInst] getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  return $best
+}
+
+# Net at the top of a tree through buffers and inverters, or "" behind a
+# clock gate
+proc clock_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return $net }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return ""
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return $net
+    }
+  }
+}
+
+foreach entry $memory_clocks {
+  lassign $entry iterm root
+  set box [[$iterm getInst] getBBox]
+  set leaf [nearest_leaf $root [$box xMin] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {$leaf eq ""} {
+    set leaf $root
+  }
+  $iterm connect $leaf
+  puts "memory clock [[$iterm getInst] getName] on [$leaf getName]"
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+detailed_placement -max_displacement $::env(DETAIL_PLACE_DISPLACEMENT)
+
+# ============================================================================
+# Constraints on the built tree
+# ============================================================================
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+mse_free_scan_enable
+estimate_parasitics -placement
+
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+mse_report_slack "after the tree"
+
+# ============================================================================
+# Electrical, setup and hold repair
+# ============================================================================
+# The shift enable reaches every scan flop and is buffered only now, when
+# the flow no longer holds it constant.
+repair_design
+repair_timing -setup -repair_tns 100 -max_utilization $::env(REPAIR_MAX_UTILIZATION)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(REPAIR_MAX_UTILIZATION) \
+  -max_buffer_percent 30
+detailed_placement -max_displacement $::env(DETAIL_PLACE_DISPLACEMENT)
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+mse_report_slack "after repair"
+
+write_db $::env(BUILD_DIR)/4_1_cts.odb

@@ -1,0 +1,59 @@
+# ============================================================================
+# load_corners.tcl
+# Libraries of the slow and fast corners, database and constraints for the
+# stages from the clock tree on
+# ============================================================================
+# Timing repair after placement sees both corners: setup at the slow one and
+# hold at the fast one, each with its own Liberty and the SDC's derates.
+source $::env(PLATFORM_TCL)
+suppress_message PPL 70
+suppress_message STA 1212
+
+set ::mse_corners {slow fast}
+define_corners {*}$::mse_corners
+foreach corner $::mse_corners {
+  set libraries $::env(VIEW_LIBS_$corner)
+  if {[info exists ::env(BLOCK_LIBS_$corner)]} {
+    lappend libraries {*}$::env(BLOCK_LIBS_$corner)
+  }
+  foreach library $libraries {
+    read_liberty -corner $corner $library
+  }
+}
+
+read_db $input_db
+
+# From the clock tree on, port budgets count from the registers' mean clock
+# arrival, which the SDC measures on the propagated clocks.
+if {[info exists clock_tree_built] && $clock_tree_built} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Clock wires are routed on M4 to M6, whose resistance is a third of the
+# platform's estimate for clock wires.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# ============================================================================
+# Flow mode
+# ============================================================================
+# The flow times shift paths too: the functional SDC holds the shift enable
+# at 0, which hides the hold checks of scan flop to scan flop, so the flow
+# frees it. Sign-off's modes hold it in each mode by case analysis.
+proc mse_free_scan_enable {} {
+  foreach port [get_ports -quiet {scan_en scan_mode}] {
+    unset_case_analysis $port
+  }
+}
+
+# Worst setup slack (the slow corner) and hold slack (the fast corner).
+proc mse_report_slack {stage} {
+  puts "== $stage"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+}
