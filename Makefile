@@ -9,9 +9,9 @@ SIGNOFF ?= signoff
 FLOW    := $(MAKE) -C flow THREADS=$(THREADS)
 OUT     := build/ci
 
-.PHONY: all ci test model-tests function early floorplan-check model synth place pictures clean
+.PHONY: all ci test model-tests function early floorplan-check model synth layout pictures signoff own-checks clean
 
-all: place
+all: layout
 
 # ============================================================================
 # Continuous integration
@@ -46,21 +46,48 @@ floorplan-check:
 # ============================================================================
 # Physical flow
 # ============================================================================
+PARTITIONS       := mse_lane mse_frame
+LAYOUT_STAGES    := place report cts grt route finish gds final-report
+PARTITION_STAGES := $(LAYOUT_STAGES) abstract
+
 synth:
 	@for level in $(LEVELS); do $(FLOW) $$level-synth || exit 1; done
 
-place:
-	@for stage in place report abstract; do $(FLOW) mse_lane-$$stage || exit 1; done
-	@for stage in place report abstract; do $(FLOW) mse_frame-$$stage || exit 1; done
-	@for stage in place report; do $(FLOW) mse_tx-$$stage || exit 1; done
+# The top is placed against the routed partitions' views, so the
+# partitions go first.
+layout:
+	@for level in $(PARTITIONS); do \
+	  for stage in $(PARTITION_STAGES); do $(FLOW) $$level-$$stage || exit 1; done; \
+	done
+	@for stage in $(LAYOUT_STAGES); do $(FLOW) mse_tx-$$stage || exit 1; done
 
-# layout pictures of the placed levels, committed to runs/
-pictures: place
+# layout pictures of the routed levels, committed to runs/
+pictures: layout
 	@for level in $(LEVELS); do \
-	  PICTURE_DB=build/flow/$$level/3_3_place.odb PICTURE_BOXES=build/flow/$$level/boxes.txt \
+	  PICTURE_DB=build/flow/$$level/final.odb PICTURE_BOXES=build/flow/$$level/boxes.txt \
 	    openroad -no_splash -exit scripts/layout_boxes.tcl > build/flow/$$level/logs/picture.log 2>&1 || exit 1; \
 	  $(PYTHON) scripts/layout_picture.py build/flow/$$level/boxes.txt runs/$$level.png || exit 1; \
 	done
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# Every level to GDS, the sign-off command on each (partitions first, since
+# the top reads their verdicts), then the project's own checks.
+signoff: layout
+	@status=0; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) --record runs/signoff.csv || status=1; \
+	done; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	@status=0; \
+	$(MAKE) -C sim scan xprop latency || status=1; \
+	$(MAKE) -f scripts/Makefile.phys phys-checks || status=1; \
+	scripts/flat_timing.sh || status=1; \
+	exit $$status
 
 # ============================================================================
 # Protocol models (outside CI)

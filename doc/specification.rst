@@ -61,9 +61,21 @@ scan flops have no asynchronous reset, so the reset pins are synchronized
 with plain flops and every flop is reset synchronously. ``scan_mode``
 bypasses the reset synchronizers. Chains never mix clock domains. Clock gates
 are ICG cells behind the wrapper ``mse_icg``, with ``scan_en`` as their test
-enable. They gate only wide register banks that are written rarely: the two
-context slots of each lane, the lanes' and the frame partition's broadcast
-stations, the top's staging and broadcast registers.
+enable. They gate wide register banks that are written rarely or work in
+bursts: the two context slots, the keystream and GHASH block registers, the
+AES datapath and the GHASH datapath of each lane, and the top's staging and
+broadcast registers. Every gate's enable comes from registers through a few
+gates, because a gate's clock arrives one gated subtree (about 150 ps at SS)
+ahead of its registers' clocks. The AES gate opens on the keystream's
+``current_valid``, which covers every start, and the GHASH sum is marked
+spent after its hash leaves rather than cleared, so its gate opens only on a
+start or a running multiply.
+
+The broadcast stations of the lanes and the frame partition run on the free
+clock. Their enable would come straight from the chain's valid port, which
+arrives about 530 ps into the cycle, and the top holds the context between
+frames, so the registers see no data change between broadcasts. The frame
+partition has one station bank, which feeds both chains.
 
 The register port crossing is a four-phase handshake. The request and the
 acknowledge each cross through a two-flop synchronizer, and the address,

@@ -8,9 +8,12 @@ export MIN_CLOCK_LAYER ?= M4
 export CTS_ROOT_BUF    ?= BUFx12_ASAP7_75t_L
 export CTS_BUF_LIST    ?= BUFx12_ASAP7_75t_L
 
-# Hold repair leaves 8 ps in hand at the fast corner: flat timing of a
-# partition reads hold 4 to 6 ps worse than the partition alone.
-export HOLD_MARGIN ?= 8
+# Setup is repaired after the tree with 20 ps in hand, because global
+# route parasitics took 25 to 50 ps more from the partitions. Hold keeps
+# 4 ps at the fast corner: at 8 ps, every partition input took a chain of
+# hold buffers, which the band inputs' 200 ps could not carry at SS.
+export SETUP_MARGIN ?= 20
+export HOLD_MARGIN  ?= 4
 
 # Global-route capacity left unused on each layer, as the platform's
 # default; M2 keeps more for pin access.

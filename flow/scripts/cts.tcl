@@ -123,7 +123,8 @@ mse_report_slack "after the tree"
 # The shift enable reaches every scan flop and is buffered only now, when
 # the flow no longer holds it constant.
 repair_design
-repair_timing -setup -repair_tns 100 -max_utilization $::env(REPAIR_MAX_UTILIZATION)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 \
+  -max_utilization $::env(REPAIR_MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(REPAIR_MAX_UTILIZATION) \
   -max_buffer_percent 30
 detailed_placement -max_displacement $::env(DETAIL_PLACE_DISPLACEMENT)

@@ -70,7 +70,6 @@ module mse_frame_ingress import mse_pkg::*; (
   logic [3:0]  stall_count;
   logic        frame_hold;
   logic        hold_next;
-  logic        room_next;
   logic [2:0]  queue_count;
   logic        in_valid;
   logic [2:0]  beats_in_flight;
@@ -96,6 +95,7 @@ module mse_frame_ingress import mse_pkg::*; (
   logic       room_taken;
   logic       room_idle;
   logic       stall_hit;
+  logic       end_match;
 
   assign tag_stall    = armed_sc ? 4'd4 : 4'd2;
   assign both_stall   = armed_sc ? 4'd8 : 4'd6;
@@ -103,7 +103,8 @@ module mse_frame_ingress import mse_pkg::*; (
   assign stall_ending = (stall_count <= 4'd1);
 
   assign tag_hit   = tag_due & s_axis_tkeep[2];
-  assign icv_hit   = icv_due & s_axis_tlast & (s_axis_tkeep == end_keep);
+  assign end_match = s_axis_tkeep == end_keep;
+  assign icv_hit   = icv_due & s_axis_tlast & end_match;
   assign stall_hit = accept & (tag_hit | icv_hit);
 
   assign stall_load = ({4{tag_hit & !icv_hit}} & tag_stall)
@@ -174,7 +175,21 @@ module mse_frame_ingress import mse_pkg::*; (
   assign beats_in_flight = queue_count + {2'b00, in_valid};
   assign room_taken      = (beats_in_flight < 3'd3);
   assign room_idle       = (beats_in_flight < 3'd4);
-  assign room_next       = accept ? room_taken : room_idle;
+
+  // The ready decision is split by whether a beat is taken, so that the
+  // beat's keep and last bits only select among registered terms. The
+  // frame input has 200 ps inside the partition.
+  logic ready_idle;
+  logic ready_plain;
+  logic ready_last;
+  logic ready_icv;
+  logic ready_taken;
+
+  assign ready_idle  = stall_ending & room_idle & !(frame_hold & !lookup_clear);
+  assign ready_plain = stall_ending & room_taken & (!frame_hold | lookup_clear);
+  assign ready_last  = ready_plain & (frame_hold | !hold_due);
+  assign ready_icv   = ready_last & !icv_due;
+  assign ready_taken = !tag_hit & (s_axis_tlast ? (end_match ? ready_icv : ready_last) : ready_plain);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -191,7 +206,7 @@ module mse_frame_ingress import mse_pkg::*; (
       armed_sc      <= 1'b0;
       accept_pulse  <= 1'b0;
     end else begin
-      s_axis_tready <= !stall_hit & stall_ending & room_next & !hold_next;
+      s_axis_tready <= accept ? ready_taken : ready_idle;
       stall_loaded  <= stall_hit;
       stall_value   <= stall_load;
       stall_rest    <= stall_down;
