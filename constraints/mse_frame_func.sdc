@@ -68,11 +68,12 @@ set_output_delay {*}$outside -min 0.0     $band_outputs
 # ============================================================================
 # Frame input
 # ============================================================================
-# 460 ps outside the top and 168 ps along the top's band from the west edge.
-set_input_delay  {*}$outside -max 628.333 [get_ports -filter "direction == input" s_axis_*]
-set_input_delay  {*}$outside -min 0.0     [get_ports -filter "direction == input" s_axis_*]
-set_output_delay {*}$outside -max 628.333 [get_ports s_axis_tready]
-set_output_delay {*}$outside -min 0.0     [get_ports s_axis_tready]
+# 460 ps outside the top and 100 ps along the top's band from the west
+# edge, where the placed top's wire took 77 ps.
+set_input_delay  {*}$outside -max 560.0 [get_ports -filter "direction == input" s_axis_*]
+set_input_delay  {*}$outside -min 0.0   [get_ports -filter "direction == input" s_axis_*]
+set_output_delay {*}$outside -max 560.0 [get_ports s_axis_tready]
+set_output_delay {*}$outside -min 0.0   [get_ports s_axis_tready]
 
 # ============================================================================
 # Frame output

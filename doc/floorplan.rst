@@ -306,7 +306,10 @@ d(out) + d(in) >= 828.333 + W, where W is the top's wire.
 The budgets below give 300 ps inside each partition for a chain hop, whose
 wire crosses one 8 um channel, and 200 ps inside for buses that run through
 the top's band, whose wire is up to about 180 um long. The frame input and
-output budgets add the specification's figure outside the top.
+output budgets add the specification's figure outside the top. The frame
+input's wire from the top's west edge took 77 ps in the placed top (run
+R08), so it is given 100 ps and the frame partition keeps 268 ps for the
+ready decision, which the beat's keep and last bits enter.
 
 .. table:: Partition port budgets in func
 
@@ -321,8 +324,8 @@ output budgets add the specification's figure outside the top.
    Frame chains (west, east)      both  300 ps     228 ps    528.333   n/a
    Frame ``bc_in_``, ``cfg_``,    both  200 ps     428 ps    628.333   n/a
    ``ctx_``
-   Frame ``s_axis_`` data         in    200 ps     168 ps    628.333   460 ps
-   Frame ``s_axis_tready``        out   200 ps     168 ps    628.333   460 ps
+   Frame ``s_axis_`` data         in    268 ps     100 ps    560       460 ps
+   Frame ``s_axis_tready``        out   268 ps     100 ps    560       460 ps
    Frame ``m_axis_`` data         out   300 ps     228 ps    528.333   300 ps
    Frame ``m_axis_tready``        in    300 ps     228 ps    528.333   300 ps
    Frame ``rst_n``, scan          both  300 ps     228 ps    528.333   n/a

@@ -22,10 +22,16 @@ sdc  = ["constraints/mse_frame_shift.sdc"]
 
 # port budgets, derived in the floorplan and clocking notes
 [[timing.port]]
-name      = ["bc_in_*", "cfg_*", "ctx_*", "s_axis_*"]
+name      = ["bc_in_*", "cfg_*", "ctx_*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.628333]
 output_ns = [0.0, 0.628333]
+
+[[timing.port]]
+name      = ["s_axis_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.560]
+output_ns = [0.0, 0.560]
 
 [[timing.port]]
 name      = ["bc_west_*", "bc_east_*", "blk_*", "ct_*", "ph_*", "m_axis_*", "rst_n", "scan_in*", "scan_out*"]
