@@ -420,3 +420,53 @@ exceeds the partition's share. The top's own shares hold on them: the reset
 arrives at the partition pin 438 ps after the clock against 528 ps, and the
 frame input wire takes 77 ps of its 168 ps. The top's own worst path is the
 end of a top chain to its ``scan_out`` pin (-10.6 ps).
+
+11 Clock Trees and Routing
+==========================
+
+11.1 Clock trees
+----------------
+
+Each level's tree is built from the clock port with BUFx12 LVT buffers, the
+flops' own threshold flavour, and routed on M4 to M6. The tree builder
+chooses its own sink clusters. Fixed clusters of 20 sinks within 40 um left
+180 ps between the lane's gated and free branches in run R09, against 42 ps
+with the builder's clusters. While the tree is built, clock wires are
+estimated with M5's resistance, a third of the platform's default for clock
+wires.
+
+Every clock gate drives a subtree of its own, so its clock pin is reached
+one gate and one subtree (about 150 ps at SS) before its registers. Every
+gate's enable therefore comes from registers through a few cells, as section
+2 of the specification describes. The SRAM clock pins are taken off the tree while
+it is built, because the builder would put them on one macro tree with the
+clock gates, and are then joined to the nearest ungated leaf net.
+
+At the top, each partition's clock pin is a sink whose insertion delay is
+the ``max_clock_tree_path`` of its view, written from the routed partition.
+The top's tree therefore reaches a partition's pin earlier than its own
+registers by that delay, which puts the partition's registers level with
+the top's.
+
+11.2 Repair and routing
+-----------------------
+
+After the tree, the SDC is read again so that the port budgets count from
+the propagated mean clock arrival. Setup and hold are repaired at the slow
+and fast corners together. Setup is repaired to 20 ps of slack, since global
+route parasitics took 25 to 50 ps more from the partitions than placement
+parasitics, and hold to 4 ps. The flow frees ``scan_en`` in its own
+sessions, so that the scan links get hold repair and the shift enable is
+buffered. Sign-off holds it by case analysis in each mode.
+
+Global routing leaves 35% of M2 and 25% of every other layer unused, and is
+followed by electrical, setup and hold repair on its parasitics with
+incremental routing. Detailed routing runs up to 64 iterations. Fill cells
+close the rows, and one set of extraction rules, which the kit gives for
+every corner, writes the SPEF. The GDS is streamed from the DEF by KLayout
+with the cell layouts of the kit. The kit has no layout for its SRAMs, whose
+cells stay empty in every GDS, and the top's GDS merges the partitions'.
+
+Each partition's views are written from its routed database and SPEF, the
+LEF and the slow Liberty in one session, the fast and typical Liberty in a
+session each.

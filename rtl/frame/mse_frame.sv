@@ -129,16 +129,14 @@ module mse_frame import mse_pkg::*; (
   end
 
   // --------------------------------------------------------------------------
-  // Broadcast station
+  // Broadcast stations
   // --------------------------------------------------------------------------
-  // One bank feeds both chains. It runs on the free clock, because the top
-  // holds the context between frames and a clock gate here would need its
-  // enable straight from the port within the gate's early clock.
-  logic         station_valid;
-  logic         station_tag;
-  logic [255:0] station_key;
-  logic [511:0] station_hpow;
-  logic [95:0]  station_iv;
+  // Each chain has a station bank at its edge of the partition. The banks
+  // run on the free clock, because the top holds the context between frames
+  // and a clock gate here would need its enable straight from the port.
+  // They are separate instances so that synthesis keeps both, one at each
+  // edge.
+  logic station_valid;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -148,23 +146,32 @@ module mse_frame import mse_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk) begin
-    station_tag  <= bc_in_tag;
-    station_key  <= bc_in_key;
-    station_hpow <= bc_in_hpow;
-    station_iv   <= bc_in_iv;
-  end
+  mse_frame_station u_west_station (
+    .clk      (clk),
+    .in_tag   (bc_in_tag),
+    .in_key   (bc_in_key),
+    .in_hpow  (bc_in_hpow),
+    .in_iv    (bc_in_iv),
+    .out_tag  (bc_west_tag),
+    .out_key  (bc_west_key),
+    .out_hpow (bc_west_hpow),
+    .out_iv   (bc_west_iv)
+  );
+
+  mse_frame_station u_east_station (
+    .clk      (clk),
+    .in_tag   (bc_in_tag),
+    .in_key   (bc_in_key),
+    .in_hpow  (bc_in_hpow),
+    .in_iv    (bc_in_iv),
+    .out_tag  (bc_east_tag),
+    .out_key  (bc_east_key),
+    .out_hpow (bc_east_hpow),
+    .out_iv   (bc_east_iv)
+  );
 
   assign bc_west_valid = station_valid;
-  assign bc_west_tag   = station_tag;
-  assign bc_west_key   = station_key;
-  assign bc_west_hpow  = station_hpow;
-  assign bc_west_iv    = station_iv;
   assign bc_east_valid = station_valid;
-  assign bc_east_tag   = station_tag;
-  assign bc_east_key   = station_key;
-  assign bc_east_hpow  = station_hpow;
-  assign bc_east_iv    = station_iv;
 
   // --------------------------------------------------------------------------
   // Ingress
