@@ -75,7 +75,9 @@ The broadcast stations of the lanes and the frame partition run on the free
 clock. Their enable would come straight from the chain's valid port, which
 arrives about 530 ps into the cycle, and the top holds the context between
 frames, so the registers see no data change between broadcasts. The frame
-partition has one station bank, which feeds both chains.
+partition has a station bank at each chain's edge. Each bank is an instance
+of its own module, which synthesis keeps, since two flattened banks with
+equal inputs would be merged into one.
 
 The register port crossing is a four-phase handshake. The request and the
 acknowledge each cross through a two-flop synchronizer, and the address,
