@@ -44,6 +44,7 @@
       "+test=mixed +seed=2",
       "+test=vectors",
       "+test=registers",
+      "+test=collisions +seed=6 +mgmt_ns=4.3",
       "+test=core_reset +seed=3",
       "+test=mgmt_reset +seed=4",
       "+test=both_reset +seed=5"

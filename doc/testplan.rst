@@ -9,8 +9,10 @@ The top-level testbench ``mse_tx_tb`` checks ``mse_tx`` through its ports
 alone. It was written from the MSE-TX Interface Datasheet and the standards,
 without reference to the RTL. The design stands once as ``dut``, with the
 scan inputs held at 0. The core clock period comes from the ``+period_ns``
-argument (0.853333 ns in every run) and the management clock runs at
-10 ns, offset from the core clock.
+argument (0.853333 ns in every run). The management clock runs at 10 ns,
+offset from the core clock, unless ``+mgmt_ns`` gives another period. The
+``collisions`` run uses 4.3 ns, just over five core cycles, which is the
+fastest management clock that the register crossing allows.
 
 The testbench is made of the files below.
 
@@ -64,7 +66,11 @@ The register master runs the four-phase handshake 1 ns after each
 ``mgmt_clk`` edge and raises the next request as soon as it sees ``reg_ack``
 low. It abandons a transfer when ``mgmt_rst_n`` is asserted, as a master in
 the same reset domain would. A request queued while a reset is asserted goes
-out at the moment the reset ends.
+out at the moment the reset ends. In the ``collisions`` run the master also
+keeps ``reg_req`` high for up to three cycles after it sees ``reg_ack``, and
+withdraws some requests a given number of cycles after raising them. A
+withdrawn request is followed by one cycle with ``reg_req`` low, the least
+that datasheet section 5.1 allows.
 
 2 Runs
 ======
@@ -90,15 +96,19 @@ the design review findings that they cover are listed below.
    * - ``+test=flow +seed=1``
      - Random input gaps of 1 to 9 cycles after any beat, and random
        back-pressure of every kind described in section 1.2, including a
-       burst with the MAC stopped for long stretches.
+       burst with the MAC stopped for long stretches. Last, a 416-byte
+       passed-through frame is sent with the MAC stopped. Because the output
+       queue holds 64 beats, at least 60 of its beats must be accepted
+       before ``s_axis_tready`` stays low.
      - DR-1
    * - ``+test=lengths``
      - Secure data lengths 33 to 144 (n = 3 to 9 and every last-block length
        from 1 to 16 bytes) on both SecTAG sizes, with five outer header
        shapes, then frames of 2,100 and 3,001 secure bytes (more than 128
-       blocks), one on each SecTAG size, each followed by a short frame.
-       Every beat latency must stay within 32 cycles and every output beat
-       must depart on the schedule of the workload.
+       blocks), one on each SecTAG size, each followed by a short frame,
+       and a passed-through frame of 65,601 beats, longer than the 16-bit
+       beat count. Every beat latency must stay within 32 cycles and every
+       output beat must depart on the schedule of the workload.
      - DR-2, DR-3
    * - ``+test=mismatch``
      - Short and long length mismatches at block boundaries, by one byte and
@@ -131,8 +141,23 @@ the design review findings that they cover are listed below.
        again between a frame's first beat and its classification, a 64-byte
        frame followed at once by another on the same SA, a source that
        pauses 30 cycles after the first beat, and IPv4 with IHL 15 behind a
-       VLAN tag.
+       VLAN tag. Last, ATTR of all 256 SAs is written with its own value
+       and read back, and after a core reset every row must read 0.
      - DR-4, DR-5
+   * - ``+test=collisions +seed=6 +mgmt_ns=4.3``
+     - Register accesses placed in every core cycle of a transfer around
+       the first beat of a 64 to 110-byte frame on SA 3C. First, VALID of
+       each SA that differs from 3C in one bit is toggled, and every frame
+       must still be encrypted. Then each of seven table accesses is swept
+       in the same way: PN and SCI reads of an idle SA, PN, SCI and salt
+       rows written for an invalid SA, and key and subkey rows written for
+       an SA that carries no frames. The reads must return the idle SA's
+       values, each PN or SCI row written must read back at once, and
+       frames on the written SA, once it is made valid, must use its new
+       rows. Last, with traffic running, 48 requests are withdrawn after 1
+       to 8 management cycles. A withdrawn request must get no
+       ``reg_ack``, and the next request must get its own data.
+     - DR-5, DR-11, DR-19
    * - ``+test=core_reset +seed=3``
      - ``rst_n`` alone for 16 cycles in mid-traffic, four times, with a frame
        and a register access offered in the first cycle after it. Then
@@ -145,7 +170,9 @@ the design review findings that they cover are listed below.
        in the first cycle after each reset.
      - DR-5
    * - ``+test=both_reset +seed=5``
-     - Both resets at their minimum lengths after random traffic and
+     - First, both resets with ``scan_mode`` high, which takes the reset
+       pins past their synchronizers, and low again before the resets end.
+       Then both resets at their minimum lengths after random traffic and
        register activity, together once and then overlapping at random
        offsets, followed by normal operation.
      - DR-5, DR-6
@@ -225,17 +252,115 @@ exceeds 32, or when throughput_permille is below 990. These checks are judged
 after the figures are printed, so a failing design still leaves its figures
 in the log.
 
-5 What Is Not Checked
+5 Coverage and Mutants
+======================
+
+Line and branch coverage and mutant detection are measured by the sign-off
+command over every run of the testbench on the RTL, with
+``signoff run signoff/LEVEL.toml --only coverage`` and
+``signoff run signoff/LEVEL.toml --only mutants`` for each level. The bench
+check, ``--only lock,design,bench``, reports the simulation time of all runs
+together as ``rtl_simulation_s``, which is 5.0 s at the top level against a
+limit of 40 s. The figures measured are listed below. The bars are 90% of
+lines and of branches, 26 of 30 mutants drawn over all modules and 14 of 20
+drawn in control logic.
+
+.. table:: Coverage and mutants
+
+   ========= ================= ================= ============ ============
+   Level     Lines             Branches          Mutants, all Control
+   ========= ================= ================= ============ ============
+   mse_lane  96.5% (518/537)   99.2% (370/373)   26 of 30     15 of 20
+   mse_frame 100% (954/954)    99.8% (475/476)   29 of 30     17 of 20
+   mse_tx    98.9% (1673/1692) 99.6% (941/945)   29 of 30     19 of 20
+   ========= ================= ================= ============ ============
+
+No code is excluded from coverage. The branches that no run reaches are the
+second entries of a lane's GHASH input queue and of its keystream commit
+queue, which section 6 explains, and a full message queue in the frame
+partition. That queue holds 16 messages, and filling it would take eight
+messages that hold return slots and eight END messages of two frames, all
+behind one block that waits for keystream.
+
+The mutants that survive are listed below with the reason that no run
+catches them, where it is known.
+
+.. list-table:: Surviving mutants
+   :header-rows: 1
+   :widths: 12 10 42 36
+
+   * - Level
+     - Draw
+     - Mutant
+     - Reason
+   * - mse_frame
+     - all
+     - Bit 1 of the index two entries ahead in the return buffer's
+       ciphertext order stuck at 0
+     - Every ciphertext block starts two bytes into an output beat, so the
+       beat after one that releases a block never needs the slot two
+       entries ahead. No output changes.
+   * - mse_frame
+     - control
+     - Load condition of the committed frame's SCI record inverted
+     - The record then follows the lookup's SCI, which changes only at the
+       next lookup, after the frame's SecTAG and AAD are built.
+   * - mse_frame
+     - control
+     - One keystream credit bit (slot 0, lane 3) stuck at 1
+     - No run catches it.
+   * - mse_frame
+     - control
+     - Block count of the lookup loaded at every classification
+     - A frame that is not VXLAN clears the lookup, and the next frame's
+       classification loads the count again before it is used.
+   * - mse_lane
+     - all
+     - Test enable of the AES datapath clock gate inverted
+     - The gate is then open in every cycle. No run shows a difference.
+   * - mse_lane
+     - all
+     - Reset of the block decode registers lost
+     - Their inputs come from registers that the same reset clears.
+   * - mse_lane
+     - all, control
+     - Keystream commit queue: tag compare that clears a waiting broadcast
+       inverted, and a waiting broadcast cleared in every cycle
+     - No run catches it.
+   * - mse_lane
+     - all, control
+     - Keystream commit queue: second entry valid inverted, its tag stuck
+       at 0
+     - The second entry is never used (section 6).
+   * - mse_lane
+     - control
+     - GHASH subkey power select loaded in every cycle, and the result kind
+       always taken from the lane's own result
+     - No run catches it.
+   * - mse_tx
+     - all
+     - Write clock of the beat delay line inverted
+     - Every beat is read at least one cycle after its write, so a write on
+       the falling edge gives the same data.
+   * - mse_tx
+     - control
+     - Keystream credit decrement condition inverted
+     - No run catches it.
+
+6 What Is Not Checked
 =====================
 
-The testbench drives the ports only, so some cases of datasheet section 5.4
-are reached at random rather than aimed at. A frame lookup meets a register
-access to the same table in the management and combined reset runs, where
-traffic and register transfers overlap, and the outcome is judged by the
-frames and the registers read afterwards. A VALID write in the very cycle of
-a classification cannot be placed from the ports and is not tested. PN reads
-use the high, low, high order of section 5.4 but are made while the SA is
-idle.
+The testbench drives the ports only, so the cases of datasheet section 5.4
+are reached by sweeping a register access over every core cycle of a
+transfer rather than by aiming at one cycle. A frame lookup and a register
+access to the PN, SCI or salt table are made to meet in this way in the
+``collisions`` run. The VALID change that marks a lookup stale is swept only
+on neighbouring SAs, whose frames must never be discarded, because the cycle
+in which a write takes effect cannot be seen from the ports, so the boundary
+between a discarded and an encrypted frame on the written SA is not checked.
+A VALID write in the very cycle of a classification is not tested for the
+same reason. PN reads use the high, low, high order of section 5.4 but are
+made while the SA is idle.
 
 Outside the workload and lengths runs, gaps and back-pressure change the
 timing of every beat, and only the order and content of the output are

@@ -13,9 +13,11 @@ module mse_tx_tb;
   localparam int    LATENCY_BOUND     = 32;
   localparam int    CORE_RESET_CYCLES = 16;
   localparam int    MGMT_RESET_CYCLES = 4;
-  localparam int    MGMT_PERIOD_PS    = 10000;
   localparam int    REGISTER_TIMEOUT  = 2000;
   localparam int    PROGRESS_TIMEOUT  = 20000;
+  localparam int    QUEUE_BEATS       = 64;
+  localparam int    QUEUE_SLACK       = 4;
+  localparam int    GIANT_BEATS       = 65600;
   localparam string CASE_FILE         = "tests/cases/frames.txt";
 
   // ==========================================================================
@@ -55,6 +57,8 @@ module mse_tx_tb;
 
   real period_ns;
   int  period_ps;
+  real mgmt_ns;
+  int  mgmt_period_ps;
 
   initial begin
     int high_ps;
@@ -68,12 +72,16 @@ module mse_tx_tb;
     end
   end
 
-  // The management clock starts off the core clock's grid.
+  // The management clock starts off the core clock's grid. A run may set
+  // it down to five core cycles, the fastest that the crossing allows.
   initial begin
+    if (!$value$plusargs("mgmt_ns=%f", mgmt_ns))
+      mgmt_ns = 10.0;
+    mgmt_period_ps = int'(mgmt_ns * 1000.0);
     #0.3;
     forever begin
-      #(MGMT_PERIOD_PS / 2000.0) mgmt_clk = 1'b1;
-      #(MGMT_PERIOD_PS / 2000.0) mgmt_clk = 1'b0;
+      #(mgmt_period_ps / 2000.0) mgmt_clk = 1'b1;
+      #(mgmt_period_ps / 2000.0) mgmt_clk = 1'b0;
     end
   end
 
@@ -584,10 +592,12 @@ module mse_tx_tb;
     bit        check;
     bit        required;
     bit        after_core_reset;
+    int        withdraw_after;
   } reg_request_t;
 
   reg_request_t reg_queue[$];
   int           reg_pending;
+  int           reg_hold_longest;
   bit [31:0]    reg_result;
   bit           reg_result_done;
   bit [31:0]    stage_shadow[16];
@@ -603,10 +613,12 @@ module mse_tx_tb;
   endtask
 
   // A four-phase transfer. It is abandoned, with done low, when mgmt_rst_n
-  // is asserted before reg_ack is seen.
+  // is asserted before reg_ack is seen, or withdrawn after the given number
+  // of cycles without reg_ack.
   task automatic reg_transfer(input bit write, input bit [15:0] address, input bit [31:0] data,
-                              output bit [31:0] rdata, output bit done);
+                              input int withdraw_after, output bit [31:0] rdata, output bit done);
     int waited;
+    int hold;
     done      = 1'b0;
     rdata     = '0;
     reg_req   = 1'b1;
@@ -623,11 +635,25 @@ module mse_tx_tb;
       end
       if (reg_ack)
         break;
-      if (++waited > REGISTER_TIMEOUT)
+      waited++;
+      if (withdraw_after > 0 && waited >= withdraw_after) begin
+        reg_req = 1'b0;
+        mgmt_step();
+        return;
+      end
+      if (waited > REGISTER_TIMEOUT)
         fail($sformatf("no reg_ack for %0d mgmt cycles (address %h)", REGISTER_TIMEOUT, address));
     end
-    rdata   = reg_rdata;
-    done    = 1'b1;
+    rdata = reg_rdata;
+    done  = 1'b1;
+
+    // slow master
+    hold = (reg_hold_longest > 0) ? random_range(0, reg_hold_longest) : 0;
+    repeat (hold) begin
+      mgmt_step();
+      if (!mgmt_rst_n)
+        break;
+    end
     reg_req = 1'b0;
 
     waited = 0;
@@ -679,7 +705,7 @@ module mse_tx_tb;
         @(posedge rst_n);
       end else begin
         request = reg_queue[0];
-        reg_transfer(request.write, request.address, request.data, rdata, done);
+        reg_transfer(request.write, request.address, request.data, request.withdraw_after, rdata, done);
         void'(reg_queue.pop_front());
         finish_request(request, rdata, done);
         reg_pending--;
@@ -688,7 +714,8 @@ module mse_tx_tb;
   end
 
   function automatic void post_register(bit write, bit [15:0] address, bit [31:0] data, bit check,
-                                        bit required, bit after_core_reset = 1'b0);
+                                        bit required, bit after_core_reset = 1'b0,
+                                        int withdraw_after = 0);
     reg_request_t request;
     request.write            = write;
     request.address          = address;
@@ -696,6 +723,7 @@ module mse_tx_tb;
     request.check            = check;
     request.required         = required;
     request.after_core_reset = after_core_reset;
+    request.withdraw_after   = withdraw_after;
     reg_queue.push_back(request);
     reg_pending++;
     if (write && address >= ADDR_STAGE && address < ADDR_STAGE + 16) begin
@@ -918,7 +946,7 @@ module mse_tx_tb;
   endfunction
 
   function automatic real mgmt_phase();
-    return random_range(100, MGMT_PERIOD_PS - 100) / 1000.0;
+    return random_range(100, mgmt_period_ps - 100) / 1000.0;
   endfunction
 
   // resets at their minimum lengths
@@ -944,7 +972,7 @@ module mse_tx_tb;
 
   // both resets, each after its own delay
   task automatic overlapping_resets(int core_delay_ps, int mgmt_delay_ps);
-    #(random_range(1, MGMT_PERIOD_PS) / 1000.0);
+    #(random_range(1, mgmt_period_ps) / 1000.0);
     fork
       begin
         #(core_delay_ps / 1000.0) rst_n = 1'b0;
@@ -952,7 +980,7 @@ module mse_tx_tb;
       end
       begin
         #(mgmt_delay_ps / 1000.0) mgmt_rst_n = 1'b0;
-        #(MGMT_RESET_CYCLES * MGMT_PERIOD_PS / 1000.0) mgmt_rst_n = 1'b1;
+        #(MGMT_RESET_CYCLES * mgmt_period_ps / 1000.0) mgmt_rst_n = 1'b1;
       end
     join
   endtask
@@ -1146,10 +1174,37 @@ module mse_tx_tb;
       send(f);
     end
     wait_idle(400000);
+    queue_depth_check(pool[0]);
 
     check_counters();
     foreach (pool[i])
       check_pn(pool[i]);
+  endtask
+
+  // The output queue holds 64 beats, so with the MAC stopped the input may
+  // stall only once nearly that many beats of a passed-through frame wait.
+  task automatic queue_depth_check(bit [7:0] sa);
+    frame_record f;
+    int          still;
+
+    sink_random = 1'b0;
+    sink_stall  = PROGRESS_TIMEOUT;
+    wait_cycles(2);
+    f = frames.other(sa, 1, 4 * (QUEUE_BEATS + 40));
+    send(f);
+    still = 0;
+    while (still < 50) begin
+      @(posedge clk);
+      still = (source_frame == f && s_axis_tvalid && !s_axis_tready) ? still + 1 : 0;
+      if (f.accept_cycle.size() == f.beats())
+        fail($sformatf("%s: all %0d beats accepted with the MAC stopped", frame_name(f), f.beats()));
+    end
+    $display("flow: %0d beats accepted with the MAC stopped", f.accept_cycle.size());
+    if (f.accept_cycle.size() < QUEUE_BEATS - QUEUE_SLACK)
+      fail($sformatf("input stalled after %0d beats with the MAC stopped, expected at least %0d",
+                     f.accept_cycle.size(), QUEUE_BEATS - QUEUE_SLACK));
+    sink_stall = 0;
+    wait_idle(100000);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1191,6 +1246,12 @@ module mse_tx_tb;
     f = frames.shaped(8'h42, 1'b1, 1'b0, 5, 3001, 0);
     send(f);
     f = frames.shaped(8'h21, 1'b1, 1'b0, 5, 33, 0);
+    send(f);
+
+    // a passed-through frame longer than 65,536 beats
+    f = frames.other(8'h42, 1, 4 * GIANT_BEATS + 3);
+    send(f);
+    f = frames.shaped(8'h42, 1'b1, 1'b1, 5, 50, 0);
     send(f);
     wait_idle(400000);
 
@@ -1585,6 +1646,171 @@ module mse_tx_tb;
     check_counters();
     check_pn(8'h55);
     check_pn(8'h56);
+
+    attribute_table_check();
+  endtask
+
+  // Every ATTR row is written with its own value and read back, and a core
+  // reset must then clear every row.
+  task automatic attribute_table_check();
+    for (int s = 0; s < 256; s++)
+      post_register(1'b1, ADDR_ATTR + 16'(s), 32'(6'(s * 37 + 11) | 6'h01), 1'b0, 1'b1);
+    wait_registers();
+    for (int s = 0; s < 256; s++)
+      post_register(1'b0, ADDR_ATTR + 16'(s), 32'h0, 1'b1, 1'b1);
+    wait_registers();
+
+    core_reset_pulse();
+    for (int s = 0; s < 256; s++)
+      post_register(1'b0, ADDR_ATTR + 16'(s), 32'h0, 1'b1, 1'b1, 1'b1);
+    wait_registers();
+    foreach (active_sas[i])
+      resync_pn(active_sas[i]);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register accesses that meet frames
+  // --------------------------------------------------------------------------
+
+  task automatic run_collisions();
+    bit [7:0]    s;
+    bit [7:0]    idle_sa;
+    bit [7:0]    spare;
+    bit [7:0]    unused;
+    bit [7:0]    neighbour;
+    bit [7:0]    pool[$];
+    longint      span;
+    frame_record f;
+
+    s       = 8'h3C;
+    idle_sa = 8'hA5;
+    spare   = 8'h5B;
+    unused  = 8'hD2;
+    setup_sa(s, make_attr(0, 0, 0, 2'd1, 1));
+    setup_sa(idle_sa, make_attr(1, 0, 0, 2'd2, 1));
+    setup_sa(spare, make_attr(1, 1, 0, 2'd3, 0));
+    transfer_span(span);
+    $display("collisions: a register transfer spans %0d core cycles", span);
+    reg_hold_longest = 3;
+
+    // VALID changes on an SA one bit away from the frame's SA, in every
+    // cycle around the frame's first beat
+    for (int b = 7; b >= 0; b--) begin
+      neighbour = s ^ 8'(1 << b);
+      for (int offset = 0; offset <= span; offset++)
+        fork
+          write_register(ADDR_ATTR + 16'(neighbour), 32'(model.attr[neighbour] ^ 6'h01));
+          frame_at_offset(s, offset);
+        join
+    end
+    wait_idle(100000);
+    check_counters();
+    check_pn(s);
+
+    // Table reads and writes of other SAs, each in every cycle around a
+    // frame's lookup and commit. A PN or SCI row is read back after each
+    // write, and the key and subkey rows go to an SA that is never used.
+    for (int k = 0; k < 16; k++)
+      write_register(ADDR_STAGE + 16'(k), 32'(random_next()));
+    for (int kind = 0; kind < 7; kind++)
+      for (int offset = 0; offset <= span; offset++) begin
+        if (kind == 2 || kind == 3) begin
+          write_register(ADDR_STAGE, 32'(random_next()));
+          write_register(ADDR_STAGE + 1, 32'(random_next()));
+        end
+        fork
+          table_access(kind, idle_sa, spare, unused, offset);
+          frame_at_offset(s, offset);
+        join
+        if (kind == 2)
+          check_pn(spare);
+        if (kind == 3) begin
+          check_register(ADDR_SCI + 16'(2 * spare));
+          check_register(ADDR_SCI + 16'(2 * spare + 1));
+        end
+      end
+    wait_idle(100000);
+    check_pn(s);
+    check_pn(idle_sa);
+    enable_sa(spare, make_attr(1, 1, 0, 2'd3, 1));
+    for (int i = 0; i < 4; i++) begin
+      f = frames.vxlan(spare, random_range(64, 200), 0);
+      send(f);
+    end
+    wait_idle(100000);
+    check_pn(spare);
+
+    // Requests withdrawn by the master before reg_ack, with traffic. The PN,
+    // SCI and salt rows of an unused SA are written first, so that a
+    // withdrawn command that still takes effect writes the same values.
+    write_register(ADDR_COMMAND, {21'h0, TABLE_PN, unused});
+    write_register(ADDR_COMMAND, {21'h0, TABLE_SCI, unused});
+    write_register(ADDR_COMMAND, {21'h0, TABLE_SALT, unused});
+    pool = '{s};
+    traffic_mix = 20;
+    traffic_on  = 1'b1;
+    fork
+      background_traffic(pool);
+      begin
+        for (int i = 0; i < 48; i++)
+          withdrawn_access(i, idle_sa, unused);
+        traffic_on = 1'b0;
+      end
+    join
+    wait_idle(100000);
+    check_stage();
+    check_pn(unused);
+    check_register(ADDR_SCI + 16'(2 * unused));
+    check_register(ADDR_SCI + 16'(2 * unused + 1));
+    check_register(ADDR_STATUS);
+    check_counters();
+    check_pn(s);
+    check_pn(idle_sa);
+    reg_hold_longest = 0;
+  endtask
+
+  // a frame offered the given number of cycles after reg_req rises
+  task automatic frame_at_offset(bit [7:0] sa, int offset);
+    frame_record f;
+    while (!reg_req)
+      @(posedge clk);
+    repeat (offset)
+      @(posedge clk);
+    f = frames.vxlan(sa, random_range(64, 110), 0);
+    send(f);
+    while (f.accept_cycle.size() < f.beats())
+      @(posedge clk);
+  endtask
+
+  task automatic table_access(int kind, bit [7:0] reader, bit [7:0] writer, bit [7:0] unused, int word);
+    case (kind)
+      0:       check_register(ADDR_PN + 16'(2 * reader + word % 2));
+      1:       check_register(ADDR_SCI + 16'(2 * reader + word % 2));
+      2:       write_register(ADDR_COMMAND, {21'h0, TABLE_PN, writer});
+      3:       write_register(ADDR_COMMAND, {21'h0, TABLE_SCI, writer});
+      4:       write_register(ADDR_COMMAND, {21'h0, TABLE_SALT, writer});
+      5:       write_register(ADDR_COMMAND, {21'h0, TABLE_KEY, unused});
+      default: write_register(ADDR_COMMAND, {21'h0, TABLE_HPOW, unused});
+    endcase
+  endtask
+
+  // A withdrawn request must get no reg_ack, and the next one its own.
+  task automatic withdrawn_access(int index, bit [7:0] reader, bit [7:0] writer);
+    int after;
+    int k;
+    after = 1 + (index / 4) % 8;
+    k     = 4 + index % 12;
+    case (index % 4)
+      0: post_register(1'b0, ADDR_PN + 16'(2 * reader), 32'h0, 1'b1, 1'b0, 1'b0, after);
+      1: post_register(1'b1, ADDR_STAGE + 16'(k), 32'(random_next()), 1'b0, 1'b0, 1'b0, after);
+      2: post_register(1'b1, ADDR_COMMAND, {21'h0, TABLE_SCI, writer}, 1'b0, 1'b0, 1'b0, after);
+      default: post_register(1'b1, ADDR_COMMAND, {21'h0, TABLE_SALT, writer}, 1'b0, 1'b0, 1'b0, after);
+    endcase
+    wait_registers();
+    if (index % 4 == 1)
+      check_stage_word(k);
+    else
+      check_register(ADDR_ID);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1820,6 +2046,20 @@ module mse_tx_tb;
     frame_record f;
     int          delay_ps;
 
+    // Both resets with scan_mode high, which takes the pins past their
+    // synchronizers, then low again before the resets end.
+    scan_mode  = 1'b1;
+    rst_n      = 1'b0;
+    mgmt_rst_n = 1'b0;
+    repeat (MGMT_RESET_CYCLES)
+      @(posedge mgmt_clk);
+    scan_mode = 1'b0;
+    repeat (MGMT_RESET_CYCLES)
+      @(posedge mgmt_clk);
+    #1.7 mgmt_rst_n = 1'b1;
+    #0.3 rst_n = 1'b1;
+    wait_cycles(40);
+
     pool = '{8'h60, 8'h61, 8'hB0};
     attrs[8'h60] = make_attr(0, 0, 0, 2'd2, 1);
     attrs[8'h61] = make_attr(1, 0, 1, 2'd1, 1);
@@ -1928,6 +2168,7 @@ module mse_tx_tb;
       "mixed":      run_mixed();
       "vectors":    run_vectors();
       "registers":  run_registers();
+      "collisions": run_collisions();
       "core_reset": run_core_reset();
       "mgmt_reset": run_mgmt_reset();
       "both_reset": run_both_reset();
