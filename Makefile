@@ -23,10 +23,10 @@ test: ci
 model-tests:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests
 
-# lock, design, testbench and mutants at every level
+# lock, design, testbench, coverage and mutants at every level
 function:
 	@for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants -j $(THREADS) --out $(OUT)/$$level.function || exit 1; \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(OUT)/$$level.function || exit 1; \
 	done
 
 # constraints and taps: the lane on its global placement, the others on their netlists

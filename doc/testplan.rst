@@ -347,7 +347,194 @@ catches them, where it is known.
      - Keystream credit decrement condition inverted
      - No run catches it.
 
-6 What Is Not Checked
+6 Sign-off Simulations
+======================
+
+Three simulations in ``sim/`` cover what the sign-off command does not: the
+scan chains in the shift mode, unknown values after reset, and the sustained
+workload on the routed netlists. Each is a target of ``sim/Makefile``, writes
+its outputs under ``build/sim`` and fails on a missing netlist, a tool error,
+a time-out or a missing result line. Cells are simulated from their Liberty
+functions (typical corner, every Vt), which Yosys turns into Verilog models at
+run time. The clock gates and the physical-only cells have no function in
+the Liberty, so ``sim/asap7_missing_cells.sv`` models them. The SRAMs use
+the kit's models, copied at run time with each write storing the written
+word (the kit's fakeram ORs it into the old word), and the project's
+register file model.
+
+The netlists are the final ones by default. ``NETLIST=3_3_place`` selects
+the placed netlists, and ``LANE_NETLIST``, ``FRAME_NETLIST`` and
+``TOP_NETLIST`` name single files. The figures below were measured on the
+placed, scan-stitched netlists with Verilator 5.046 and Icarus Verilog 13.0,
+using two build threads.
+
+6.1 Scan shift
+--------------
+
+``make -C sim scan`` runs the flush at each level in turn: ``mse_lane``,
+``mse_frame`` and ``mse_tx`` with both partition netlists read alongside the
+top. ``sim/scan_chains.py`` first traces every chain in the netlist, from
+``scan_in[i]`` through the SI and QN pins of each scan flop and through any
+buffers and inverters between them, to ``scan_out[i]``. A trace fails when a
+net reaches no scan input (a cut), more than one (a short), another chain's
+flop, or another chain's output, and when a scan flop is on no chain. It
+writes the chain lengths and the inversion of each chain (every ASAP7 scan
+flop is stitched through QN) into the testbench.
+
+The testbench ``sim/scan_tb.sv`` holds ``scan_en`` and ``scan_mode`` at 1,
+the resets inactive and every functional input unknown, and clocks both
+clock inputs at the 5 ns shift period. Each chain receives its own 31-bit LFSR
+sequence for 2L + 64 shifts, where L is the longest chain of the level, and
+every bit at every ``scan_out`` after the first L(i) shifts is compared with
+the bit shifted in L(i) cycles earlier, inverted where the chain inverts.
+Different seeds keep a chain that arrives at the wrong output from matching.
+One line per chain gives the level, the chain, its length and the result.
+
+The flush gave the results below.
+
+.. table:: Scan flush on the placed netlists
+
+   ========= ====== ========== ===================== ========= ======
+   Level     Chains Scan flops Length                Build     Result
+   ========= ====== ========== ===================== ========= ======
+   mse_lane  2      4,516      2,258 each            32 s      pass
+   mse_frame 4      6,940      1,735 each            50 s      pass
+   mse_tx    16     26,807     lanes 2,258, frame    121 s     pass
+                               1,735, top 571, 571,
+                               572, 89
+   ========= ====== ========== ===================== ========= ======
+
+At the top, chains 0 to 11 run through the partitions and add no flop of the
+top. The four flops that are not scan flops are the first stages of the
+synchronizers. Each flush itself takes well under a second. An Icarus run of
+the lane flush from an unknown start also passed but took 3.5 minutes, so the
+target uses Verilator.
+
+6.2 Four-state reset
+--------------------
+
+``make -C sim xprop`` simulates the RTL of the whole top, with both
+partitions and the SRAM models, in Icarus. Icarus cannot elaborate some of
+the RTL (variable indices into multi-dimensional arrays), so Yosys reads it
+with ``read_slang --keep-hierarchy`` and writes it back as Verilog, keeping
+the hierarchy and the names of every port. The converted registers have no
+initial value, and the testbench fails unless the top's control outputs and
+two data registers without reset are unknown before the resets act. The
+conversion models multiplexers on an unknown select pessimistically, as the
+gates would, rather than taking the else branch as RTL simulation does.
+Assertions of the RTL survive the conversion, and any that fires fails the
+target.
+
+The testbench ``sim/xprop_tb.sv`` starts with every input unknown, then
+asserts both resets together for their minimum lengths of MSE-TX Interface
+Datasheet section 2.2 (16 ``clk`` cycles and 4 ``mgmt_clk`` cycles) and
+releases them. After 300 idle cycles it writes two SAs (8- and 16-byte
+SecTAG) through the register port and sends encrypted, passed-through,
+discarded and one-beat frames while ``m_axis_tready`` drops at random. It
+then asserts ``rst_n`` alone in the middle of a frame, enables the SA again
+and sends one more frame, and asserts ``mgmt_rst_n`` alone during a register
+read. Data inputs are unknown whenever their valid or request is low.
+
+From the release of each reset, the signals below are sampled at every
+falling edge of their clock, and any unknown or high-impedance bit fails the
+run.
+
+.. table:: Signals held to known values
+
+   =================== ============================================ ==================
+   Where               Every cycle                                  While valid is high
+   =================== ============================================ ==================
+   mse_tx ports        s_axis_tready, m_axis_tvalid, reg_ack        m_axis_tlast,
+                                                                    m_axis_tuser,
+                                                                    m_axis_tkeep
+   u_frame             s_axis_tready, m_axis_tvalid, ctx_valid,     ctx_tag, ctx_sa,
+                       cfg_ack, bc_west_valid, bc_east_valid,       cfg_sa_valid,
+                       blk_west_valid, blk_east_valid               bc and blk fields
+   u_lane0 to u_lane3  bc_out_valid, blk_out_valid, ct_out_valid,   bc_out_tag,
+                       ct_out_ks_valid, ct_out_ks_tag, ph_out_valid blk_out fields,
+                                                                    ct_out_kind,
+                                                                    ct_out_seq,
+                                                                    ph_out_lane,
+                                                                    ph_out_tag
+   =================== ============================================ ==================
+
+The blk fields are kind, tag, lane, last, power, bytes and seq. For an INFO
+message only kind and tag are judged, because INFO carries only its tag and
+block count. Its last and power fields are unknown on the first INFO after a
+reset, since they are derived from the previous frame, and the lanes do not
+use them. The frame output's ``tlast``, ``tuser`` and ``tkeep`` are unknown
+while ``m_axis_tvalid`` is low, which AXI4-Stream allows.
+
+The run gave the figures below in 5 seconds.
+
+.. table:: Four-state run
+
+   ======================================= ==========
+   Figure                                  Value
+   ======================================= ==========
+   Core cycles sampled                     9,886
+   Management cycles sampled               842
+   Signals judged                          105
+   Frames offered, frames out              8, 6
+   Encrypted, bypassed, discarded          3, 2, 1
+   Unknown values after reset              0
+   ======================================= ==========
+
+6.3 Workload on the netlists
+----------------------------
+
+``make -C sim latency`` builds the top-level testbench (``tb/*.sv``) with
+Verilator on the netlists of ``mse_tx``, ``mse_frame`` and ``mse_lane``, with
+no delays, as the sign-off gate simulation does. The testbench holds
+``scan_en`` and ``scan_mode`` at 0. The run ``+test=workload`` starts from a
+random state, and the target fails when the run does not end in ``BENCH
+PASS``, when one of the three figures is missing, or when a figure breaks
+the specification's limit: latency_max_cycles above 32, throughput_permille
+below 1000 or extra_stall_cycles above 0. The binary is rebuilt only when
+the netlists, the models, the testbench or the list of netlists change.
+
+The placed netlists gave the figures below.
+
+.. table:: Workload on the placed netlists
+
+   =================== ===== =====
+   Figure              Value Limit
+   =================== ===== =====
+   latency_max_cycles  31    32
+   throughput_permille 1000  1000
+   extra_stall_cycles  0     0
+   =================== ===== =====
+
+The build took 7.6 minutes and the run 2 seconds. The final netlists had not
+been written when these figures were taken, so the routed values are still
+to be measured.
+
+6.4 Faults seen to fail
+-----------------------
+
+Each target was run once on a faulted copy, made under ``build/sim``, with
+the results below.
+
+.. table:: Faulted inputs
+
+   ======= ================================================= ==========================================
+   Target  Fault                                             Result
+   ======= ================================================= ==========================================
+   scan    Lane netlist, SI of flop 1,000 of chain 1 tied    Trace fails: chain 1 cut after flop 1,000,
+           low                                               1,258 scan flops on no chain
+   scan    Lane netlist, SI nets of flop 500 of chain 0 and  Trace fails: chain 0 ends at scan_out[1],
+           flop 700 of chain 1 exchanged                     chain 1 at scan_out[0]
+   scan    Lane netlist, SE of flop 1,500 of chain 0 tied    Flush fails: chain 0 with 1,149 errors,
+           low                                               chain 1 passes
+   xprop   Frame partition RTL, reset of ``order_count``     ``blk_west_valid`` unknown from the fourth
+           removed                                           cycle after reset, RTL assertions fire
+   xprop   Conversion with every register given an initial   Fails at once: the design does not start
+           value of 0 (``setundef -init -zero``)             unknown
+   latency ``final.v`` missing                               make stops on the missing netlist
+   latency Latency limit lowered to 30                       Fails with latency_max_cycles 31
+   ======= ================================================= ==========================================
+
+7 What Is Not Checked
 =====================
 
 The testbench drives the ports only, so the cases of datasheet section 5.4
