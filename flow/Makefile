@@ -31,7 +31,7 @@ SHELL       := /bin/bash
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 STAGE     = mkdir -p $(BUILD_DIR)/logs && $(3) $(OPENROAD) $(FLOW_DIR)/scripts/$(1).tcl 2>&1 | tee $(BUILD_DIR)/logs/$(2).log
 
-.PHONY: all synth floorplan pins pdn gplace place cts grt route finish gds final-report report cells abstract check run clean $(LEVELS)
+.PHONY: all synth floorplan pins pdn gplace place cts grt route eco finish gds final-report report cells abstract check run clean $(LEVELS)
 all: place report
 
 # ============================================================================
@@ -124,7 +124,10 @@ $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_1_cts.odb $(SCRIPTS)/global_route.tcl $
 $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb $(SCRIPTS)/detail_route.tcl
 	$(call STAGE,detail_route,5_2_route)
 
-$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef &: $(BUILD_DIR)/5_2_route.odb $(SCRIPTS)/finish.tcl
+$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_2_route.odb $(SCRIPTS)/eco.tcl
+	$(call STAGE,eco,5_3_eco)
+
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef &: $(BUILD_DIR)/5_3_eco.odb $(SCRIPTS)/finish.tcl
 	$(call STAGE,finish,6_1_finish)
 
 # KLayout's technology names the LEFs relative to the DEF's folder.
@@ -150,6 +153,7 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(BUILD_DIR)/klayout.lyt $(BLOCK_
 cts: $(BUILD_DIR)/4_1_cts.odb
 grt: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_2_route.odb
+eco: $(BUILD_DIR)/5_3_eco.odb
 finish: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 
