@@ -127,7 +127,9 @@ $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb $(SCRIPTS)/detail_route.tcl
 $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_2_route.odb $(SCRIPTS)/eco.tcl
 	$(call STAGE,eco,5_3_eco)
 
-$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef &: $(BUILD_DIR)/5_3_eco.odb $(SCRIPTS)/finish.tcl
+export FINISH_DB = $(BUILD_DIR)/$(if $(filter $(LEVEL),$(ECO_LEVELS)),5_3_eco,5_2_route).odb
+
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef &: $(FINISH_DB) $(SCRIPTS)/finish.tcl
 	$(call STAGE,finish,6_1_finish)
 
 # KLayout's technology names the LEFs relative to the DEF's folder.

@@ -28,11 +28,9 @@ mse_report_slack "routed"
 # Repair
 # ============================================================================
 # Placed cells are locked while the repair's cells are legalized, so that
-# only new and resized cells move. Their nets are then routed again.
-set before [dict create]
+# only new and resized cells move and only their nets get new guides.
 set locked {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     lappend locked $inst
   }
@@ -50,36 +48,25 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets to route again"
-
 # The routed wires fill some global cells beyond the adjusted capacity, so
 # the incremental route may end with overflow that the detailed router
 # clears locally.
 global_route -end_incremental -allow_congestion
 global_connect
 
+# The detailed router does not keep the old wires of a net beside new ones
+# (a first try left a million shorts), so every wire is routed again from
+# the guides, which stay as they were for the untouched nets.
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
 # ============================================================================
-# Incremental detailed routing
+# Detailed routing
 # ============================================================================
 set reports $::env(BUILD_DIR)/reports
 detailed_route \

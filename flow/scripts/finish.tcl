@@ -2,7 +2,7 @@
 # finish.tcl
 # Fill, supply connections and the final database, DEF and netlist
 # ============================================================================
-set input_db $::env(BUILD_DIR)/5_3_eco.odb
+set input_db $::env(FINISH_DB)
 set clock_tree_built 1
 source $::env(FLOW_DIR)/scripts/load_corners.tcl
 
