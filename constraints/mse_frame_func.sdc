@@ -56,14 +56,15 @@ set_output_delay {*}$outside -min 0.0     $chain_outputs
 # ============================================================================
 # Broadcast, context and register buses
 # ============================================================================
-# These run up to the top's band beside the SRAMs, so the top's wire gets
-# 428 ps and the partition keeps 200 ps.
+# These run up to the top's band beside the SRAMs, so the top's side gets
+# 560 ps and the partition keeps 268 ps, since its station registers are
+# clocked up to 50 ps ahead of the mean arrival that the budgets count from.
 set band_inputs  [get_ports -filter "direction == input"  {bc_in_* cfg_*}]
 set band_outputs [get_ports -filter "direction == output" {ctx_* cfg_*}]
-set_input_delay  {*}$outside -max 628.333 $band_inputs
-set_input_delay  {*}$outside -min 0.0     $band_inputs
-set_output_delay {*}$outside -max 628.333 $band_outputs
-set_output_delay {*}$outside -min 0.0     $band_outputs
+set_input_delay  {*}$outside -max 560.0 $band_inputs
+set_input_delay  {*}$outside -min 0.0   $band_inputs
+set_output_delay {*}$outside -max 560.0 $band_outputs
+set_output_delay {*}$outside -min 0.0   $band_outputs
 
 # ============================================================================
 # Frame input

@@ -309,7 +309,11 @@ the top's band, whose wire is up to about 180 um long. The frame input and
 output budgets add the specification's figure outside the top. The frame
 input's wire from the top's west edge took 77 ps in the placed top (run
 R08), so it is given 100 ps and the frame partition keeps 268 ps for the
-ready decision, which the beat's keep and last bits enter.
+ready decision, which the beat's keep and last bits enter. The band buses
+were first split 428 ps for the top and 200 ps inside the frame partition.
+Routed, the frame partition's station registers were clocked up to 50 ps
+ahead of the mean arrival and its broadcast inputs missed by 63 ps (run
+R11), so the band buses now keep 268 ps inside as well.
 
 .. table:: Partition port budgets in func
 
@@ -322,7 +326,7 @@ ready decision, which the beat's keep and last bits enter.
    Lane ``scan_out``              out   300 ps     228 ps    528.333   n/a
    Lane ``lane_id``               in    818 ps     tied      10        n/a
    Frame chains (west, east)      both  300 ps     228 ps    528.333   n/a
-   Frame ``bc_in_``, ``cfg_``,    both  200 ps     428 ps    628.333   n/a
+   Frame ``bc_in_``, ``cfg_``,    both  268 ps     360 ps    560       n/a
    ``ctx_``
    Frame ``s_axis_`` data         in    268 ps     100 ps    560       460 ps
    Frame ``s_axis_tready``        out   268 ps     100 ps    560       460 ps

@@ -11,7 +11,9 @@ LEVELS   := mse_lane mse_frame mse_tx
 
 export FLOW_DIR MSE_ROOT
 export PLATFORM_DIR = $(ORFS_DIR)/platforms/asap7
-export BUILD_DIR    = $(MSE_ROOT)/build/flow/$(LEVEL)
+# A suffix gives a level a second build folder for a trial run.
+BUILD_SUFFIX ?=
+export BUILD_DIR    = $(MSE_ROOT)/build/flow/$(LEVEL)$(BUILD_SUFFIX)
 
 include $(FLOW_DIR)/floorplan.mk
 include $(FLOW_DIR)/route.mk

@@ -15,6 +15,11 @@ export CTS_BUF_LIST    ?= BUFx12_ASAP7_75t_L
 export SETUP_MARGIN ?= 20
 export HOLD_MARGIN  ?= 4
 
+# Slew and capacitance repair after the tree keeps this share of each limit
+# in hand, in percent, for the wires that routing lengthens.
+export SLEW_MARGIN ?= 0
+export CAP_MARGIN  ?= 0
+
 # Global-route capacity left unused on each layer, as the platform's
 # default; M2 keeps more for pin access.
 export ROUTING_ADJUSTMENT ?= M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25

@@ -22,13 +22,7 @@ sdc  = ["constraints/mse_frame_shift.sdc"]
 
 # port budgets, derived in the floorplan and clocking notes
 [[timing.port]]
-name      = ["bc_in_*", "cfg_*", "ctx_*"]
-modes     = ["func"]
-input_ns  = [0.0, 0.628333]
-output_ns = [0.0, 0.628333]
-
-[[timing.port]]
-name      = ["s_axis_*"]
+name      = ["bc_in_*", "cfg_*", "ctx_*", "s_axis_*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.560]
 output_ns = [0.0, 0.560]
@@ -72,3 +66,14 @@ name  = "fakeram7_256x256"
 
 [[macro]]
 name  = "fakeram_256x128"
+
+# structure
+[[allow]]
+what   = "unread_input"
+names  = ["ct_west_seq[3]", "ct_east_seq[3]"]
+reason = "a returning block's sequence carries the frame's context tag in bit 3, and the return slot in bits 2:0 is all the frame partition reads back"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ph_west_lane", "ph_east_lane"]
+reason = "partial hashes are folded by their context tag in any lane order, so the lane number that each lane's hash carries along the chain is not read"

@@ -74,3 +74,11 @@ export DETAIL_PLACE_DISPLACEMENT = 27 27
 export REPAIR_MAX_UTILIZATION    = 70
 export MIN_ROUTING_LAYER         = M2
 export MAX_ROUTING_LAYER         = M6
+
+# ============================================================================
+# Clock tree and routing
+# ============================================================================
+# Routed, the broadcast inputs that feed both station banks reached 361 ps
+# of slew against the 320 ps limit, so repair keeps 20% in hand.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20

@@ -122,7 +122,7 @@ mse_report_slack "after the tree"
 # ============================================================================
 # The shift enable reaches every scan flop and is buffered only now, when
 # the flow no longer holds it constant.
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 \
   -max_utilization $::env(REPAIR_MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(REPAIR_MAX_UTILIZATION) \

@@ -27,7 +27,7 @@ mse_report_slack "global route"
 # ============================================================================
 # Repair on global-route parasitics
 # ============================================================================
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 global_route -start_incremental
 detailed_placement -max_displacement $::env(DETAIL_PLACE_DISPLACEMENT)
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
