@@ -8,3 +8,6 @@ export PARTITION_HEIGHT = 171.72
 export PARTITION_Y      = 8.64
 export CHANNEL_WIDTH    = 8.0
 export TOP_SIZE         = 344.0
+
+# M5 and M6 supply strap pitch of a partition, in um
+export STRAP_PITCH ?= 5.4

@@ -47,6 +47,13 @@ export MACRO_HALO        = 2.0
 export MACRO_PIN_CHANNEL = 4.0
 
 # ============================================================================
+# Power grid
+# ============================================================================
+# At a 5.4 um strap pitch the static drop reached 1.7% at the beat delay
+# line against the 1% share of a partition.
+export STRAP_PITCH = 2.7
+
+# ============================================================================
 # Pins
 # ============================================================================
 # The north edge runs from the frame input in the west to the frame output

@@ -13,13 +13,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ============================================================================
 # Standard cell grid
 # ============================================================================
-# M5 and M6 straps cover the core at 5.4 um, and the M6 straps are the
-# partition's supply pins, which the top reaches from above.
+# M5 and M6 straps cover the core at the level's strap pitch, and the M6
+# straps are the partition's supply pins, which the top reaches from above.
+set pitch $::env(STRAP_PITCH)
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $pitch -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $pitch -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
