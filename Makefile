@@ -77,7 +77,7 @@ pictures: layout
 signoff: layout
 	@status=0; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) --record runs/signoff.csv || status=1; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) --record || status=1; \
 	done; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status

@@ -352,18 +352,28 @@ module mse_lane
   // ==========================================================================
   // Checks
   // ==========================================================================
+  // Every register starts at random in gate-level runs, so the checks wait
+  // for the first reset. The flag drives nothing that synthesis keeps.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Sends on one chain are one a cycle, so own and passing results never meet.
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (!reset_n || !checks_on)
     !(own_valid && ct_in_valid));
 
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (!reset_n || !checks_on)
     !(made && ct_in_ks_valid[lane_number]));
 
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (!reset_n || !checks_on)
     !(keyed && (!ready || (ready_tag != blk_out_tag))));
 
   // A partial hash leaves only once the slot has no keystream work left.
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (!reset_n || !checks_on)
     !(hash_valid && slot_busy[hash_tag]));
 
 endmodule

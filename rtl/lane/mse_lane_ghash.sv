@@ -268,7 +268,17 @@ module mse_lane_ghash
   // ==========================================================================
   // Checks
   // ==========================================================================
-  assert property (@(posedge clk) disable iff (!rst_n)
+  // Every register starts at random in gate-level runs, so the checks wait
+  // for the first reset. The flag drives nothing that synthesis keeps.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(push && second_valid && !pop));
 
 endmodule

@@ -321,19 +321,29 @@ module mse_lane_keystream (
   // ==========================================================================
   // Checks
   // ==========================================================================
-  assert property (@(posedge clk) disable iff (!rst_n)
+  // Every register starts at random in gate-level runs, so the checks wait
+  // for the first reset. The flag drives nothing that synthesis keeps.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(push_frame && waiting_valid && !drop_head));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(consume && !head_valid));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(aes_done && head_stays && keep_second));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(commit && speculative && (commit_tag != current_tag)));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(current_valid && waiting_valid && (current_tag == waiting_tag)));
 
 endmodule
