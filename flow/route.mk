@@ -27,8 +27,8 @@ export ROUTING_ADJUSTMENT ?= M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 # Cells without a layout of their own in the kit: the SRAMs.
 export GDS_ALLOW_EMPTY = fake.*
 
-# Levels finished from the ECO database. The frame partition's ECO stopped
-# in repair_timing on its routed parasitics (RSZ-0075 on the broadcast
-# inputs, then a segmentation fault), so it is finished from its routed
-# database.
-export ECO_LEVELS ?= mse_lane mse_tx
+# Levels finished from the ECO database. None is yet: the lane's ECO routed
+# clean but left two resized cells overlapping their locked neighbours, and
+# the frame partition's stopped in repair_timing on its routed parasitics
+# (RSZ-0075 on the broadcast inputs, then a segmentation fault).
+export ECO_LEVELS ?=
