@@ -27,21 +27,26 @@ mse_report_slack "routed"
 # ============================================================================
 # Repair
 # ============================================================================
-# Placed cells are locked while the repair's cells are legalized, so that
-# only new and resized cells move and only their nets get new guides.
-set locked {}
+# Cells that the repair leaves as they were are locked while its new and
+# resized cells are legalized, so that only those move and only their nets
+# get new guides. A resized cell that stayed locked kept its overlap.
+set masters [dict create]
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend locked $inst
-  }
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
 global_route -start_incremental
 repair_timing -setup -repair_tns 100 -max_utilization $::env(REPAIR_MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(REPAIR_MAX_UTILIZATION)
 
-foreach inst $locked {
-  $inst setPlacementStatus LOCKED
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
 detailed_placement -max_displacement $::env(DETAIL_PLACE_DISPLACEMENT)
 foreach inst $locked {
