@@ -462,8 +462,18 @@ module mse_frame_egress import mse_pkg::*; #(
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
+  // Every register starts at random in gate-level runs, so the checks wait
+  // for the first reset. The flag drives nothing that synthesis keeps.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (!(write_valid && used == 7'd64 && !leave))
         else $error("output queue overflow");
       assert (!(resolve_valid && frame_count == 7'd64))

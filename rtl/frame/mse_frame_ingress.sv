@@ -588,8 +588,18 @@ module mse_frame_ingress import mse_pkg::*; (
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
+  // Every register starts at random in gate-level runs, so the checks wait
+  // for the first reset. The flag drives nothing that synthesis keeps.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (!(in_valid && queue_count == 3'(QUEUE_DEPTH) && !beat_pop))
         else $error("ingress beat queue overflow");
       assert (!(beat_pop && queue_count == 3'd0))

@@ -496,8 +496,18 @@ module mse_frame_insert import mse_pkg::*; (
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
+  // Every register starts at random in gate-level runs, so the checks wait
+  // for the first reset. The flag drives nothing that synthesis keeps.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (!(decision_valid && dec_valid))
         else $error("decision arrived while the previous one is in use");
       assert (!(data_here && beat_at_tag && block_fill != 5'd0))

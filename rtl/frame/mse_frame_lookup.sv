@@ -505,8 +505,18 @@ module mse_frame_lookup import mse_pkg::*; (
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
+  // Every register starts at random in gate-level runs, so the checks wait
+  // for the first reset. The flag drives nothing that synthesis keeps.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (!(request_valid && record_busy && !(decide || cancel)))
         else $error("lookup request while a frame is unresolved");
       assert (!(decide && cancel))
