@@ -380,50 +380,24 @@ The top keeps four synchronizer first stages off its chains.
 The figures below are taken after global placement, scan stitching, port
 buffering, electrical and setup repair and detailed placement, at the slow
 corner with placement parasitics, ideal clocks and the derates and
-uncertainty of section 7. The top is timed against the partitions' slow
-views. Paths through SRAMs rest on typical-only views, and all figures are
-estimates before the clock tree.
+uncertainty of section 7. Paths through SRAMs rest on typical-only views.
+The runs table in ``runs/`` holds every run, and the last placement of each
+level is listed below.
 
-.. table:: Placed timing at SS
+.. table:: Last placement of each level at SS
 
-   ========= ============= ============= ============== ============= ===========
-   Level     func WNS (ps) func TNS (ps) shift WNS (ps) Utilization   Cells
-   ========= ============= ============= ============== ============= ===========
-   Lane      1.5           0.0           2183.6         61.2%         33,880
-   Frame     -343.4        -970,401      1900.8         56.8%         56,257
-   Top       -123.7        -535.8        319.0          n/a           7,264
-   ========= ============= ============= ============== ============= ===========
+   ========= ============= ============= ====================================
+   Level     WNS (ps)      TNS (ps)      Run
+   ========= ============= ============= ====================================
+   Lane      -1.6          -5.0          R09, after the clock gate fixes
+   Frame     -3.8          -19.4         R11, second frame run
+   Top       -5.6          -5.6          R08, on the placed partitions' views
+   ========= ============= ============= ====================================
 
-Cells exclude taps and macros, and utilization counts cells, taps and macros
-over the core. The lane meets the target of 5% of the period (-43 ps). Its
-worst paths, within a few ps of zero, are the GHASH accumulate loop through
-the H-power select (20 cells), the AES round through the S-box (17 cells)
-and the paths from the tied ``lane_id`` pins.
-
-The frame partition misses it by far, because of its RTL. After repair the
-worst paths run from the return buffer's read register
-``u_blocks/data_read`` to ``u_blocks/free_count`` (34 cells, -343 ps) and
-through the unpacker and output merge to ``u_egress/skid_data`` and
-``u_egress/m_axis_tdata`` (25 to 30 cells, -332 ps), and from an ingress
-state register through ``u_insert`` to ``u_blocks/credit``,
-``u_blocks/order_entry``, ``u_blocks/slot_data`` and the block outputs (25 to
-28 cells, -323 to -298 ps). Synthesis merges the equal broadcast output
-registers of the two chains, so one flop drives both the west and the east
-edge (-304 ps). The partition also uses its ``rst_n`` port directly on about
-7,000 flops instead of registering it at its edge first, which cost -405 ps
-before repair, and its ``s_axis_`` inputs need 359 ps inside against the
-200 ps budget.
-
-The frame partition ties its ``blk_west_seq[3]`` and ``blk_east_seq[3]``
-outputs low, so the lanes' ``blk_in_seq[3]`` inputs at lanes 1 and 2 have no
-clocked driver and are unconstrained endpoints at the top.
-
-At the top, the worst paths end at the frame partition's ``rst_n`` and
-``s_axis_`` inputs, whose setup inside the partition (514 ps and 359 ps)
-exceeds the partition's share. The top's own shares hold on them: the reset
-arrives at the partition pin 438 ps after the clock against 528 ps, and the
-frame input wire takes 77 ps of its 168 ps. The top's own worst path is the
-end of a top chain to its ``scan_out`` pin (-10.6 ps).
+The frame partition's placement was first missed by 343 ps (run R02). The
+RTL fixes of runs R06 to R08 (pipelining, a registered reset station and
+the return path's lookahead) and the budget and station changes of run R10
+brought it to within 4 ps.
 
 11 Clock Trees and Routing
 ==========================

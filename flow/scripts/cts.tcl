@@ -125,8 +125,13 @@ mse_report_slack "after the tree"
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 \
   -max_utilization $::env(REPAIR_MAX_UTILIZATION)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(REPAIR_MAX_UTILIZATION) \
-  -max_buffer_percent 30
+# Hold repair stops at its buffer limit (RSZ-0060) where the clock tree
+# leaves hundreds of ps of skew, as at the top. The stage then goes on with
+# the misses, which sign-off reports.
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) \
+              -max_utilization $::env(REPAIR_MAX_UTILIZATION) -max_buffer_percent 30} message]} {
+  puts "hold repair stopped: $message"
+}
 detailed_placement -max_displacement $::env(DETAIL_PLACE_DISPLACEMENT)
 optimize_mirroring
 check_placement -verbose

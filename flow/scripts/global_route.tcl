@@ -34,8 +34,13 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_utilization $::env(REPAIR_MAX_UTILIZATION)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(REPAIR_MAX_UTILIZATION) \
-  -max_buffer_percent 30
+# Hold repair stops at its buffer limit (RSZ-0060) where the clock tree
+# leaves hundreds of ps of skew, as at the top. The stage then goes on with
+# the misses, which sign-off reports.
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) \
+              -max_utilization $::env(REPAIR_MAX_UTILIZATION) -max_buffer_percent 30} message]} {
+  puts "hold repair stopped: $message"
+}
 global_route -start_incremental
 detailed_placement -max_displacement $::env(DETAIL_PLACE_DISPLACEMENT)
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
