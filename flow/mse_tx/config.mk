@@ -79,3 +79,11 @@ export DETAIL_PLACE_DISPLACEMENT = 2000 1000
 export REPAIR_MAX_UTILIZATION    = 70
 export MIN_ROUTING_LAYER         = M2
 export MAX_ROUTING_LAYER         = M7
+
+# ============================================================================
+# Routing
+# ============================================================================
+# Global routing left 681 overflows in M6 gcells of no capacity beside the
+# second SRAM (x = 38.2 um), on nets of the H-power read word. The detailed
+# router is left to clear them.
+export GLOBAL_ROUTE_ARGS = -allow_congestion

@@ -18,7 +18,8 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
 
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
-global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose \
+  {*}$::env(GLOBAL_ROUTE_ARGS)
 write_db $::env(BUILD_DIR)/5_0_grt.odb
 
 estimate_parasitics -global_routing
