@@ -7,9 +7,11 @@ MSE-TX Run Log
 
 Every flow run that decided something is listed below, with the stage it
 reached. Timing is at SS (0.63 V, 100 C) in the functional mode with scan
-flops, 5% OCV and 25 ps of setup uncertainty, from placement parasitics
-with ideal clocks. Hold is at the same corner. No run has reached global
-routing, so overflow, DRC and the routed figures are not available yet.
+flops, 5% OCV and 25 ps of setup uncertainty. Up to run R08 it comes from
+placement parasitics with ideal clocks and hold is at SS. From run R09 on,
+clocks are propagated, hold is at FF, and routed figures come from the
+extracted parasitics of the sign-off run, whose DRC column is the router's
+own count.
 
 .. table:: Runs
 
@@ -28,6 +30,13 @@ routing, so overflow, DRC and the routed figures are not available yet.
    R07   mse_tx     placement  -4.0       -4.0        +38.9     not run   not run   7,683  n/a
    R08   mse_frame  placement  -11.4      -208.2      +10.0     not run   not run   53,248 n/a
    R08   mse_tx     placement  -5.6       -5.6        +39.1     not run   not run   7,622  n/a
+   R09   mse_lane   tree       -92.8      -4,262.3    +1.8      not run   not run   n/a    n/a
+   R09   mse_frame  tree       -136.8     -7,267.5    +2.7      not run   not run   n/a    n/a
+   R09   mse_lane   tree       -0.3       -0.3        +7.0      not run   not run   n/a    n/a
+   R10   mse_frame  tree       -33.1      -980.6      +1.3      not run   not run   n/a    n/a
+   R11   mse_lane   routed     -12.1      -44.8       -1.2      0         0         38,521 5,028
+   R11   mse_frame  routed     -71.5      -32,068.3   -1.4      0         0         n/a    n/a
+   R12   mse_frame  routed     -71.7      -29,250     -3.5      0         0         57,343 7,469
    ===== ========== ========== ========== =========== ========= ========= ========= ====== =============
 
 2 Records
@@ -48,4 +57,8 @@ Each run that decided something has a short record.
    R06   Placement after the frame partition's timing fixes
    R07   Top level with address and write registers beside the tables
    R08   Frame partition repaired with SLVT cells, and the top on its views
+   R09   First clock trees and the late clock gate enables
+   R10   Frame partition port paths and its station banks
+   R11   Routed partitions, first sign-off runs and the ECO tries
+   R12   Frame partition's second layout
    ===== =====================================================================

@@ -31,7 +31,7 @@ mse_report_slack "global route"
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 global_route -start_incremental
 detailed_placement -max_displacement $::env(DETAIL_PLACE_DISPLACEMENT)
-global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $reports/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_utilization $::env(REPAIR_MAX_UTILIZATION)
@@ -44,7 +44,7 @@ if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) \
 }
 global_route -start_incremental
 detailed_placement -max_displacement $::env(DETAIL_PLACE_DISPLACEMENT)
-global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $reports/congestion_repair_timing.rpt
 
 check_placement -verbose
 global_connect
