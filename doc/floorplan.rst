@@ -448,3 +448,432 @@ cells stay empty in every GDS, and the top's GDS merges the partitions'.
 Each partition's views are written from its routed database and SPEF, the
 LEF and the slow Liberty in one session, the fast and typical Liberty in a
 session each.
+
+12 Physical Targets Outside Sign-Off
+====================================
+
+12.1 Scripts
+------------
+
+Sign-off does not judge the SLVT share, the starting utilization, the top's
+channel widths, the IR drop summed across the levels or the clock latency at
+the partition port registers. The project's own scripts in ``scripts/``
+measure them on each level's database (``build/flow/LEVEL/STAGE.odb``, where
+STAGE is ``final`` unless it is given). Every script prints a table and exits
+non-zero when its target is missed or when it cannot measure, and a missing
+database, SDC, Liberty or sign-off report is a failure. The clock latency
+script is a record and has no target of its own.
+
+All five are run from the repository root by
+``make -f scripts/Makefile.phys phys-checks``, which runs every check and
+fails if any of them failed. A single check is run by its target, for
+example ``make -f scripts/Makefile.phys STAGE=3_3_place channels``. Logs are
+written to ``build/phys``. The scripts and their targets are listed below.
+
+.. table:: Physical target scripts
+
+   ============================ ============= ===================================== ==================
+   Script                       Make target   Measures                              Fails when
+   ============================ ============= ===================================== ==================
+   ``report_slvt.tcl``          slvt          SLVT cells over standard cells, per   share > 28%
+                                              level and over the whole design
+   ``report_utilization.tcl``   utilization   Cell and macro area over the core,    start off target
+                                              at the floorplan and on STAGE         by > 1 point
+   ``report_channels.tcl``      channels      Width of every top channel            width > 12 um
+                                                                                    or closed
+   ``report_clock_latency.tcl`` clock-latency Clock latency and skew at port        nothing measured
+                                              registers and over the tree
+   ``report_ir_drop.py``        ir-drop       Top plus worst partition static IR    total > 3%, or a
+                                              drop, per rail                        figure is missing
+   ============================ ============= ===================================== ==================
+
+The variables below select other inputs or tighten a target. Each is read
+from the environment or from make's command line.
+
+.. table:: Variables of the physical target scripts
+
+   ==================================== ============================================== ====================
+   Variable                             Effect                                         Default
+   ==================================== ============================================== ====================
+   ``STAGE``                            Database stage of every level                  final
+   ``PHYS_DB_LEVEL``                    Database of one level                          from STAGE
+   ``PHYS_START_DB_LEVEL``              Starting database of one partition             2_1_floorplan
+   ``PHYS_SLVT_MAX_PCT``                SLVT limit in percent                          28
+   ``PHYS_START_TOLERANCE``             Allowed starting deviation in points           1
+   ``PHYS_CHANNEL_MAX_UM``              Channel limit in um                            12
+   ``LEVELS``, ``MODES``, ``CORNERS``   Sessions of the clock latency record           all
+   ``IR_OUT``                           Sign-off output folders as ``LEVEL=FOLDER``    build/signoff/LEVEL
+   ==================================== ============================================== ====================
+
+12.2 Method
+-----------
+
+The SLVT share counts standard cells whose master name ends in ``_SL``.
+Taps, fillers, decaps and macros are left out. The whole-design row counts
+the top's own cells and each partition once for every copy that the top
+places.
+
+Utilization is standard-cell area plus macro area over the core area, with
+taps, fillers and decaps left out as in the outline's sizing rule (section
+3.1). The start is read from the floorplan database, after the scan flops are
+swapped in. The synthesis column gives the netlist before scan over the same
+core, and the STAGE column is reported without a limit.
+
+A channel is a gap between neighbouring partitions in the row, or a gap that
+the top keeps free of logic with a placement blockage (the notch excepted).
+The width is taken from the boxes of the partitions, SRAMs and die edges that
+face each other across it, so a moved macro is seen even where its blockage
+stayed behind. The band between the partition row and the SRAM row holds the
+top's logic, and the area east of the row lies outside the core, so neither
+is a channel.
+
+The clock latency record opens one OpenROAD session for each level, mode and
+corner, in the order slow then fast. Each session reads that corner's
+Liberty (at the top, the partitions' views of the same corner), the database,
+the mode's SDC and propagated clocks. ``final.spef`` is read when STAGE is
+``final`` and the file exists. Otherwise the parasitics are estimated from
+global routes or from placement, and the output says so. Port registers are
+the first register behind each input other than a clock, and the last
+register ahead of each output, found over enabled timing arcs, so the mode's
+case analysis holds. A register's latency is the mean of the early and late
+arrival of the clock at its clock pin, and skew is the maximum less the
+minimum. In ``shift`` OpenSTA passes no rising edge through a clock gate
+whose test enable is held high, so behind such a gate the falling edge is
+read and its edge time is subtracted. At the top only its own registers are
+counted, because the partitions are timed as their Liberty views.
+
+The IR drop check reads each level's ``ir_drop_pct`` and its items per
+supply net from sign-off's ``report.json``, and adds the top's drop to the
+worst partition's on each rail. A level that gives no figure per rail counts
+its overall figure on every rail. The drop is not recomputed.
+
+12.3 Results on the placed databases
+------------------------------------
+
+These figures were taken while every level had only its placed database
+(``3_3_place``) and the frame partition its first clock tree database
+(``4_1_cts``, run R09). The figures below come
+from ``STAGE=3_3_place``, and for clock latency from the frame partition's
+``4_1_cts``. They are estimates on unrouted databases.
+
+The SLVT share of every level is far below the cap, as listed below.
+
+.. table:: SLVT share on 3_3_place
+
+   ============ ========== ======== ========= ========
+   Level        Cells      SLVT     Share     Result
+   ============ ========== ======== ========= ========
+   mse_lane     32,608     0        0.00%     PASS
+   mse_frame    53,248     658      1.24%     PASS
+   mse_tx       7,622      0        0.00%     PASS
+   All levels   191,302    658      0.34%     PASS
+   ============ ========== ======== ========= ========
+
+Both partitions start within 0.3 points of their targets. Placement repair
+then adds 2 to 3 points.
+
+.. table:: Partition utilization
+
+   ========= ======== ========== ========== ======== ========== ========
+   Level     Target   Core um2   Synthesis  Start    3_3_place  Result
+   ========= ======== ========== ========== ======== ========== ========
+   mse_lane  58%      7,398.2    53.4%      57.85%   60.2%      PASS
+   mse_frame 52%      15,016.2   48.2%      51.76%   55.1%      PASS
+   ========= ======== ========== ========== ======== ========== ========
+
+The top has 13 channels, all within 12 um, as listed below.
+
+.. table:: Top channels on 3_3_place
+
+   ============================================ ============ ======== ========
+   Channel                                      Kind         Width um Result
+   ============================================ ============ ======== ========
+   ``u_lane0`` to ``u_lane1``                   Row          8.424    PASS
+   ``u_lane1`` to ``u_frame``                   Row          8.208    PASS
+   ``u_frame`` to ``u_lane2``                   Row          8.208    PASS
+   ``u_lane2`` to ``u_lane3``                   Row          8.208    PASS
+   South edge to each of the five partitions    Strip        8.640    PASS
+   West edge to the salt and SSCI table         SRAM pins    11.080   PASS
+   Between neighbouring SRAMs (3 channels)      SRAM pins    10.000   PASS
+   ============================================ ============ ======== ========
+
+The frame partition's clock tree gives the latencies below, with placement
+parasitics. Its 2,752 port registers are 2,498 behind inputs and 2,025
+ahead of outputs, and the tree has 7,808 registers. In ``shift``, 1,730 of
+them are read on the falling edge.
+
+.. table:: Frame partition clock latency on 4_1_cts
+
+   ====== ====== ================ ========= ========= ========= =========
+   Mode   Corner Registers        Min ps    Mean ps   Max ps    Skew ps
+   ====== ====== ================ ========= ========= ========= =========
+   func   slow   Port registers   263.0     285.1     304.7     41.7
+   func   slow   Whole tree       263.0     286.2     318.7     55.7
+   func   fast   Port registers   152.8     169.6     184.3     31.5
+   func   fast   Whole tree       152.8     171.0     191.9     39.1
+   shift  slow   Port registers   272.6     290.9     313.1     40.6
+   shift  slow   Whole tree       272.6     288.2     318.7     46.1
+   shift  fast   Port registers   158.7     174.3     193.6     35.0
+   shift  fast   Whole tree       158.7     172.6     193.6     35.0
+   ====== ====== ================ ========= ========= ========= =========
+
+The lane and the top have no clock tree yet. Their sessions on ``3_3_place``
+complete, but the clock nets are unbuffered, so the figures (0.3 to 7.7 ns
+in the lane, 0.8 to 15.6 ns at the top) describe no tree and are not listed.
+
+No sign-off report with an IR figure exists yet, so ``ir-drop`` fails on the
+missing ``build/signoff/LEVEL/report.json`` of every level.
+
+12.4 Checks on Bad Inputs
+-------------------------
+
+Each script was run once on a bad input and failed with a non-zero exit, as
+listed below. The inputs were written under ``build/phys`` and are not part
+of the repository.
+
+.. table:: Failures on bad inputs
+
+   ======================== ================================================ ==========================
+   Script                   Input                                            Result
+   ======================== ================================================ ==========================
+   report_slvt.tcl          Frame partition database with a third of its     mse_frame 34.16%, FAIL
+                            cells swapped to their SLVT masters
+   report_utilization.tcl   Lane floorplan database with every tenth logic   start 54.27%, FAIL
+                            cell removed
+   report_utilization.tcl   ``PHYS_START_TOLERANCE=0.1``                     lane off by 0.15, FAIL
+   report_channels.tcl      Top database with ``u_lane3`` moved 6 um east    ``u_lane2`` to ``u_lane3``
+                                                                             14.208 um, FAIL
+   report_clock_latency.tcl Frame partition database with every register     no port register
+                            clock pin disconnected                           measured, FAIL
+   report_clock_latency.tcl Default STAGE, and a mode with no SDC            missing file, FAIL
+   report_ir_drop.py        Reports with top 1.9% and lane 1.3% on VDD       VDD 3.2%, FAIL
+   report_ir_drop.py        Frame report without ``ir_drop_pct``             missing figure, FAIL
+   ======================== ================================================ ==========================
+
+13 Flat Timing
+==============
+
+13.1 Method
+-----------
+
+The top is timed flat across both levels by ``scripts/flat_timing.sh``,
+which runs ``scripts/flat_timing.tcl`` in one OpenSTA session for each
+corner (slow, fast) and mode (``func``, ``shift``). A session reads the
+corner's cell Liberty and the SRAMs' typical Liberty, reads the netlists of
+the three levels and links ``mse_tx``, whose netlist instantiates
+``u_frame`` once and ``u_lane0`` to ``u_lane3``. The slow corner reads the
+SS Liberty and the fast corner the FF Liberty. SLVT is read beside LVT and
+RVT because the frame partition's placement uses it.
+
+The top's SPEF is read for the top. Each partition's SPEF is written by the
+partition's own run and names its nets without the instance path, so it is
+read once for every instance with ``read_spef -path``. OpenSTA joins the
+segments of a net that crosses a partition port into one network. On
+``bc_west_key[5]`` from the frame partition to ``u_lane1`` the driver sees
+2.266 fF of wire, the sum of its three segments (0.417, 1.435 and
+0.414 fF).
+
+The top's SDC of the mode is read unchanged. It names only top ports and
+leaf pins, so it must read without a warning in the flat design. Its port
+budgets count from the mean clock arrival over every register of the flat
+design. The SDC derates only the top's SRAMs, so the session gives the
+frame partition's two SRAMs the 10% derate that their own SDC gives them.
+Clocks are propagated. The SPEF is read before the SDC, which measures the
+mean arrival, and again after it, because OpenSTA times a set_load that
+follows a SPEF with stale parasitics.
+
+Every required time is searched (``sta::find_requireds``) before the first
+slack query. Without it the installed OpenSTA gave 90.2 ps or 58.4 ps of
+setup WNS for the same session on the placed netlists, and pin slacks
+differed by up to 100 ps between runs. With it, repeated runs give the
+same figures, and each session also checks ``worst_slack`` against the
+worst enumerated path.
+
+13.2 Checks
+-----------
+
+A session fails on any of the conditions below, and the command then exits
+with status 1.
+
+.. table:: Failure conditions of a flat session
+
+   ====================== ======================================================
+   Condition              Test
+   ====================== ======================================================
+   Missing file           A netlist, SPEF, SDC or Liberty file is not readable
+   Unread parasitics      A SPEF fails to read, or a driver of a loaded net has
+                          no parasitics
+   SDC warning            ``read_sdc`` prints a warning or an error
+   Cell without Liberty   A connected instance has no timing view
+   Negative slack         Setup or hold WNS is below 0 in any path group
+   Inconsistent slack     ``worst_slack`` and the worst enumerated path differ
+                          by more than 0.05 ps
+   Untimed crossing       A bus group has no timed path for setup or hold
+   ====================== ======================================================
+
+The share of annotated drivers is reported in every session. Drivers whose
+nets have no load (a spare tie cell, an unused SRAM output) receive no
+parasitics from extraction and are not counted as failures. Taps and
+fillers have no Liberty and no signal pins, so they are not counted as
+cells without Liberty.
+
+13.3 Bus Crossings
+------------------
+
+Every partition port whose name starts with a bus prefix is grouped by
+that prefix and by the two sides that its signal joins, where a side is a
+partition or the top. Buffers and inverters at the top are walked through,
+so a repeated hop still joins its two partitions. A port into a partition is
+timed at its loads inside the partition, and a port out of a partition at
+the loads that it reaches at the top. A hop between two partitions is
+timed at the receiving partition's input. Inputs tied to a constant (the
+chain ends of lanes 0 and 3) and open outputs form no group. The placed
+netlists give the groups below.
+
+.. table:: Bus groups of the flat design
+
+   ========== ============================================== ==============
+   Bus        Joins                                          Ports per join
+   ========== ============================================== ==============
+   ``bc``     top to frame, frame to lanes 1 and 2,          866
+              lane 1 to lane 0, lane 2 to lane 3
+   ``blk``    frame to lanes 1 and 2, lane 1 to lane 0,      146
+              lane 2 to lane 3
+   ``ct``     lane 0 to lane 1, lane 3 to lane 2             142
+   ``ct``     lanes 1 and 2 to frame                         141
+   ``ph``     lane 0 to lane 1, lane 3 to lane 2             132
+   ``ph``     lanes 1 and 2 to frame                         130
+   ``cfg``    top to frame                                   77
+   ``cfg``    frame to top                                   34
+   ``ctx``    frame to top                                   74
+   ``s_axis`` top to frame                                   46
+   ``s_axis`` frame to top (``s_axis_tready``)               1
+   ``m_axis`` frame to top                                   39
+   ``m_axis`` top to frame (``m_axis_tready``)               1
+   ``rst_n``  top to each partition                          1
+   ``scan``   top to each partition, and back                2 (lane),
+                                                             4 (frame)
+   ========== ============================================== ==============
+
+13.4 Command
+------------
+
+The command is run from the project's root. Without settings it times the
+final netlists with extracted parasitics and propagated clocks:
+
+.. code-block:: sh
+
+   scripts/flat_timing.sh
+
+Before routing it runs on the placed netlists without parasitics:
+
+.. code-block:: sh
+
+   FLAT_NETLIST=3_3_place FLAT_PARASITICS=none scripts/flat_timing.sh
+
+Without parasitics the clocks are ideal, because a placed netlist has no
+clock tree. Every such session prints an ``ESTIMATE`` line, and its row in
+the summary is marked as an estimate. The settings are listed below.
+
+.. table:: Settings of the flat timing command
+
+   =================== ================================= ===========================
+   Variable            Default                           Use
+   =================== ================================= ===========================
+   ``FLAT_NETLIST``    ``final``                         Netlist and SPEF name in
+                                                         each level's folder
+   ``FLAT_PARASITICS`` ``spef``                          ``none`` reads no SPEF
+   ``FLAT_CLOCKS``     ``propagated``, or ``ideal``      ``propagated`` or
+                       without parasitics                ``ideal``
+   ``FLAT_ROOT``       ``build/flow``                    Folder of the level folders
+   ``FLAT_SDC``        ``constraints/mse_tx_MODE.sdc``   Constraints of the top
+   ``FLAT_CORNERS``    ``slow fast``                     Corners to run
+   ``FLAT_MODES``      ``func shift``                    Modes to run
+   ``FLAT_OUT``        ``build/flat``                    Output folder
+   =================== ================================= ===========================
+
+The output folder holds ``summary.txt`` (WNS, TNS, hold WNS, annotated
+share and failures of every session, and the worst setup and hold slack of
+every bus group) and a folder for each corner and mode with the session's
+log, its worst paths (``paths.rpt``) and its bus groups with the worst port
+of each (``buses.rpt``).
+
+13.5 Results Before Routing
+---------------------------
+
+The final netlists and SPEF do not exist yet, so there is no flat figure
+with extracted parasitics. The command was run on a copy of the placed
+netlists of the three levels, taken while the partitions were being
+rebuilt, so the top's netlist had been placed against earlier partition
+views. All figures below are estimates with ideal clocks, and paths through
+SRAMs rest on typical-only views.
+
+Without parasitics, the sessions gave the figures below.
+
+.. table:: Flat timing of the placed netlists without parasitics (ps)
+
+   ====== ====== ========= ========= ======== ================================
+   Corner Mode   Setup WNS Setup TNS Hold WNS Result
+   ====== ====== ========= ========= ======== ================================
+   slow   func   58.4      0.0       19.1     pass
+   slow   shift  549.5     0.0       19.1     fail, untimed crossings
+   fast   func   240.9     0.0       -18.9    fail, negative hold slack
+   fast   shift  705.2     0.0       -18.9    fail, negative hold slack and
+                                              untimed crossings
+   ====== ====== ========= ========= ======== ================================
+
+To try the SPEF path before routing, each level's placed database was given
+placement parasitics (``estimate_parasitics -placement -spef_file``), and
+these were read as the final SPEF would be. Every loaded driver was
+annotated (99.99% of 192,603 drivers, the rest unloaded). The sessions gave
+the figures below.
+
+.. table:: Flat timing with placement parasitics (ps)
+
+   ====== ====== ========= ========= ======== ================================
+   Corner Mode   Setup WNS Setup TNS Hold WNS Result
+   ====== ====== ========= ========= ======== ================================
+   slow   func   -222.4    -616,909  39.0     fail, negative setup slack
+   slow   shift  101.5     0.0       39.0     fail, untimed crossings
+   fast   func   116.8     0.0       4.0      pass
+   fast   shift  388.7     0.0       4.0      fail, untimed crossings
+   ====== ====== ========= ========= ======== ================================
+
+The worst setup path at slow ``func`` lies inside the frame partition
+(``u_lookup/record_tci[14]``, -222.4 ps). The bus groups with negative setup
+slack at slow ``func`` are listed below. The chain hops have 260 to 536 ps
+of setup slack. At the fast corner the scan inputs have the least hold
+slack (13.9 ps into the frame partition, 15.9 ps into the lanes), and every
+other bus group has at least 42 ps.
+
+.. table:: Bus groups with negative setup slack, placement parasitics, slow func
+
+   ========== ============= ========== ======================================
+   Bus        Join          Setup (ps) Worst port
+   ========== ============= ========== ======================================
+   ``rst_n``  top to lane 0 -214.6     ``u_lane0/rst_n``
+   ``rst_n``  top to lane 1 -203.8     ``u_lane1/rst_n``
+   ``ctx``    frame to top  -139.8     ``u_frame/ctx_valid``
+   ``s_axis`` top to frame  -41.4      ``u_frame/s_axis_tvalid``
+   ``s_axis`` frame to top  -21.5      ``u_frame/s_axis_tready``
+   ========== ============= ========== ======================================
+
+The reset is the flat view's own finding. The top drives ``rst_n`` of
+``u_frame``, ``u_lane0`` and ``u_lane1`` and its own ``core_rst_n``
+register from one BUFx2 (``place3927``, 49 fF, 394 ps slew), and the lane's
+port buffer then drives 46 fF inside the lane, which takes 454 ps. Neither level sees this alone, because each
+times the other through a Liberty view. The negative hold slack without
+parasitics lies at the address pins of the top's H-power SRAM (50 ps
+library hold, before hold repair), and placement wires lift it to 4.0 ps.
+
+13.6 Limits
+-----------
+
+Propagated clocks, the mean clock arrival on a built tree and the final
+SPEF have not been tried, because no level has been routed. In ``shift``
+the ``scan_out`` crossings of the lanes are untimed and fail. Their last
+chain flops are clocked through clock gates whose test enable is high
+(``u_lane0/u_context/g_slot[0].u_icg``), and OpenSTA passes no rising edge
+through such a gate (see *MSE-TX Floorplan and
+Clocking Notes*, section 7.2). The mean clock arrival in ``sta`` counts
+the SRAMs' clock pins, which an ``openroad`` session leaves out.
