@@ -37,6 +37,9 @@ own count.
    R11   mse_lane   routed     -12.1      -44.8       -1.2      0         0         38,521 5,028
    R11   mse_frame  routed     -71.5      -32,068.3   -1.4      0         0         n/a    n/a
    R12   mse_frame  routed     -71.7      -29,250     -3.5      0         0         57,343 7,469
+   R13   mse_tx     placement  -144.0     -209.8      n/a       not run   not run   n/a    n/a
+   R13   mse_tx     tree       -89.4      n/a         -234.9    not run   not run   n/a    n/a
+   R13   mse_tx     global     -332.3     -21,613.4   -297.2    681       not run   n/a    n/a
    ===== ========== ========== ========== =========== ========= ========= ========= ====== =============
 
 2 Records
@@ -61,4 +64,5 @@ Each run that decided something has a short record.
    R10   Frame partition port paths and its station banks
    R11   Routed partitions, first sign-off runs and the ECO tries
    R12   Frame partition's second layout
+   R13   Top level, first tree and global routing
    ===== =====================================================================

@@ -1,0 +1,52 @@
+==========================================
+Run R13: Top Level, First Tree and Routing
+==========================================
+
+1 Run
+=====
+
+The top was placed against the routed partitions' views (the lane of run
+R11 and the frame partition of run R12) and taken into the clock tree and
+global routing. The partitions' clock pins are sinks whose insertion delay
+their views give, and the SRAMs' clock pins were joined to the nearest
+ungated leaf after the tree.
+
+2 Findings
+==========
+
+Placement already missed by 144 ps, from the register core's data register
+to the table address registers beside the SRAMs, through a BUFx2 that drove
+41.5 fF with 343 ps of slew. After the tree the top's registers were spread
+far apart, as listed below (slow corner, placement parasitics).
+
+.. table:: Top clock latency by branch after the tree
+
+   ====================================== ======== ========== ===========
+   Branch                                 Flops    Mean (ps)  Range (ps)
+   ====================================== ======== ========== ===========
+   ``clk``, ungated                       348      688.8      357 to 874
+   ``clk``, broadcast register gate       865      622.6      612 to 636
+   ``clk``, staging word gates            16 x 32  606 to 689 n/a
+   ``mgmt_clk``                           91       350.8      343 to 373
+   ====================================== ======== ========== ===========
+
+Hold at the SRAMs' write data inputs then missed by 235 ps after the tree,
+and hold repair stopped at its buffer limit (RSZ-0060) after 5,644 buffers;
+the stage now goes on past that limit. Setup after repair was -89 ps, the
+worst at the frame input pin of the frame partition. Global routing left
+681 overflows in M6 gcells of no capacity beside the second SRAM (x =
+38.2 um), on nets of the H-power read word, and stopped (GRT-0116), so the
+top now lets the detailed router clear them. Its repair after global
+routing found 762 hold endpoints, the worst -353 ps, again at the SRAM
+write data.
+
+3 Cause and next step
+=====================
+
+The tree builder balanced the top's registers against the partitions'
+insertion delay of about 280 ps with long delay chains, but not its gated
+branches or the SRAMs that were joined after, so the top's own skew is
+several hundred picoseconds. Buffers cannot repair such a hold miss. The
+next top run needs its SRAMs and clock gates placed on the balanced tree,
+and a tree built with the partitions' pins reached early by their
+insertion delay in a way that keeps the top's own branches together.
