@@ -24,8 +24,10 @@ export CAP_MARGIN  ?= 0
 # default; M2 keeps more for pin access.
 export ROUTING_ADJUSTMENT ?= M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 
-# Extra global route options of a level
+# Extra global route options of a level, and whether hold is repaired on
+# global route parasitics
 export GLOBAL_ROUTE_ARGS ?=
+export ROUTE_HOLD_REPAIR ?= 1
 
 # Cells without a layout of their own in the kit: the SRAMs.
 export GDS_ALLOW_EMPTY = fake.*

@@ -87,3 +87,8 @@ export MAX_ROUTING_LAYER         = M7
 # second SRAM (x = 38.2 um), on nets of the H-power read word. The detailed
 # router is left to clear them.
 export GLOBAL_ROUTE_ARGS = -allow_congestion
+
+# Hold repair on global route parasitics ran over 15 minutes without a
+# step at the SRAMs' write data, whose 353 ps misses come from the tree's
+# skew (run R13), so the top leaves it out.
+export ROUTE_HOLD_REPAIR = 0

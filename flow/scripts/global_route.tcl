@@ -37,8 +37,10 @@ estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_utilization $::env(REPAIR_MAX_UTILIZATION)
 # Hold repair stops at its buffer limit (RSZ-0060) where the clock tree
 # leaves hundreds of ps of skew, as at the top. The stage then goes on with
-# the misses, which sign-off reports.
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) \
+# the misses, which sign-off reports. A level whose hold misses come from
+# its tree can leave this repair out.
+if {$::env(ROUTE_HOLD_REPAIR) &&
+    [catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) \
               -max_utilization $::env(REPAIR_MAX_UTILIZATION) -max_buffer_percent 30} message]} {
   puts "hold repair stopped: $message"
 }
