@@ -1,0 +1,131 @@
+==================
+MSE-TX Bus Plan
+==================
+
+1 Buses
+=======
+
+MSE-TX has one top level, one frame partition (``u_frame``) and four copies
+of the cipher lane (``u_lane0`` to ``u_lane3``) in a row along the south leg
+of the L: lanes 1 and 0 to the west of the frame partition, lanes 2 and 3 to
+the east. The lane buses run as two chains from the frame partition, one
+westward through lanes 1 and 0 and one eastward through lanes 2 and 3, so
+every chain hop crosses one 8 um channel between facing pins. The band
+buses run between the frame partition's north edge and the top's logic and
+SRAMs in the band above the row.
+
+Every bus is registered at both of its ends. A lane passes the broadcast
+and the block bus on to its far neighbour through its own input station, and
+merges its own results into the return buses at its output station, so the
+lane's chain ports are deliberate, registered feedthroughs that exist on all
+four copies. The top ties off the unused ends of lanes 0 and 3. The buses
+are listed below.
+
+.. list-table:: Inter-partition buses
+   :header-rows: 1
+   :widths: 10 10 8 24 34 14
+
+   * - Bus
+     - Prefix
+     - Width
+     - Path
+     - Stations
+     - Pins
+   * - Broadcast
+     - ``bc_``
+     - 866
+     - top, frame, lanes 1 and 0, lanes 2 and 3
+     - top register, one bank at each chain edge of the frame partition, each lane
+     - M5 and M3 in, M4 and M6
+   * - Blocks
+     - ``blk_``
+     - 146
+     - frame, lanes 1 and 0, lanes 2 and 3
+     - frame output register, each lane's input station
+     - M4, M6
+   * - Results
+     - ``ct_``
+     - 142
+     - lanes 0 and 1, lanes 3 and 2, frame
+     - each lane's output station, frame input register
+     - M4, M6
+   * - Hashes
+     - ``ph_``
+     - 132
+     - lanes 0 and 1, lanes 3 and 2, frame
+     - each lane's output station, frame input register
+     - M4, M6
+   * - Context
+     - ``ctx_``
+     - 74
+     - frame to top
+     - frame lookup register, top table address registers
+     - M5, M3
+   * - Registers
+     - ``cfg_``
+     - 77 and 34
+     - top to frame and back
+     - top register core, frame lookup registers
+     - M5, M3
+   * - Frame in
+     - ``s_axis_``
+     - 46 and 1
+     - top's west edge to frame
+     - frame input register and ready register
+     - M5, M3
+   * - Frame out
+     - ``m_axis_``
+     - 39 and 1
+     - frame to the notch's edge
+     - frame output register
+     - M5, M3
+
+Chain pins alternate between M4 and M6 in one slot order on every
+partition, so each pin faces its partner across the channel at the same
+height and the top joins them with straight wires. The frame partition's
+north pins alternate between M5 and M3. The top routes its signals on M2 to
+M7, and its register port wires rise from the south edge on M7 over the
+partitions. The partitions' port budgets are derived in section 8 of the
+Floorplan and Clocking Notes.
+
+2 Repeaters and Crossings
+=========================
+
+No bus has a feedthrough in a partition other than the lane's registered
+chain stations, so no lane port exists only to pass a wire. Inside a
+partition, repair buffers each bus between its pins and its station
+registers. The frame partition's broadcast inputs each feed both station
+banks, 93 um apart, and in the second frame layout (run R12) they still
+reached the banks through the one port buffer at their pin, with up to
+513 ps of slew, which is the partition's worst miss. At the top, the chain
+hops are straight wires across the channels, and the band buses are
+buffered by the top's repair.
+
+``scripts/report_buses.tcl`` reports, for each bus, the top's nets and
+repeaters and the routed length on each layer, and ``scripts/flat_timing.sh``
+gives each bus's worst setup and hold slack across the hierarchy with the
+levels' extracted parasitics. On the placed top of run R08, before the
+partitions were routed, the top held 1,161 repeaters on the broadcast bus,
+81 on the register bus, 47 on the frame input and 40 on the frame output,
+and none on the lane chains.
+
+3 Post-Route Slack
+==================
+
+The flat post-route slack of each bus waits for the routed top (run R13
+had not reached detailed routing). The partition-level port slacks of the
+routed partitions are given below, at SS in ``func``, from their sign-off
+runs against the budgets of the Floorplan and Clocking Notes.
+
+.. table:: Worst partition port paths, routed
+
+   ============ =================================== ============= ============
+   Partition    Ports                               Slack (ps)    Run
+   ============ =================================== ============= ============
+   mse_lane     every port                          met           R11
+   mse_frame    ``bc_in_`` to the station banks     -71.7         R12
+   mse_frame    ``s_axis_tkeep`` to the ready       -41.1         R12
+                decision
+   mse_frame    ``ctx_pn`` outputs                  -24.6         R12
+   mse_frame    ``cfg_wdata`` inputs                -22.6         R12
+   ============ =================================== ============= ============
