@@ -40,6 +40,21 @@ top now lets the detailed router clear them. Its repair after global
 routing found 762 hold endpoints, the worst -353 ps, again at the SRAM
 write data.
 
+After those overflows were let through and hold repair on global route
+parasitics was left out (it ran over 15 minutes without a step), the
+repair after global routing ended at -352 ps of setup and hold, and
+detailed routing stopped at pin access:
+
+.. code-block:: text
+
+   [ERROR DRT-0073] No access point for u_lane1/clk (mse_lane).
+
+The lane's clock pin is a 24 by 84 nm M5 shape on its south edge, at x =
+96.6 um on lane 1 (mirrored). The same pin routed on the other lanes, so
+the cause lies in what the top places or draws beside lane 1's pin, which
+was not found in this run. The top therefore has no routed database, GDS or
+sign-off run yet.
+
 3 Cause and next step
 =====================
 

@@ -40,6 +40,7 @@ own count.
    R13   mse_tx     placement  -144.0     -209.8      n/a       not run   not run   n/a    n/a
    R13   mse_tx     tree       -89.4      n/a         -234.9    not run   not run   n/a    n/a
    R13   mse_tx     global     -332.3     -21,613.4   -297.2    681       not run   n/a    n/a
+   R13   mse_tx     global     -352.0     -24,999.6   -352.9    681       stopped   n/a    n/a
    ===== ========== ========== ========== =========== ========= ========= ========= ====== =============
 
 2 Records

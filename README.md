@@ -21,11 +21,12 @@ Flops are red, logic green, buffers orange, partitions and SRAMs blue.
 The design is not signed off. The partitions have been taken from synthesis
 to GDS and through the sign-off command with every check, and their misses
 stand in `signoff/pending` with their figures. The top's first layout run
-was still in global routing when these figures were taken, so the top has
-no routed figure and no sign-off run yet. The RTL is not frozen, because the
-routed frame partition still calls for changes (see Open).
+stopped in detailed routing at a pin access error on one lane's clock pin
+(run R13), so the top has no routed figure, GDS or sign-off run yet. The
+RTL is not frozen, because the routed frame partition still calls for
+changes (see Open).
 
-The figures below come from commit 7997e57 and the sign-off runs made on it
+The partitions' figures below come from commit 7997e57 and the sign-off runs made on it
 (`runs/signoff.csv`). The lane's and the frame partition's layouts were
 built from the RTL before each level's last checks-only change, a flag that
 keeps RTL assertions quiet until the first reset and that synthesis
@@ -62,11 +63,12 @@ flat timing scripts, and CI with coverage.
 
 Open:
 
-- The top's first layout run had not reached detailed routing. Its tree
-  left the top's registers between 357 and 874 ps of latency against the
-  partitions' insertion delay, hold repair at the SRAMs' write data stopped
-  at its buffer limit, and global routing left 681 overflows beside the
-  second SRAM (run R13).
+- The top's first layout run stopped in detailed routing with DRT-0073 (no
+  access point for `u_lane1/clk`). Before that, its tree left the top's
+  registers between 357 and 874 ps of latency against the partitions'
+  insertion delay, hold at the SRAMs' write data missed by up to 353 ps,
+  setup by 352 ps, and global routing left 681 overflows beside the second
+  SRAM (run R13).
 - The frame partition misses setup by 72 ps: each broadcast input feeds both
   station banks through one port buffer that repair does not split (slew up
   to 513 ps), the frame input's ready decision misses by 41 ps, and the
