@@ -26,8 +26,10 @@ stopped in detailed routing at a pin access error on one lane's clock pin
 RTL is not frozen, because the routed frame partition still calls for
 changes (see Open).
 
-The partitions' figures below come from commit 7997e57 and the sign-off runs made on it
-(`runs/signoff.csv`). The lane's and the frame partition's layouts were
+The partitions' figures below come from the sign-off runs made at commit
+123880b (`runs/signoff.csv`). The commits since change the top's flow
+settings, documents, and stage scripts only in ways that leave the
+partitions' stages as they ran. The lane's and the frame partition's layouts were
 built from the RTL before each level's last checks-only change, a flag that
 keeps RTL assertions quiet until the first reset and that synthesis
 removes. Each row names the run that made its figure (records in `runs/`).
