@@ -48,8 +48,8 @@ removes. Each row names the run that made its figure (records in `runs/`).
 | DRC, LVS, routing | clean | clean on both partitions (DRC 0, LVS 7 of 7, router 0) | R11, R12 |
 | Clock slew at typical | at most 60 ps | lane 43.8 ps, frame 56.3 ps | R11, R12 |
 | Slew, electrical | Liberty's limits | lane clean; frame 94 pins up to 513 ps over 320 ps | R12 |
-| SLVT share | at most 28% | lane 0%, frame 1.2% (placed); routed not yet measured | `make -f scripts/Makefile.phys slvt` |
-| Starting utilization | lane 58%, frame 52% | 57.9%, 51.8% | `make -f scripts/Makefile.phys utilization` |
+| SLVT share | at most 28% | lane 0%, frame 2.1% (routed), top 0% (global route), 0.5% in all | `make -f scripts/Makefile.phys slvt` |
+| Starting utilization | lane 58%, frame 52% | 57.9%, 52.0% (68.0% and 58.6% routed) | `make -f scripts/Makefile.phys utilization` |
 | Top channels | at most 12 um | 8.2 to 11.1 um (placed top) | `make -f scripts/Makefile.phys channels` |
 | Coverage, lines and branches | 90% | lane 96.5% and 99.2%, frame 100% and 99.8%, top 98.9% and 99.6% | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 in control | lane 26 and 15, frame 29 and 17, top 29 and 19 | sign-off `mutants` |
