@@ -36,9 +36,9 @@ removes. Each row names the run that made its figure (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained workload | 1000 permille | 1000 (RTL and placed netlists) | testbench `test=workload`, `make -C sim latency` |
+| Throughput, sustained workload | 1000 permille | 1000 (RTL, and the routed partitions' netlists) | testbench `test=workload`, `make -C sim latency` |
 | Input stall beyond inserted beats | 0 cycles | 0 | testbench `test=workload` |
-| Worst beat latency | at most 32 cycles | 31 on the RTL and on the placed netlists; not yet measured on the routed top | testbench, `make -C sim latency` |
+| Worst beat latency | at most 32 cycles | 31 on the RTL, and on the routed partitions' netlists with the placed top's netlist; not yet on a routed top | testbench, `make -C sim latency` |
 | Setup at SS, routed, lane | no negative slack | -12.1 ps on 10 AES round endpoints | R11, sign-off |
 | Hold at FF, routed, lane | no negative slack | -1.2 ps on 2 scan links | R11, sign-off |
 | Setup at SS, routed, frame partition | no negative slack | -71.7 ps, 1,565 endpoints | R12, sign-off |
