@@ -49,11 +49,13 @@ detailed routing stopped at pin access:
 
    [ERROR DRT-0073] No access point for u_lane1/clk (mse_lane).
 
-The lane's clock pin is a 24 by 84 nm M5 shape on its south edge, at x =
-96.6 um on lane 1 (mirrored). The same pin routed on the other lanes, so
-the cause lies in what the top places or draws beside lane 1's pin, which
-was not found in this run. The top therefore has no routed database, GDS or
-sign-off run yet.
+The lane's clock pin is a 24 nm wide M5 shape on its south edge. On the
+M5 track pitch of 48 nm, the pin of lanes 0, 2 and 3 and of the frame
+partition lies on a track (x = 42.384, 215.712, 269.712 and 112.080 um are
+whole multiples of 0.048 um), but lane 1's lies half a pitch off (x =
+96.600 um), so no track reaches it. The top's floorplan must put every
+partition's origin on the track grid of its pin layers. The top therefore
+has no routed database, GDS or sign-off run yet.
 
 3 Cause and next step
 =====================

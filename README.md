@@ -66,7 +66,9 @@ flat timing scripts, and CI with coverage.
 Open:
 
 - The top's first layout run stopped in detailed routing with DRT-0073 (no
-  access point for `u_lane1/clk`). Before that, its tree left the top's
+  access point for `u_lane1/clk`): lane 1 stands half an M5 track pitch off
+  the grid that its 24 nm pin needs, so the top's floorplan must snap the
+  partitions to their pin layers' tracks. Before that, its tree left the top's
   registers between 357 and 874 ps of latency against the partitions'
   insertion delay, hold at the SRAMs' write data missed by up to 353 ps,
   setup by 352 ps, and global routing left 681 overflows beside the second
