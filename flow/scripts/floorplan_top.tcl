@@ -60,12 +60,49 @@ set lanes [lsort -dictionary $lanes]
 set row [concat [lrange $lanes 0 1] $frames [lrange $lanes 2 3]]
 set orientations {MY MY R0 R0 R0}
 
+# Every pin on a vertical layer must have one of the top's tracks on that
+# layer near its middle, or the router finds no access to it (DRT-0073 on a
+# lane's 24 nm clock pin half a pitch off). Each partition is moved east by the
+# smallest step, up to the 144 nm that the M3 and M5 pitches share, that
+# puts all such pins on their tracks.
+proc pins_on_tracks {inst shift} {
+  set block [ord::get_db_block]
+  foreach iterm [$inst getITerms] {
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set layer [$shape getTechLayer]
+        if {$layer eq "NULL" || [$layer getDirection] ne "VERTICAL"} continue
+        set grid [$block findTrackGrid $layer]
+        if {$grid eq "NULL"} continue
+        lassign [$grid getGridPatternX 0] origin count step
+        set box [$iterm getBBox]
+        set center [expr {([$box xMin] + [$box xMax]) / 2.0 + $shift}]
+        set reach [expr {([$box xMax] - [$box xMin]) / 4.0}]
+        set first [expr {int(ceil(($center - $reach - $origin) / double($step)))}]
+        if {$origin + $first * $step > $center + $reach} {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}
+
 set channel $::env(CHANNEL_WIDTH)
 set x $::env(ROW_START)
 foreach name $row orientation $orientations {
   set inst [$block findInst $name]
   set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
   place_macro -macro_name $name -location [list $x $strip] -orientation $orientation -exact
+  for {set shift 0} {$shift < 144} {incr shift} {
+    if {[pins_on_tracks $inst $shift]} break
+  }
+  if {$shift == 144} {
+    error "floorplan: no position puts the pins of $name on their tracks"
+  }
+  lassign [$inst getLocation] origin_x origin_y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$origin_x + $shift}] $origin_y
   $inst setPlacementStatus FIRM
   set x [expr {ceil(($x + $width + $channel) / 0.432) * 0.432}]
 }
