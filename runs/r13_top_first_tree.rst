@@ -49,13 +49,28 @@ detailed routing stopped at pin access:
 
    [ERROR DRT-0073] No access point for u_lane1/clk (mse_lane).
 
-The lane's clock pin is a 24 nm wide M5 shape on its south edge. On the
-M5 track pitch of 48 nm, the pin of lanes 0, 2 and 3 and of the frame
-partition lies on a track (x = 42.384, 215.712, 269.712 and 112.080 um are
-whole multiples of 0.048 um), but lane 1's lies half a pitch off (x =
-96.600 um), so no track reaches it. The top's floorplan must put every
-partition's origin on the track grid of its pin layers. The top therefore
-has no routed database, GDS or sign-off run yet.
+The lane's clock pin is a 24 nm wide M5 shape on its south edge. The top's
+M5 tracks start at 12 nm with a 48 nm pitch. A track runs through the
+middle of the pin on lanes 0, 2 and 3 and on the frame partition, but on
+lane 1 (x = 96.600 to 96.624 um) the nearest tracks passed just outside
+it. The top's floorplan now moves each partition east by the smallest step
+that puts a track near the middle of all its M3 and M5 pins (lane 1 by
+18 nm), and the top was run again from placement.
+
+.. table:: Second top run
+
+   ================= ============ ============ =================================
+   Stage             Setup (ps)   Hold (ps)    Note
+   ================= ============ ============ =================================
+   Placement         -17.3        n/a          TNS -45 ps
+   Tree, repaired    -74.9        -6.1         3,221 hold buffers
+   Global route      -297.5       -93.9        no overflow, after repair
+   Detailed route    stopped      stopped      DRT-0073 on ``u_lane1/clk``
+   ================= ============ ============ =================================
+
+The same error stopped detailed routing again, with the pin now centred on
+a track, so the track grid was not its only cause, and the cause is not
+found yet. The top therefore has no routed database, GDS or sign-off run.
 
 3 Cause and next step
 =====================

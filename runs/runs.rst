@@ -41,6 +41,9 @@ own count.
    R13   mse_tx     tree       -89.4      n/a         -234.9    not run   not run   n/a    n/a
    R13   mse_tx     global     -332.3     -21,613.4   -297.2    681       not run   n/a    n/a
    R13   mse_tx     global     -352.0     -24,999.6   -352.9    681       stopped   n/a    n/a
+   R13   mse_tx     placement  -17.3      -45.0       n/a       not run   not run   n/a    n/a
+   R13   mse_tx     tree       -74.9      -255.0      -6.1      not run   not run   n/a    n/a
+   R13   mse_tx     global     -297.5     -1,499.2    -93.9     0         stopped   n/a    n/a
    ===== ========== ========== ========== =========== ========= ========= ========= ====== =============
 
 2 Records

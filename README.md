@@ -21,8 +21,9 @@ Flops are red, logic green, buffers orange, partitions and SRAMs blue.
 The design is not signed off. The partitions have been taken from synthesis
 to GDS and through the sign-off command with every check, and their misses
 stand in `signoff/pending` with their figures. The top's first layout run
-stopped in detailed routing at a pin access error on one lane's clock pin
-(run R13), so the top has no routed figure, GDS or sign-off run yet. The
+stopped twice in detailed routing at a pin access error on one lane's
+clock pin (run R13), so the top has no routed figure, GDS or sign-off run
+yet. The
 RTL is not frozen, because the routed frame partition still calls for
 changes (see Open).
 
@@ -65,10 +66,11 @@ flat timing scripts, and CI with coverage.
 
 Open:
 
-- The top's first layout run stopped in detailed routing with DRT-0073 (no
-  access point for `u_lane1/clk`): lane 1 stands half an M5 track pitch off
-  the grid that its 24 nm pin needs, so the top's floorplan must snap the
-  partitions to their pin layers' tracks. Before that, its tree left the top's
+- The top's layout stopped in detailed routing with DRT-0073 (no access
+  point for `u_lane1/clk`), twice: the second run, with every partition's
+  M3 and M5 pins moved onto the top's tracks, reached global routing with
+  no overflow (setup -297.5 ps, hold -93.9 ps) and stopped on the same pin,
+  whose cause is not found. In the first run, its tree left the top's
   registers between 357 and 874 ps of latency against the partitions'
   insertion delay, hold at the SRAMs' write data missed by up to 353 ps,
   setup by 352 ps, and global routing left 681 overflows beside the second
