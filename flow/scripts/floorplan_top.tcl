@@ -76,10 +76,8 @@ proc pins_on_tracks {inst shift} {
         if {$grid eq "NULL"} continue
         lassign [$grid getGridPatternX 0] origin count step
         set box [$iterm getBBox]
-        set center [expr {([$box xMin] + [$box xMax]) / 2.0 + $shift}]
-        set reach [expr {([$box xMax] - [$box xMin]) / 4.0}]
-        set first [expr {int(ceil(($center - $reach - $origin) / double($step)))}]
-        if {$origin + $first * $step > $center + $reach} {
+        set center [expr {([$box xMin] + [$box xMax]) / 2 + $shift}]
+        if {($center - $origin) % $step != 0} {
           return 0
         }
       }
