@@ -68,9 +68,28 @@ that puts a track near the middle of all its M3 and M5 pins (lane 1 by
    Detailed route    stopped      stopped      DRT-0073 on ``u_lane1/clk``
    ================= ============ ============ =================================
 
-The same error stopped detailed routing again, with the pin now centred on
-a track, so the track grid was not its only cause, and the cause is not
-found yet. The top therefore has no routed database, GDS or sign-off run.
+The same error stopped detailed routing again with the pin 6 nm off its
+track: a via on a 24 nm pin needs the track through its middle. The
+floorplan now centres every vertical-layer pin exactly on a track (lane 1
+moves 24 nm), and in a third run pin access passed and detailed routing
+began, as listed below.
+
+.. table:: Third top run
+
+   ================= ============ ============ =================================
+   Stage             Setup (ps)   Hold (ps)    Note
+   ================= ============ ============ =================================
+   Placement         -221.8       n/a          TNS -255 ps
+   Tree, repaired    -54.4        -81.4        5,649 hold buffers, limit reached
+   Global route      -107.5       -128.5       no overflow, after repair
+   Detailed route    running      running      2,913 violations at 30% of the
+                                               first pass, 13 minutes in
+   ================= ============ ============ =================================
+
+Detailed routing had not finished when this record was written, so the top
+still has no routed database, GDS or sign-off run. The placements of the
+second and third runs differ by 200 ps on the same netlist, which shows
+how little the top's timing-driven placement holds its worst paths.
 
 3 Cause and next step
 =====================

@@ -44,6 +44,9 @@ own count.
    R13   mse_tx     placement  -17.3      -45.0       n/a       not run   not run   n/a    n/a
    R13   mse_tx     tree       -74.9      -255.0      -6.1      not run   not run   n/a    n/a
    R13   mse_tx     global     -297.5     -1,499.2    -93.9     0         stopped   n/a    n/a
+   R13   mse_tx     placement  -221.8     -254.7      n/a       not run   not run   n/a    n/a
+   R13   mse_tx     tree       -54.4      n/a         -81.4     not run   not run   n/a    n/a
+   R13   mse_tx     global     -107.5     -263.3      -128.5    0         running   n/a    n/a
    ===== ========== ========== ========== =========== ========= ========= ========= ====== =============
 
 2 Records

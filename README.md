@@ -22,8 +22,9 @@ The design is not signed off. The partitions have been taken from synthesis
 to GDS and through the sign-off command with every check, and their misses
 stand in `signoff/pending` with their figures. The top's first layout run
 stopped twice in detailed routing at a pin access error on one lane's
-clock pin (run R13), so the top has no routed figure, GDS or sign-off run
-yet. The
+clock pin, and the third, with the pins centred on the top's tracks, was
+still routing when this landed (run R13), so the top has no routed figure,
+GDS or sign-off run yet. The
 RTL is not frozen, because the routed frame partition still calls for
 changes (see Open).
 
@@ -66,11 +67,13 @@ flat timing scripts, and CI with coverage.
 
 Open:
 
-- The top's layout stopped in detailed routing with DRT-0073 (no access
-  point for `u_lane1/clk`), twice: the second run, with every partition's
-  M3 and M5 pins moved onto the top's tracks, reached global routing with
-  no overflow (setup -297.5 ps, hold -93.9 ps) and stopped on the same pin,
-  whose cause is not found. In the first run, its tree left the top's
+- The top has no routed database yet. Its first two layout runs stopped in
+  detailed routing with DRT-0073 (no access point for `u_lane1/clk`), a
+  24 nm pin off the top's M5 tracks. The floorplan now centres every
+  partition's vertical-layer pins on the top's tracks, and the third run
+  passed pin access and was still in detailed routing when this landed
+  (global route after repair: setup -107.5 ps, hold -128.5 ps, no
+  overflow). In the first run, its tree left the top's
   registers between 357 and 874 ps of latency against the partitions'
   insertion delay, hold at the SRAMs' write data missed by up to 353 ps,
   setup by 352 ps, and global routing left 681 overflows beside the second
