@@ -94,7 +94,22 @@ the value that the attribute flops hold in the next cycle (a register write
 to the record's SA in that cycle is forwarded). It therefore equals the
 attribute of ``look_sa`` in every cycle but the first after ``look_sa`` is
 loaded, and a decision comes two or more cycles after that load; a testbench
-assertion checks the equality at every decision. A register write forms
+assertion checks the equality at every decision. That multiplexer is an
+and-or selected by two one-hot registers loaded with ``look_sa``
+(``look_sa_low`` picks one entry in each group of 16, ``look_sa_high`` one
+group), so that no select bit drives more than 96 gates; a second assertion
+checks, while the record is busy, that it gives the attribute of
+``look_sa``. In the same way, the output stage selects the head and next
+ciphertext blocks from the eight return slots with one-hot copies of the
+head and next slot numbers, one copy for each half of the 128-bit block,
+and an assertion checks every copy against the binary slot numbers in
+every cycle.
+
+The partition's register arrays (the attribute table, the message and
+ciphertext orders, the output prefetch and frame queues, the input queue
+and the inserter's history) are packed arrays, which synthesis keeps as
+named registers rather than as memories, so that each register of the
+layout keeps the name of its RTL register. A register write forms
 each entry's new value from the entry's own old value, which is the value
 read on ``cfg_sa`` for the entry written, so the register-side multiplexer
 drives only the VALID-change term, the state register and the read data.

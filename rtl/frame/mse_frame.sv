@@ -382,6 +382,8 @@ module mse_frame import mse_pkg::*; (
   logic [SLOT_BITS-1:0]    head_slot;
   logic                    next_valid;
   logic [SLOT_BITS-1:0]    next_slot;
+  logic [1:0][SLOTS-1:0]   head_hot;
+  logic [1:0][SLOTS-1:0]   next_hot;
   logic [SLOTS-1:0]        slot_returned;
   logic [SLOTS-1:0][127:0] slot_data;
   logic [1:0]              release_count;
@@ -414,6 +416,8 @@ module mse_frame import mse_pkg::*; (
     .head_slot        (head_slot),
     .next_valid       (next_valid),
     .next_slot        (next_slot),
+    .head_hot         (head_hot),
+    .next_hot         (next_hot),
     .slot_returned    (slot_returned),
     .slot_data        (slot_data),
     .result_valid     (result_valid),
@@ -481,6 +485,8 @@ module mse_frame import mse_pkg::*; (
     .head_slot     (head_slot),
     .next_valid    (next_valid),
     .next_slot     (next_slot),
+    .head_hot      (head_hot),
+    .next_hot      (next_hot),
     .slot_returned (slot_returned),
     .slot_data     (slot_data),
     .result_valid  (result_valid),

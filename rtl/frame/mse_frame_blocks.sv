@@ -35,6 +35,8 @@ module mse_frame_blocks import mse_pkg::*; #(
   output logic [SLOT_BITS-1:0]     head_slot,
   output logic                     next_valid,
   output logic [SLOT_BITS-1:0]     next_slot,
+  output logic [1:0][SLOTS-1:0]    head_hot,
+  output logic [1:0][SLOTS-1:0]    next_hot,
   output logic [SLOTS-1:0]         slot_returned,
   output logic [SLOTS-1:0][127:0]  slot_data,
   output logic                     result_valid,
@@ -184,7 +186,7 @@ module mse_frame_blocks import mse_pkg::*; #(
   // --------------------------------------------------------------------------
   // Message order
   // --------------------------------------------------------------------------
-  logic [ENTRY_BITS-1:0] order_entry [ORDER_DEPTH];
+  logic [ORDER_DEPTH-1:0][ENTRY_BITS-1:0] order_entry;
   logic [ORDER_BITS-1:0] order_write;
   logic [ORDER_BITS-1:0] order_read;
   logic [2:0]            head_kind;
@@ -425,7 +427,7 @@ module mse_frame_blocks import mse_pkg::*; #(
   // --------------------------------------------------------------------------
   // Ciphertext order for the output
   // --------------------------------------------------------------------------
-  logic [SLOT_BITS-1:0] data_order [SLOTS];
+  logic [SLOTS-1:0][SLOT_BITS-1:0] data_order;
   logic [SLOT_BITS-1:0] data_write;
   logic [SLOT_BITS-1:0] data_read;
   logic [SLOT_BITS:0]   data_count;
@@ -481,6 +483,25 @@ module mse_frame_blocks import mse_pkg::*; #(
     .d    ({head_slot_next, next_slot_next}),
     .q    ({head_slot, next_slot})
   );
+
+  // The output stage's block multiplexers take the head and next slots one
+  // hot, one copy for each half of the 128-bit block, so that each select
+  // bit drives 64 gates of an and-or. With the binary copy alone, each
+  // select bit reached its 52 loads through seven buffers (run R22).
+  logic [SLOTS-1:0] head_hot_next;
+  logic [SLOTS-1:0] next_hot_next;
+
+  assign head_hot_next = SLOTS'(1) << head_slot_next;
+  assign next_hot_next = SLOTS'(1) << next_slot_next;
+
+  for (genvar half = 0; half < 2; half++) begin : g_hot_copy
+    mse_frame_copy #(.WIDTH(2 * SLOTS)) u_hot_copy (
+      .clk  (clk),
+      .load (1'b1),
+      .d    ({head_hot_next, next_hot_next}),
+      .q    ({head_hot[half], next_hot[half]})
+    );
+  end
 
   always_comb begin
     release_mask = '0;

@@ -30,6 +30,8 @@ module mse_frame_egress import mse_pkg::*; #(
   input  logic [SLOT_BITS-1:0]     head_slot,
   input  logic                     next_valid,
   input  logic [SLOT_BITS-1:0]     next_slot,
+  input  logic [1:0][SLOTS-1:0]    head_hot,
+  input  logic [1:0][SLOTS-1:0]    next_hot,
   input  logic [SLOTS-1:0]         slot_returned,
   input  logic [SLOTS-1:0][127:0]  slot_data,
   input  logic                     result_valid,
@@ -75,7 +77,7 @@ module mse_frame_egress import mse_pkg::*; #(
   logic [63:0] read_word;
   logic        leave;
 
-  logic [63:0] prefetch_word [PREFETCH];
+  logic [PREFETCH-1:0][63:0] prefetch_word;
   logic [1:0]  prefetch_write;
   logic [1:0]  prefetch_read;
   logic [1:0]  prefetch_count;
@@ -191,7 +193,7 @@ module mse_frame_egress import mse_pkg::*; #(
   // --------------------------------------------------------------------------
   // Frame decisions
   // --------------------------------------------------------------------------
-  logic [3:0] frame_entry [64];
+  logic [63:0][3:0] frame_entry;
   logic [5:0] frame_write;
   logic [5:0] frame_read;
   logic [6:0] frame_count;
@@ -254,8 +256,20 @@ module mse_frame_egress import mse_pkg::*; #(
 
   assign head_arriving = result_valid & (result_slot == head_slot);
   assign next_arriving = result_valid & (result_slot == next_slot);
-  assign head_block    = slot_data[head_slot];
-  assign next_block    = slot_data[next_slot];
+  // Each half of the head and next blocks is an and-or over the slots,
+  // selected by its own one-hot copy of the slot (mse_frame_blocks).
+  always_comb begin
+    head_block = '0;
+    next_block = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int half = 0; half < 2; half++) begin
+        head_block[64 * half +: 64] = head_block[64 * half +: 64]
+                                    | ({64{head_hot[half][slot]}} & slot_data[slot][64 * half +: 64]);
+        next_block[64 * half +: 64] = next_block[64 * half +: 64]
+                                    | ({64{next_hot[half][slot]}} & slot_data[slot][64 * half +: 64]);
+      end
+    end
+  end
   assign icv        = icv_value[frame_tag];
   assign growth     = frame_sc ? 16'd32 : 16'd24;
 
@@ -479,6 +493,9 @@ module mse_frame_egress import mse_pkg::*; #(
         else $error("frame decision queue overflow");
       assert (!(consume && eligible_count == 7'd0))
         else $error("beat left before its delay");
+      assert (head_hot[0] == (SLOTS'(1) << head_slot) && head_hot[1] == (SLOTS'(1) << head_slot)
+              && next_hot[0] == (SLOTS'(1) << next_slot) && next_hot[1] == (SLOTS'(1) << next_slot))
+        else $error("one-hot slot copies differ from the head and next slots");
     end
   end
 

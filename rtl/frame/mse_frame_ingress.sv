@@ -552,7 +552,7 @@ module mse_frame_ingress import mse_pkg::*; (
   // --------------------------------------------------------------------------
   // Beat queue
   // --------------------------------------------------------------------------
-  logic [ENTRY_BITS-1:0] queue_entry [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0][ENTRY_BITS-1:0] queue_entry;
   logic [ENTRY_BITS-1:0] write_entry;
   logic [ENTRY_BITS-1:0] head_entry;
   logic [1:0]            write_pointer;

@@ -119,7 +119,7 @@ module mse_frame_insert import mse_pkg::*; (
   // --------------------------------------------------------------------------
   // Packer
   // --------------------------------------------------------------------------
-  logic [31:0]  history [3];
+  logic [2:0][31:0] history;
   logic [127:0] assembly;
   logic [4:0]   block_fill;
   logic [15:0]  block_position;

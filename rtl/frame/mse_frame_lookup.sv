@@ -75,7 +75,7 @@ module mse_frame_lookup import mse_pkg::*; (
   // SA attributes
   // --------------------------------------------------------------------------
   // bit 0 VALID, 2:1 AN, 3 SC, 4 ES, 5 SCB
-  logic [5:0] attribute [SA_COUNT];
+  logic [SA_COUNT-1:0][5:0] attribute;
   logic       attribute_write;
   logic       valid_change;
 
@@ -108,6 +108,8 @@ module mse_frame_lookup import mse_pkg::*; (
   logic        record_busy;
   (* fsm_encoding = "none" *) logic [1:0]  look_state;
   logic [7:0]  look_sa;
+  logic [15:0] look_sa_high;
+  logic [15:0] look_sa_low;
   logic        look_stale;
   logic        look_classified;
   logic        look_malformed;
@@ -154,7 +156,25 @@ module mse_frame_lookup import mse_pkg::*; (
   // at once, which brings the broadcast one cycle earlier.
   assign issue_now      = request_valid & !record_busy & slot_free;
   assign issue_read     = (record_busy & (look_state == LOOK_WAIT) & slot_free) | issue_now;
-  assign look_attribute_table = attribute[look_sa];
+  // The record's SA selects its attribute through two one-hot halves, each
+  // loaded with look_sa: the low half picks one entry in each group of 16,
+  // the high half one group. Each select bit then drives 96 and 6 gates of
+  // an and-or, where a binary select drove 768 multiplexers through a
+  // buffer tree (run R22).
+  always_comb begin
+    logic [15:0][5:0] group_attribute;
+    for (int high = 0; high < 16; high++) begin
+      group_attribute[high] = 6'd0;
+      for (int low = 0; low < 16; low++) begin
+        group_attribute[high] = group_attribute[high]
+                              | ({6{look_sa_low[low]}} & attribute[16 * high + low]);
+      end
+    end
+    look_attribute_table = 6'd0;
+    for (int high = 0; high < 16; high++) begin
+      look_attribute_table = look_attribute_table | ({6{look_sa_high[high]}} & group_attribute[high]);
+    end
+  end
   assign encrypt        = look_attribute[0] & !look_stale & !now_malformed & (look_pn != {64{1'b1}});
 
   // A frame commits only after its broadcast has passed, so that no lane
@@ -208,7 +228,9 @@ module mse_frame_lookup import mse_pkg::*; (
 
   always_ff @(posedge clk) begin
     if (request_valid) begin
-      look_sa <= request_sa;
+      look_sa      <= request_sa;
+      look_sa_high <= 16'(1) << request_sa[7:4];
+      look_sa_low  <= 16'(1) << request_sa[3:0];
     end
     if (class_valid && class_vxlan) begin
       look_frame  <= class_frame;
@@ -565,6 +587,8 @@ module mse_frame_lookup import mse_pkg::*; (
         else $error("broadcast without a context request");
       assert (!(decide || commit) || look_attribute == look_attribute_table)
         else $error("record attribute differs from the table at a decision");
+      assert (!record_busy || look_attribute_table == attribute[look_sa])
+        else $error("one-hot SA select differs from the record's SA");
     end
   end
 
