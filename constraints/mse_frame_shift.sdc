@@ -42,16 +42,26 @@ set_load 4.0 [all_outputs]
 # ============================================================================
 # Ports
 # ============================================================================
-# Every port gets half the 5 ns shift period outside the partition.
+# Every port gets half the 5 ns shift period outside the partition. The
+# broadcast inputs come straight from the top's broadcast registers in this
+# mode too, whose clock-to-output alone is at least 20 ps at FF, so their
+# minimum is 20 ps as in the functional mode; at 0 ps one of them missed
+# hold by 1.1 ps at FF (run R22).
 set outside [at_mean_arrival clk]
 set data_inputs {}
+set broadcast_inputs {}
 foreach port [all_inputs -no_clocks] {
-  if {[get_full_name $port] ne "scan_en"} {
+  set name [get_full_name $port]
+  if {[string match bc_in_* $name]} {
+    lappend broadcast_inputs $port
+  } elseif {$name ne "scan_en"} {
     lappend data_inputs $port
   }
 }
 set data_outputs [all_outputs]
 set_input_delay  {*}$outside -max 2500.0 $data_inputs
 set_input_delay  {*}$outside -min 0.0    $data_inputs
+set_input_delay  {*}$outside -max 2500.0 $broadcast_inputs
+set_input_delay  {*}$outside -min 20.0   $broadcast_inputs
 set_output_delay {*}$outside -max 2500.0 $data_outputs
 set_output_delay {*}$outside -min 0.0    $data_outputs

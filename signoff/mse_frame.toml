@@ -56,6 +56,11 @@ input_ns  = [0.0, 0.528333]
 output_ns = [0.0, 0.528333]
 
 [[timing.port]]
+name      = ["bc_in_*"]
+modes     = ["shift"]
+input_ns  = [0.02, 2.5]
+
+[[timing.port]]
 name      = ["bc_*", "blk_*", "ct_*", "ph_*", "cfg_*", "ctx_*", "s_axis_*", "m_axis_*", "rst_n", "scan_*"]
 modes     = ["shift"]
 input_ns  = [0.0, 2.5]
