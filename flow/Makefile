@@ -126,7 +126,7 @@ $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_1_cts.odb $(SCRIPTS)/global_route.tcl $
 $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb $(SCRIPTS)/detail_route.tcl
 	$(call STAGE,detail_route,5_2_route)
 
-$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_2_route.odb $(SCRIPTS)/eco.tcl $(SCRIPTS)/channel_repeaters.tcl
+$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_2_route.odb $(SCRIPTS)/eco.tcl $(SCRIPTS)/channel_repeaters.tcl $(SCRIPTS)/port_skew.tcl
 	$(call STAGE,eco,5_3_eco)
 
 # A second round on the first one's database, for the levels that need it,

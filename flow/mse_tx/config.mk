@@ -113,6 +113,14 @@ export HOLD_MARGIN = 15
 # output buffers, in the ECO round (channel_repeaters.tcl)
 export CHANNEL_REPEATERS = BUFx12f_ASAP7_75t_R
 
+# Port registers of clk more than 30 ps from the mean clock arrival move to
+# a leaf net within 30 um that clocks them nearer the mean, in the ECO round
+# (port_skew.tcl): two of them were 43.9 ps late against the 42.7 ps window
+# (run R23).
+export PORT_SKEW_ROOTS  = clk
+export PORT_SKEW_WINDOW = 30
+export PORT_SKEW_RADIUS = 30
+
 # ============================================================================
 # Routing
 # ============================================================================

@@ -61,6 +61,16 @@ if {[info exists ::env(USEFUL_SKEW_ROUNDS)] && $::env(USEFUL_SKEW_ROUNDS) > 0} {
   mse_useful_skew $::env(USEFUL_SKEW_ROUNDS) $::env(USEFUL_SKEW_WINDOW) $::env(HOLD_MARGIN)
   mse_report_slack "after useful skew"
 }
+# A level may bring its port registers back into the window around the
+# mean clock arrival (port_skew.tcl), on the routed parasitics.
+if {[info exists ::env(PORT_SKEW_WINDOW)] && $::env(PORT_SKEW_WINDOW) ne ""} {
+  source $::env(FLOW_DIR)/scripts/clock_nets.tcl
+  source $::env(FLOW_DIR)/scripts/block_clocks.tcl
+  source $::env(FLOW_DIR)/scripts/useful_skew.tcl
+  source $::env(FLOW_DIR)/scripts/port_skew.tcl
+  mse_port_skew $::env(PORT_SKEW_ROOTS) $::env(PORT_SKEW_WINDOW) $::env(PORT_SKEW_RADIUS)
+  mse_report_slack "after port skew"
+}
 # Slew and capacitance first, with the stage's margins; at the top two
 # inverters drove 100 um of broadcast wire with 339 ps of slew (run R18).
 if {[catch {repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)} message]} {
