@@ -52,7 +52,7 @@ for corner in $corners; do
     echo "== $corner $mode"
     FLAT_CORNER=$corner FLAT_MODE=$mode \
       sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl \
-      2>&1 | tee "$out/$corner-$mode/flat.log" | grep -E '^(ESTIMATE|missing|partitions|connected|parasitics|annotated|  unannotated|SPEF|SDC|setup|hold|bus|untimed|worst|PASS|FAIL|Error)'
+      2>&1 | tee "$out/$corner-$mode/flat.log" | grep -E '^(ESTIMATE|clock arrival|missing|partitions|connected|parasitics|annotated|  unannotated|SPEF|SDC|setup|hold|bus|untimed|worst|PASS|FAIL|Error)'
     if [ "${PIPESTATUS[0]}" -ne 0 ]; then
       failed=1
     fi

@@ -409,6 +409,42 @@ if {$parasitics eq "spef"} {
 }
 
 # ============================================================================
+# Clock arrival by level
+# ============================================================================
+# The SDC's port budgets count from the register nearest the mean clock
+# arrival of every register in the session, which here are the registers
+# of all levels. The mean of each level's registers and the reference pin
+# that the SDC chose show where that mean lies.
+if {$clocks eq "propagated" && [info commands ::clock_arrival::measure] ne ""} {
+  foreach clock_name {clk} {
+    lassign [::clock_arrival::measure $clock_name] name pins means
+    set sums [dict create]
+    dict for {pin corners} $pins {
+      set first [lindex [split [get_full_name $pin] /] 0]
+      set level [expr {$first in $partitions ? $first : "top"}]
+      dict for {corner_name time} $corners {
+        dict update sums $level entry {
+          if {![info exists entry]} { set entry {0.0 0} }
+          lassign $entry sum count
+          set entry [list [expr {$sum + $time}] [expr {$count + 1}]]
+        }
+      }
+    }
+    dict for {level entry} $sums {
+      lassign $entry sum count
+      puts [format "clock arrival: %s %s mean %.1f ps over %d register corners" $name $level [sta::time_sta_ui [expr {$sum / $count}]] $count]
+    }
+    dict for {corner_name mean} $means {
+      puts [format "clock arrival: %s all levels mean %.1f ps" $name [sta::time_sta_ui $mean]]
+    }
+    foreach key [array names ::clock_arrival::chosen $name,*] {
+      set pin $::clock_arrival::chosen($key)
+      puts "clock arrival: $name reference pin [get_full_name $pin]"
+    }
+  }
+}
+
+# ============================================================================
 # Annotation
 # ============================================================================
 # A driver whose net has no load (a spare tie cell, an unused SRAM bit)

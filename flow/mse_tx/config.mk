@@ -78,6 +78,10 @@ endif
 # ============================================================================
 # Placement
 # ============================================================================
+# Port buffers (detail_place.tcl): the frame input's wires to the frame
+# partition run up to 100 um.
+export PORT_BUFFER = BUFx6f_ASAP7_75t_R
+
 export PLACE_DENSITY             = 0.55
 # Partition pins on one tie cell, at most (split_tie_loads.tcl)
 export SPLIT_TIE_LOADS           = 32

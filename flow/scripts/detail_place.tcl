@@ -64,7 +64,15 @@ if {[info exists ::env(PLACE_SETUP_MARGIN)] && $::env(PLACE_SETUP_MARGIN) ne ""}
   lappend timing_args -setup_margin $::env(PLACE_SETUP_MARGIN)
 }
 
-buffer_ports
+# A level may name a stronger port buffer than the smallest: at the top, a
+# BUFx2 at the frame input drove 25 fF of wire to the frame partition with
+# 168 ps of slew, and the path lost 196 ps to it and the partition's first
+# buffer (run R23, flat timing).
+if {[info exists ::env(PORT_BUFFER)] && $::env(PORT_BUFFER) ne ""} {
+  buffer_ports -buffer_cell $::env(PORT_BUFFER)
+} else {
+  buffer_ports
+}
 repair_design {*}$design_args
 repair_timing -setup -repair_tns 100 -max_utilization $::env(REPAIR_MAX_UTILIZATION) {*}$timing_args
 
