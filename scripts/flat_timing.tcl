@@ -402,6 +402,16 @@ if {$clocks eq "propagated"} {
   unset_propagated_clock [all_clocks]
 }
 
+# OpenSTA passes no rising edge through a clock gate whose test enable is
+# held at 1, so with the shift enable held high the gated registers, the
+# lanes' scan outputs among them, are untimed. In shift the sessions leave
+# the shift enable free instead: they time every path of shift mode, and
+# the functional paths at the shift clock besides.
+if {$mode eq "shift" && [llength [get_ports -quiet scan_en]]} {
+  unset_case_analysis [get_ports scan_en]
+  puts "SDC: scan_en left free in shift, so that the clock gates pass the clock"
+}
+
 # The SDC's set_load is timed with the earlier parasitics until they are
 # read again.
 if {$parasitics eq "spef"} {
