@@ -118,12 +118,16 @@ export HOLD_MARGIN = 15
 export CHANNEL_REPEATERS = BUFx12f_ASAP7_75t_R
 
 # Port registers of clk more than 30 ps from the mean clock arrival move to
-# a leaf net within 30 um that clocks them nearer the mean, in the ECO round
-# (port_skew.tcl): two of them were 43.9 ps late against the 42.7 ps window
-# (run R23).
+# a leaf net within 30 um that clocks them within 36 ps of it, in the ECO
+# round (port_skew.tcl): two of them were 43.9 ps late against sign-off's
+# 42.7 ps window (run R23).
 export PORT_SKEW_ROOTS  = clk
 export PORT_SKEW_WINDOW = 30
+export PORT_SKEW_ACCEPT = 36
 export PORT_SKEW_RADIUS = 30
+# Flops on a trunk net of the tree with over 60 ps of clock slew at SS get
+# a BUFx4 of their own first: one had 87.3 ps at TT against 60 ps (run R24).
+export CLOCK_TRUNK_SLEW = 60
 
 # ============================================================================
 # Routing

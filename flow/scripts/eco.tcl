@@ -61,14 +61,19 @@ if {[info exists ::env(USEFUL_SKEW_ROUNDS)] && $::env(USEFUL_SKEW_ROUNDS) > 0} {
   mse_useful_skew $::env(USEFUL_SKEW_ROUNDS) $::env(USEFUL_SKEW_WINDOW) $::env(HOLD_MARGIN)
   mse_report_slack "after useful skew"
 }
-# A level may bring its port registers back into the window around the
-# mean clock arrival (port_skew.tcl), on the routed parasitics.
+# A level may give the flops on its clock trunks a buffer of their own and
+# bring its port registers back into the window around the mean clock
+# arrival (port_skew.tcl), on the routed parasitics.
 if {[info exists ::env(PORT_SKEW_WINDOW)] && $::env(PORT_SKEW_WINDOW) ne ""} {
   source $::env(FLOW_DIR)/scripts/clock_nets.tcl
   source $::env(FLOW_DIR)/scripts/block_clocks.tcl
   source $::env(FLOW_DIR)/scripts/useful_skew.tcl
   source $::env(FLOW_DIR)/scripts/port_skew.tcl
-  mse_port_skew $::env(PORT_SKEW_ROOTS) $::env(PORT_SKEW_WINDOW) $::env(PORT_SKEW_RADIUS)
+  if {[info exists ::env(CLOCK_TRUNK_SLEW)] && $::env(CLOCK_TRUNK_SLEW) ne ""} {
+    mse_trunk_flops $::env(CLOCK_TRUNK_SLEW)
+  }
+  mse_port_skew $::env(PORT_SKEW_ROOTS) $::env(PORT_SKEW_WINDOW) $::env(PORT_SKEW_ACCEPT) \
+    $::env(PORT_SKEW_RADIUS)
   mse_report_slack "after port skew"
 }
 # Slew and capacitance first, with the stage's margins; at the top two

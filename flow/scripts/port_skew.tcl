@@ -7,10 +7,13 @@
 # whole, and a port register at the late end of its leaf came 43.9 ps after
 # the mean against 42.7 ps (run R23). A port register of one of the named
 # clock roots that lies more than `window` ps from the mean moves to the
-# leaf net within `radius` um that clocks it nearest the mean behind the
-# same clock gate, if that brings it within the window and the paths on the
-# side that the move shortens keep 5 ps of setup; an early one with no such
-# leaf gets a delay buffer of its own. The stage's hold repair follows.
+# leaf net (a net that feeds no further clock buffer) within `radius` um,
+# behind the same clock gate, that clocks it nearest the mean, if that
+# brings it within `accept` ps and at least 5 ps nearer, and the paths on
+# the side that the move shortens keep 5 ps of setup; an early one with no
+# such leaf gets a delay buffer of its own. The stage's hold repair
+# follows. A first version took trunk nets too, and the two registers it
+# hung on one gave that net's flop 87.3 ps of clock slew at TT (run R24).
 #
 # Needs clock_nets.tcl (clock_root), block_clocks.tcl (mse_clock_buffer,
 # mse_pin_arrival) and useful_skew.tcl (the register, slack and mean
@@ -57,6 +60,50 @@ proc mse_port_skew_domain {net} {
   }
 }
 
+# Whether a clock net feeds further clock buffers (a trunk, not a leaf)
+proc mse_clock_net_drives_buffers {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+    if {[regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Flops that the tree builder hung on a trunk net, which runs to leaf
+# buffers across the band: on the top's tree of run R24 one flop on such a
+# net had 87.3 ps of clock slew at TT against 60 ps. Each such flop whose
+# clock slew at the slow corner exceeds `limit` ps gets a BUFx4 of its own
+# beside it on that net, which gives it a clean edge and clocks it one
+# buffer later, nearer the leaves.
+proc mse_trunk_flops {limit} {
+  set moved 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV|ICG)} [[[$driver getInst] getMaster] getName]]} continue
+    if {![mse_clock_net_drives_buffers $net]} continue
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] ne "CLK"} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+      set slew [get_property [get_pins [$inst getName]/CLK] slew_max]
+      if {$slew eq "" || $slew <= $limit} continue
+      set box [$inst getBBox]
+      set name trunk_flop_$moved
+      set out [mse_clock_buffer $name $::mse_delay_buffer $net \
+                 [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMax] + [$::block getDbUnitsPerMicron]}]]
+      $iterm disconnect
+      $iterm connect $out
+      puts [format "trunk flops: %s on %s, clock slew %.1f ps, behind %s" [$inst getName] [$net getName] $slew $name]
+      incr moved
+    }
+  }
+  puts "trunk flops: $moved flops behind buffers of their own"
+  return $moved
+}
+
 # Leaf nets of one clock domain within `radius` um of a point, each with
 # the clock arrival at one of its flops, as a list of {net arrival}
 proc mse_port_skew_leaves {domain x y radius} {
@@ -66,6 +113,7 @@ proc mse_port_skew_leaves {domain x y radius} {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    if {[mse_clock_net_drives_buffers $net]} continue
     set sink ""
     foreach iterm [$net getITerms] {
       if {[[$iterm getMTerm] getName] ne "CLK"} continue
@@ -84,7 +132,7 @@ proc mse_port_skew_leaves {domain x y radius} {
   return $found
 }
 
-proc mse_port_skew {roots window radius} {
+proc mse_port_skew {roots window accept radius} {
   set step $::mse_skew_step
   set means [mse_skew_means]
   set flops [mse_port_flops]
@@ -123,7 +171,7 @@ proc mse_port_skew {roots window radius} {
     }
     set out_setup [mse_skew_out_slack $inst]
     set earlier [expr {$offset - $best_offset}]
-    if {$best ne "" && abs($best_offset) <= $window
+    if {$best ne "" && abs($best_offset) <= $accept && abs($best_offset) <= abs($offset) - 5.0
         && ($earlier <= 0 || $setup_in >= $earlier + 5.0)
         && ($earlier >= 0 || $out_setup >= -$earlier + 5.0)} {
       set iterm [$inst findITerm CLK]
