@@ -91,7 +91,10 @@ scan-%: $$(NETLISTS_$$*) $(GATE_MODELS)
 RTL_FILES := $(RTL)/mse_pkg.sv $(wildcard $(RTL)/common/*.sv $(RTL)/lane/*.sv $(RTL)/frame/*.sv $(RTL)/top/*.sv)
 XPROP     := $(OUT)/xprop
 
-$(XPROP)/mse_tx_rtl.v: $(RTL_FILES) $(MEMORY_MODELS)
+# A write at a variable index of a packed array reads in as a bit-wise
+# multiplexer ($bwmux), which write_verilog leaves as a cell that Icarus
+# does not know, so it is mapped to gates first.
+$(XPROP)/mse_tx_rtl.v: $(RTL_FILES) $(MEMORY_MODELS) $(lastword $(MAKEFILE_LIST))
 	mkdir -p $(XPROP)
 	yosys -q -l $(XPROP)/convert.log -p " \
 	  read_verilog -lib $(foreach memory,$(MEMORIES),$(MODELS)/$(memory).v); \
@@ -99,6 +102,7 @@ $(XPROP)/mse_tx_rtl.v: $(RTL_FILES) $(MEMORY_MODELS)
 	  read_liberty -lib $(LIBERTY)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib; \
 	  read_slang --top mse_tx --keep-hierarchy $(RTL_FILES); \
 	  hierarchy -top mse_tx; \
+	  bwmuxmap; \
 	  write_verilog -noattr $@"
 
 xprop: $(XPROP)/mse_tx_rtl.v $(MEMORY_MODELS)
