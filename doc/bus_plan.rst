@@ -116,8 +116,8 @@ and none on the lane chains.
 ==================
 
 The flat post-route slack of each bus comes from ``scripts/flat_timing.sh``
-on the routed netlists and SPEF of run R23 (the top and the lane) and run
-R22 (the frame partition), with propagated clocks. Setup is at SS
+on the routed netlists and SPEF of run R24 (the top and the frame
+partition) and run R23 (the lane), with propagated clocks. Setup is at SS
 and hold at FF, in ``func``; a crossing between partitions is timed at the
 receiving partition's input, and a crossing to the top at the top's loads.
 
@@ -126,52 +126,61 @@ receiving partition's input, and a crossing to the top at the top's loads.
    ========== ======== ======== ============ ===========
    Bus        From     To       Setup at SS  Hold at FF
    ========== ======== ======== ============ ===========
-   ``bc``     top      frame    183.4        29.0
-   ``bc``     frame    lane 1   391.9        36.6
-   ``bc``     frame    lane 2   401.7        35.0
-   ``bc``     lane 1   lane 0   312.9        65.6
-   ``bc``     lane 2   lane 3   311.2        68.1
-   ``blk``    frame    lane 1   328.8        61.3
-   ``blk``    frame    lane 2   324.2        47.2
-   ``blk``    lane 1   lane 0   317.0        59.8
-   ``blk``    lane 2   lane 3   315.3        62.5
-   ``ct``     lane 0   lane 1   374.7        66.1
-   ``ct``     lane 1   frame    397.7        62.7
-   ``ct``     lane 2   frame    316.9        63.5
-   ``ct``     lane 3   lane 2   375.1        66.5
-   ``ph``     lane 0   lane 1   355.5        53.0
-   ``ph``     lane 1   frame    373.0        62.0
-   ``ph``     lane 2   frame    298.1        61.7
-   ``ph``     lane 3   lane 2   355.9        53.4
-   ``cfg``    top      frame    343.1        52.2
-   ``cfg``    frame    top      195.0        51.6
-   ``ctx``    frame    top      39.1         11.9
-   ``s_axis`` top      frame    -55.9        40.0
-   ``s_axis`` frame    top      91.7         133.6
-   ``m_axis`` top      frame    122.3        41.1
-   ``m_axis`` frame    top      247.9        87.6
-   ``rst_n``  top      frame    178.4        250.4
-   ``rst_n``  top      lane 0   203.1        244.4
-   ``rst_n``  top      lane 1   202.7        245.7
-   ``rst_n``  top      lane 2   400.8        127.0
-   ``rst_n``  top      lane 3   360.5        128.7
-   ``scan``   top      frame    101.4        35.9
-   ``scan``   top      lane 0   83.8         34.4
-   ``scan``   top      lane 1   94.8         34.8
-   ``scan``   top      lane 2   111.0        36.5
-   ``scan``   top      lane 3   113.3        34.5
-   ``scan``   frame    top      205.0        51.6
-   ``scan``   lanes    top      236.8        60.5
+   ``bc``     top      frame    197.7        25.7
+   ``bc``     frame    lane 1   359.2        48.0
+   ``bc``     frame    lane 2   424.6        48.8
+   ``bc``     lane 1   lane 0   313.1        65.6
+   ``bc``     lane 2   lane 3   310.2        68.8
+   ``blk``    frame    lane 1   276.8        73.2
+   ``blk``    frame    lane 2   371.4        60.0
+   ``blk``    lane 1   lane 0   317.2        59.8
+   ``blk``    lane 2   lane 3   314.3        63.1
+   ``ct``     lane 0   lane 1   374.9        66.2
+   ``ct``     lane 1   frame    428.8        46.2
+   ``ct``     lane 2   frame    408.8        49.2
+   ``ct``     lane 3   lane 2   376.6        66.0
+   ``ph``     lane 0   lane 1   355.7        53.1
+   ``ph``     lane 1   frame    423.5        46.4
+   ``ph``     lane 2   frame    389.7        51.5
+   ``ph``     lane 3   lane 2   364.5        52.8
+   ``cfg``    top      frame    382.9        42.5
+   ``cfg``    frame    top      146.0        45.8
+   ``ctx``    frame    top      69.2         11.4
+   ``s_axis`` top      frame    -39.2        39.3
+   ``s_axis`` frame    top      67.4         145.9
+   ``m_axis`` top      frame    89.4         34.1
+   ``m_axis`` frame    top      226.8        87.3
+   ``rst_n``  top      frame    216.3        227.7
+   ``rst_n``  top      lane 0   199.0        238.7
+   ``rst_n``  top      lane 1   198.6        239.9
+   ``rst_n``  top      lane 2   259.2        201.5
+   ``rst_n``  top      lane 3   255.5        203.8
+   ``scan``   top      frame    94.2         26.6
+   ``scan``   top      lane 0   106.8        26.5
+   ``scan``   top      lane 1   117.3        27.0
+   ``scan``   top      lane 2   135.3        27.2
+   ``scan``   top      lane 3   122.5        28.6
+   ``scan``   frame    top      211.4        63.3
+   ``scan``   lanes    top      252.3        53.5
    ========== ======== ======== ============ ===========
 
-Every chain hop has at least 298 ps of setup slack and 35 ps of hold
-slack. The one miss is the frame input into the frame partition's ingress
-registers (``s_axis_tdata`` into ``u_ingress/in_data``, -55.9 ps). The
-top's own sign-off passes the same path against the partition's timing
-view, so that view reads the partition's input side better than the
-flat netlist does. The ``ctx`` outputs now meet setup by 39.1 ps, with 11.9 ps of
-hold. In ``shift`` every bus meets setup by at least 2.5 ns, and the lanes'
-scan outputs are untimed (Floorplan and Clocking Notes, section 13.7).
+Every chain hop has at least 276 ps of setup slack and 46 ps of hold
+slack. The one miss is the frame input into the frame partition's input
+ready decision (``s_axis_tkeep`` into ``u_ingress/u_ready_port``,
+-39.2 ps; -55.9 ps into ``u_ingress/in_data`` in run R23, before the
+top's port buffers became BUFx6f). The top's own sign-off passes the same
+path. The two read the top's port budgets from different clocks: the
+top's SDC counts them from the register nearest the mean clock arrival of
+every register in the session, which at the top's own level are the
+top's registers (449.5 ps at SS) and flat are the registers of all levels
+(489.4 ps), because the partitions' registers are clocked 34 to 54 ps after
+the top's (frame 487.9 ps, lanes 483.6 to 503.0 ps). The top's tree
+balanced them at the tree stage on placement parasitics and on the middle
+of each view's shortest and longest clock path, and routing took more
+from the top's own tree than from the partitions' branches. The
+``ctx`` outputs meet setup by 69.2 ps, with 11.4 ps of hold. In ``shift``
+every bus meets setup by at least 2.5 ns, now with the lanes' scan
+outputs timed (Floorplan and Clocking Notes, section 13).
 
 The partition-level port slacks of the routed partitions are given below,
 at SS in ``func``, from their sign-off runs against the budgets of the
@@ -193,7 +202,11 @@ Floorplan and Clocking Notes.
    mse_frame    every other group                   +19.1 or more R22
    ============ =================================== ============= ============
 
-Every port path of the frame partition of run R22 meets its budget; its
+The table is that of run R22; run R24's ports were not broken down by
+group again. Its 14 setup misses are register to register inside the
+partition (the input queue's head entry into the order count, and the
+order read pointer into the message registers). Every port path of the
+frame partition of run R22 meets its budget; its
 setup misses are inside it (the lookup's ``look_attribute`` register and
 the output stage's registers behind the slot multiplexer). The frame
 partition of run R12 missed by up to 71.7 ps on its broadcast inputs, 41.1

@@ -125,22 +125,25 @@ east edge stood at 206.496 um, 0.096 um inside the notch. The channel was
 set to 7.9 um instead of growing S: after rounding, the channels are 7.99
 to 8.21 um wide, they carry only wires, chain hops and supply connections,
 and the outline stays at 344 um.
+In run R24 the frame partition's one-hot selects and packed register
+arrays gave 7,566.9 um2 of cells, and its die came out 95.04 um wide; the
+outline stays at 344 um.
 
 4 Top Outline
 =============
 
 The positions below follow from section 3. Each x is rounded up to 0.432 um.
 
-.. table:: Partition and SRAM positions at S = 344 um
+.. table:: Partition and SRAM positions at S = 344 um (run R24)
 
    ================== =========== =========== =============== ===========
    Object             x (um)      y (um)      Size (um)       Orientation
    ================== =========== =========== =============== ===========
-   ``u_lane0``        1.080       8.64        46.656 x 171.72 MY
-   ``u_lane1``        56.160      8.64        46.656 x 171.72 MY
-   ``u_frame``        111.024     8.64        93.744 x 171.72 R0
-   ``u_lane2``        212.976     8.64        46.656 x 171.72 R0
-   ``u_lane3``        267.840     8.64        46.656 x 171.72 R0
+   ``u_lane0``        1.080       8.64        45.792 x 171.72 MY
+   ``u_lane1``        54.888      8.64        45.792 x 171.72 MY
+   ``u_frame``        108.864     8.64        95.040 x 171.72 R0
+   ``u_lane2``        212.112     8.64        45.792 x 171.72 R0
+   ``u_lane3``        266.112     8.64        45.792 x 171.72 R0
    Salt and SSCI      11.080      258.672     16.72 x 84.0    R0
    H^3, H^4 table     37.800      258.672     33.25 x 84.0    R0
    H^1, H^2 table     81.050      258.672     33.25 x 84.0    R0
@@ -154,8 +157,8 @@ a first legalization, and are then made soft, so that port and repair
 buffers may stand there. The band between the row (top at y = 180.36 um) and
 the SRAM row (bottom at y = 258.672 um) is 78.3 um tall and holds the top's
 logic, together with the area east of the key table. The core ends about
-9 um east of lane 3 (x = 323.082 um), 20.9 um short of the die's east edge,
-and its rows end at the notch's inner edge.
+9 um east of lane 3 (x = 320.922 um in run R24), 23.1 um short of the
+die's east edge, and its rows end at the notch's inner edge.
 
 The top ties the unused chain inputs on the far sides of lanes 0 and 3
 (276 pins each, on M4 and M6 between y = 140 and 176 um). Each group of at
@@ -431,9 +434,9 @@ level is listed below.
    ========= ============= ============= ====================================
    Level     WNS (ps)      TNS (ps)      Run
    ========= ============= ============= ====================================
-   Lane      -1.6          -5.0          R09, after the clock gate fixes
-   Frame     -3.8          -19.4         R11, second frame run
-   Top       -5.6          -5.6          R08, on the placed partitions' views
+   Lane      -4.0          -5.6          R23
+   Frame     +20.9         0             R24, one-hot selects
+   Top       +17.4         0             R24, on the routed partitions' views
    ========= ============= ============= ====================================
 
 The frame partition's placement was first missed by 343 ps (run R02). The
@@ -532,6 +535,18 @@ frame partition on M2 and M3, where 173 um of M3 gave 8.1 kOhm and 852.9 ps
 of slew at an output buffer (run R23). Each such load gets a BUFx12f in
 the nearest channel, halfway along the part of the wire that runs beside
 the row, and the ECO's routing then takes each half separately.
+
+The top's ECO stage then brings its port registers back into the window
+that sign-off holds them to (5% of the period, 42.7 ps, around the mean
+clock arrival of the top's registers; ``port_skew.tcl``). In run R23 two
+of them came 43.9 ps after the mean. A port register on ``clk`` more than
+30 ps from the mean moves to the leaf net within 30 um, behind the same
+clock gate, that clocks it nearest the mean, if that brings it within
+30 ps and its captured paths keep 5 ps of setup; an early one with no such
+leaf would get a BUFx4 of its own. The stage's hold repair follows. On the
+routed database of run R23, it moved ``u_context.lookup_pn[58]`` and
+``[37]`` from 44.9 and 44.1 ps after the mean to 15.8 and 14.7 ps, which
+left 17.9 ps of hold to repair.
 
 Each partition's views are written from its routed database and SPEF, the
 LEF and the slow Liberty in one session, the fast and typical Liberty in a
@@ -638,8 +653,8 @@ its overall figure on every rail. The drop is not recomputed.
 12.3 Results on the Final Databases
 -----------------------------------
 
-The figures below come from ``final.odb`` of the lane and the top of run
-R23 and of the frame partition of run R22, run from the repository root.
+The figures below come from ``final.odb`` of the lane of run R23 and of
+the frame partition and the top of run R24, run from the repository root.
 
 .. table:: SLVT share on final
 
@@ -647,13 +662,13 @@ R23 and of the frame partition of run R22, run from the repository root.
    Level        Cells      SLVT     Share     Result
    ============ ========== ======== ========= ========
    mse_lane     38,885     0        0.00%     PASS
-   mse_frame    61,438     3,130    5.09%     PASS
-   mse_tx       11,067     0        0.00%     PASS
-   all levels   228,045    3,130    1.37%     PASS
+   mse_frame    58,229     2,137    3.67%     PASS
+   mse_tx       10,927     0        0.00%     PASS
+   all levels   224,696    2,137    0.95%     PASS
    ============ ========== ======== ========= ========
 
 Both partitions start within 0.2 points of their targets, and the routed
-partitions hold 68.3% and 60.1% of their cores.
+partitions hold 68.3% and 60.0% of their cores.
 
 .. table:: Partition utilization
 
@@ -661,7 +676,7 @@ partitions hold 68.3% and 60.1% of their cores.
    Level     Target   Core um2   Synthesis  Start    final      Result
    ========= ======== ========== ========== ======== ========== ========
    mse_lane  58%      7,398.2    53.4%      57.88%   68.3%      PASS
-   mse_frame 52%      16,115.0   48.0%      51.84%   60.1%      PASS
+   mse_frame 52%      15,748.7   48.0%      51.99%   60.0%      PASS
    ========= ======== ========== ========== ======== ========== ========
 
 The routed top has 13 channels, all within 12 um: 8.016 to 8.208 um
@@ -672,7 +687,7 @@ neighbouring SRAMs.
 The clock latency record on the final databases, at SS in ``func`` with the
 extracted SPEF, is listed below. The top counts only its own registers;
 its port registers include the reset synchronizers' flops beside the clock
-port, which are clocked first (235.6 ps), while sign-off's port skew leaves
+port, which are clocked first (234.3 ps), while sign-off's port skew leaves
 the reset ports out.
 
 .. table:: Clock latency on final, SS, func (ps)
@@ -681,9 +696,9 @@ the reset ports out.
    Level     Registers            Min     Mean    Max     Skew
    ========= ==================== ======= ======= ======= =======
    mse_lane  whole tree, 4,516    266.6   280.9   307.8   41.2
-   mse_frame whole tree, 8,028    238.0   262.1   306.3   68.2
-   mse_tx    ``clk``, 1,725       235.6   448.4   517.9   282.3
-   mse_tx    ``mgmt_clk``, 91     205.1   212.1   271.6   66.5
+   mse_frame whole tree, 8,064    242.4   262.9   298.1   55.7
+   mse_tx    ``clk``, 1,725       234.3   448.9   521.2   286.9
+   mse_tx    ``mgmt_clk``, 91     204.6   212.8   282.5   77.8
    ========= ==================== ======= ======= ======= =======
 
 The summed static IR drop, the top's figure plus the worst partition's on
@@ -694,8 +709,8 @@ each rail from the three sign-off runs, is within its 3% budget:
    ===== ======== ========= ======== ============= ======== ========
    Rail  mse_tx   mse_frame mse_lane Worst         Total    Result
    ===== ======== ========= ======== ============= ======== ========
-   VDD   1.093%   0.536%    0.388%   mse_frame     1.629%   PASS
-   VSS   1.153%   0.534%    0.346%   mse_frame     1.688%   PASS
+   VDD   1.034%   0.533%    0.388%   mse_frame     1.567%   PASS
+   VSS   1.091%   0.474%    0.346%   mse_frame     1.565%   PASS
    ===== ======== ========= ======== ============= ======== ========
 
 12.4 Checks on Bad Inputs
@@ -875,30 +890,43 @@ of each (``buses.rpt``).
 13.5 Results on the Routed Netlists
 -----------------------------------
 
-On the final netlists and SPEF of run R23 (the top and the lane) and run
-R22 (the frame partition), with propagated clocks, every partition copy
-was annotated (99.07% of the drivers, the rest unloaded), and the
-sessions gave the figures below.
+On the final netlists and SPEF of run R24 (the top and the frame
+partition) and run R23 (the lane), with propagated clocks, every partition
+copy was annotated (99.06% of the drivers, the rest unloaded), and the
+sessions gave the figures below. In ``shift`` the sessions leave
+``scan_en`` free, since OpenSTA passes no rising edge through a clock gate
+whose test enable is held high: they time every shift path, the lanes'
+scan outputs among them, and the functional paths at the shift clock
+besides. With ``scan_en`` held high, as in run R23, the lanes' scan
+outputs were untimed and both ``shift`` sessions failed on that.
 
-.. table:: Flat timing of the routed netlists, run R23 (ps)
+.. table:: Flat timing of the routed netlists, run R24 (ps)
 
    ====== ====== ========= ========== ======== ================================
    Corner Mode   Setup WNS Setup TNS  Hold WNS Result
    ====== ====== ========= ========== ======== ================================
-   slow   func   -55.9     -926.4     18.0     fail, negative setup slack
-   slow   shift  382.9     0.0        20.6     fail, untimed crossings
-   fast   func   113.1     0.0        2.3      pass
-   fast   shift  590.4     0.0        2.6      fail, untimed crossings
+   slow   func   -39.2     -233.9     15.7     fail, negative setup slack
+   slow   shift  424.3     0.0        15.7     pass
+   fast   func   113.2     0.0        2.3      pass
+   fast   shift  591.3     0.0        2.3      pass
    ====== ====== ========= ========== ======== ================================
 
-Hold is met flat at both corners. The setup miss in ``func`` at the slow
-corner is the frame input into the frame partition's ingress registers
-(``s_axis`` top to frame, -55.9 ps), which the top's own sign-off passes
-against the partition's timing view. Every other bus group has at least
-39 ps of setup slack and at least 11.9 ps of hold slack. On the netlists
-of run R18 the same session gave -72.8 ps on that input and -16.0 ps on
-the frame partition's ``ctx`` outputs, which now meet setup by 39.1 ps.
-The per-bus figures are in the Bus Plan, section 3.
+Hold is met flat at both corners in both modes. The setup miss in
+``func`` at the slow corner is the frame input into the frame partition's
+input ready decision (``s_axis`` top to frame, -39.2 ps; -55.9 ps into
+the ingress data registers in run R23, before the top's port buffers
+became BUFx6f), which the top's own sign-off passes. The top's SDC counts
+its port budgets from the register nearest the mean clock arrival of
+every register in the session. The sessions print each level's mean at
+SS: the top's registers 449.5 ps, the frame partition's 487.9 ps, the
+lanes' 483.6 to 503.0 ps, all levels 489.4 ps, so flat the budgets count
+from a lane register 40 ps later than at the top's own level. The
+partitions' registers are clocked 34 to 54 ps after the top's: the tree
+stage balanced them on placement parasitics and on the middle of each
+view's shortest and longest clock path, and routing then took more from
+the top's own tree than from the partitions' branches. Every other bus
+group meets setup by at least 67.4 ps and hold by at least 11.4 ps. The
+per-bus figures are in the Bus Plan, section 3.
 
 The reset fan-out that the placed netlists showed (``rst_n`` to lanes 0
 and 1, -214.6 ps) is met after routing (+178.4 ps or more on every reset crossing).
@@ -974,10 +1002,11 @@ library hold, before hold repair), and placement wires lift it to 4.0 ps.
 13.7 Limits
 -----------
 
-In ``shift``
-the ``scan_out`` crossings of the lanes are untimed and fail. Their last
-chain flops are clocked through clock gates whose test enable is high
-(``u_lane0/u_context/g_slot[0].u_icg``), and OpenSTA passes no rising edge
-through such a gate (see *MSE-TX Floorplan and
-Clocking Notes*, section 7.2). The mean clock arrival in ``sta`` counts
-the SRAMs' clock pins, which an ``openroad`` session leaves out.
+In ``shift`` the sessions leave ``scan_en`` free (section 13.5), so they
+time a superset of shift mode's paths: with ``scan_en`` held high the
+lanes' last chain flops, clocked through clock gates whose test enable is
+high (``u_lane0/u_context/g_slot[0].u_icg``), get no rising edge in
+OpenSTA (section 7.2). The mean clock arrival in ``sta`` counts the SRAMs'
+clock pins, which an ``openroad`` session leaves out. The port budgets of
+the flat sessions count from the mean of every level's registers, and the
+top's sign-off from the mean of the top's own registers (section 13.5).

@@ -152,8 +152,10 @@ the design review findings that they cover are listed below.
        rewritten with new AN, SC, ES and SCB bits and VALID left at 0
        around a frame on that SA, with IPv4 frames of one shape so that the
        write reaches every cycle before the frame's decision. Every frame
-       must be discarded, and the lookup's assertion that the record's
-       attribute equals the table's at a decision must hold. Then each of
+       must be discarded, and the lookup's assertions that the record's
+       attribute equals the table's at a decision, and that the one-hot
+       SA select reads the attribute of the record's SA while the record
+       is busy, must hold. Then each of
        seven table accesses is swept
        in the same way: PN and SCI reads of an idle SA, PN, SCI and salt
        rows written for an invalid SA, and key and subkey rows written for

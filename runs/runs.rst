@@ -82,6 +82,18 @@ own count.
    R23   mse_tx     routed     +28.8      0           -8.7      0         0         n/a    n/a
    R23   mse_tx     ECO        +27.7      0           +13.9     0         0         11,064 n/a
    R23   mse_tx     ECO, rep.  +34.9      0           +14.8     0         0         11,067 n/a
+   R24   mse_frame  synthesis  n/a        n/a         n/a       n/a       n/a       48,999 7,567
+   R24   mse_frame  placement  +20.9      0           n/a       not run   not run   n/a    n/a
+   R24   mse_frame  tree       -3.5       -3.5        +3.1      not run   not run   n/a    n/a
+   R24   mse_frame  global     -46.0      -6,418.7    +3.1      0         not run   n/a    n/a
+   R24   mse_frame  routed     -71.4      -10,230.9   -2.1      0         0         n/a    n/a
+   R24   mse_frame  ECO        -28.4      -215.6      +3.1      0         0         n/a    n/a
+   R24   mse_frame  ECO 2      -14.6      -70.0       +3.1      0         0         58,229 7,809
+   R24   mse_tx     placement  +17.4      0           n/a       not run   not run   n/a    n/a
+   R24   mse_tx     tree       +14.9      0           +9.1      not run   not run   n/a    n/a
+   R24   mse_tx     global     +1.1       0           +14.9     0         not run   n/a    n/a
+   R24   mse_tx     routed     -8.5       -8.5        -7.9      0         0         n/a    n/a
+   R24   mse_tx     ECO        +11.4      0           +12.7     0         0         10,927 1,555
    ===== ========== ========== ========== =========== ========= ========= ========= ====== =============
 
 2 Records
@@ -127,4 +139,8 @@ Each run that decided something has a short record.
          finished block and eight-cycle check waits, signed off; top level
          with a tie cell for each group of partition pins, routed clean and
          signed off but for output slew and the frame partition
+   R24   Frame partition with one-hot selects and packed register arrays,
+         which keep every register's RTL name; top level again on its views
+         with stronger port buffers and port registers moved into the
+         sign-off window
    ===== =====================================================================
