@@ -464,7 +464,9 @@ gate's enable therefore comes from registers through a few cells, as section
 2 of the specification describes. The SRAM clock pins are taken off the tree while
 it is built, because the builder would put them on one macro tree with the
 clock gates. In the partitions they are then joined to the nearest leaf net
-that drives flops.
+that drives flops. In run R24 the leaf that took the frame partition's beat
+delay SRAM, 20 um from its 13 flops, gave four of them 72.1 ps of clock
+slew at TT against 60 ps.
 
 At the top, the partitions' clock pins leave the tree too. In run R13 the
 builder took them as macro sinks with the insertion delay of their views

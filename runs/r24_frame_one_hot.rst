@@ -98,7 +98,10 @@ failed ``electrical``, only because the pending row of run R22's slew
 misses had nothing left under it (the lookup's select nets now stay
 under the limit), and ``clocks``: four clock pins of the output stage's
 frame queue (``u_egress/frame_entry[73]`` and three more, on one leaf
-net) reach 72.1 ps of slew at TT against 60 ps. It left ``slack`` open
+net) reach 72.1 ps of slew at TT against 60 ps. That leaf
+(``clknet_leaf_613_clk``) drives 13 flops and both clock pins of the beat
+delay SRAM, 20 um from them, which the flow joins to the nearest leaf
+after the tree; at SS its pins see 79.5 to 98.5 ps. It left ``slack`` open
 (setup -14.6 ps at SS in ``func`` on 14 of 16,343 endpoints, TNS
 -70.0 ps: the head entry into the order count, -14.6 ps, and the order
 read pointer into the message registers, -6.2 ps) and ``rtl`` open. Hold
@@ -214,7 +217,9 @@ partition starts at 51.99% and ends at 60.0%; the top's channels are
 The frame partition's last misses are register to register paths that
 its ECO rounds no longer move; the next run changes their RTL (the order
 read pointer's slot and the head entry's count update). Its clock slew
-miss sits on one leaf net of the output frame queue. The top keeps the
+miss sits on the leaf net that also clocks the beat delay SRAM, and the
+partitions' SRAMs are to get a clock buffer of their own, as the top's
+have. The top keeps the
 port register moves. The partitions' clock pins are to be balanced
 again on routed parasitics against each partition's mean register
 arrival, so that the flat timing and the top's own sign-off read the

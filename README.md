@@ -112,8 +112,11 @@ Open:
   step is an RTL one, as the one-hot selects of run R24 were for the
   attribute and output paths.
 - Four clock pins of the frame partition's output frame queue
-  (`u_egress/frame_entry[73]` and three more, one leaf net) have 72.1 ps
-  of clock slew at TT against 60 ps.
+  (`u_egress/frame_entry[73]` and three more) have 72.1 ps of clock slew
+  at TT against 60 ps. Their leaf net also drives both clock pins of the
+  beat delay SRAM 20 um away: the partitions' flow joins each SRAM clock
+  pin to the nearest leaf after the tree, where the top gives each SRAM a
+  buffer of its own.
 - The frame partition's `rtl` check: the proof matches every register of
   the final netlist with the RTL's and proves every output, SRAM input and
   all but 28 next states equal, but its random runs report `ctx_pn`
