@@ -69,8 +69,8 @@ act only at the top. Each row names the run that made its figure
 | Throughput, sustained workload | 1000 permille | 1000 (RTL and routed netlists) | testbench `test=workload`, `make -C sim latency` (R24) |
 | Input stall beyond inserted beats | 0 cycles | 0 (RTL and routed netlists) | testbench `test=workload` |
 | Worst beat latency | at most 32 cycles | 31 on the RTL; 31 on the routed netlists | testbench, `make -C sim latency` (R24) |
-| Setup at SS, routed, lane | no negative slack | +2.1 ps | R23, sign-off |
-| Hold at FF, routed, lane | no negative slack | +2.3 ps | R23, sign-off |
+| Setup at SS, routed, lane | no negative slack | +2.1 ps | R23 layout, sign-off (again in R24) |
+| Hold at FF, routed, lane | no negative slack | +2.3 ps | R23 layout, sign-off (again in R24) |
 | Setup at SS, routed, frame partition | no negative slack | -14.6 ps, 14 endpoints | R24, sign-off |
 | Hold at FF, routed, frame partition | no negative slack | +3.1 ps in both modes | R24, sign-off |
 | Setup at SS, routed, top | no negative slack | +11.4 ps | R24, sign-off |
