@@ -81,7 +81,9 @@ equal inputs would be merged into one. For the same reason, the frame
 partition's other registers that load one value twice on purpose stand in
 kept instances of ``mse_frame_copy``: the block message registers of each
 chain edge, the ``ctx_pn`` output register beside the lookup's own packet
-number register, and the copy of the input ready register that drives
+number register (the output register loads only at a table read that
+sends a context request, the cycle before ``ctx_valid``, so the port
+changes only with a request), and the copy of the input ready register that drives
 ``s_axis_tready`` alone, while the other copy drives the accept term and
 the input register's enables. The lookup's two state registers keep their
 RTL encoding, so that every register of the layout answers to one of the
@@ -104,6 +106,18 @@ ciphertext blocks from the eight return slots with one-hot copies of the
 head and next slot numbers, one copy for each half of the 128-bit block,
 and an assertion checks every copy against the binary slot numbers in
 every cycle.
+
+The return buffer's message order (16 entries) keeps its head entry in a
+register of its own, loaded one cycle ahead from the entry behind the head
+or, when the queue holds at most the leaving entry, from that cycle's push,
+so that the 16-entry read is off the paths from the read pointer into the
+chain edges' message registers. The head's slot also stands as two one-hot
+copies, one for each half of the block, which select the queued block from
+the eight return slots with an and-or. The order count's next value is
+formed from registers for a push and for none, and the push handshake
+selects between them. Assertions check, in every cycle in which the order
+holds an entry, that the head register equals the order's head entry and
+that both one-hot copies equal its slot.
 
 The partition's register arrays (the attribute table, the message and
 ciphertext orders, the output prefetch and frame queues, the input queue

@@ -520,8 +520,9 @@ to be measured.
 6.4 Faults seen to fail
 -----------------------
 
-Each target was run once on a faulted copy, made under ``build/sim``, with
-the results below.
+Each target was run once on a faulted copy, made under ``build/sim`` (for
+the bench, a copy of the checkout run through ``signoff run --only bench``),
+with the results below.
 
 .. table:: Faulted inputs
 
@@ -536,6 +537,9 @@ the results below.
            low                                               chain 1 passes
    xprop   Frame partition RTL, reset of ``order_count``     ``blk_west_valid`` unknown from the fourth
            removed                                           cycle after reset, RTL assertions fire
+   bench   Frame partition RTL, the message order's head     ``both_reset`` seed 5 fails: the head
+           register forwarded from the push only with the    entry assertion fires ("head entry
+           order empty (``order_count == 0``)                register differs from the order's head")
    xprop   Conversion with every register given an initial   Fails at once: the design does not start
            value of 0 (``setundef -init -zero``)             unknown
    latency ``final.v`` missing                               make stops on the missing netlist

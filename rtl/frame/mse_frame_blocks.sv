@@ -234,7 +234,21 @@ module mse_frame_blocks import mse_pkg::*; #(
   logic [3:0]           entry_bytes;
   logic                 entry_tag;
 
-  assign {entry_kind, entry_slot, entry_lane, entry_last, entry_power, entry_bytes, entry_tag} = order_entry[order_read];
+  // The queue's head entry stands in a register of its own, loaded one
+  // cycle ahead from the entry behind it or, when the queue holds at most
+  // the leaving entry, from this cycle's push. The 16:1 read of the order
+  // is then off the paths from the read pointer into the message registers.
+  // The head's slot also stands as one-hot copies, one for each half of the
+  // message's block, which select the return buffer with an and-or.
+  logic [ENTRY_BITS-1:0] entry_head;
+  logic [ENTRY_BITS-1:0] entry_next;
+  logic [ENTRY_BITS-1:0] push_entry;
+  logic [ENTRY_BITS-1:0] entry_behind;
+  logic [ORDER_BITS-1:0] order_behind;
+  logic                  entry_forward;
+  logic [1:0][SLOTS-1:0] entry_hot;
+
+  assign {entry_kind, entry_slot, entry_lane, entry_last, entry_power, entry_bytes, entry_tag} = entry_head;
 
   always_comb begin
     if (queued) begin
@@ -258,9 +272,12 @@ module mse_frame_blocks import mse_pkg::*; #(
   // from the packer off the pointer and slot updates. INFO, AAD and LEN need
   // no credit, so they always leave.
   logic entry_credit;
+  logic push_credit;
 
   assign entry_credit = !((entry_kind == KIND_DATA) | (entry_kind == KIND_AAD_MASK))
                       | credit_open[entry_tag][entry_lane];
+  assign push_credit  = !((push_kind == KIND_DATA) | (push_kind == KIND_AAD_MASK))
+                      | credit_open[push_tag][push_lane];
   assign send_frees   = queued & ((entry_kind == KIND_INFO) | (entry_kind == KIND_AAD) | (entry_kind == KIND_LEN));
 
   logic order_in;
@@ -268,11 +285,26 @@ module mse_frame_blocks import mse_pkg::*; #(
 
   logic [ORDER_BITS:0] order_more;
   logic [ORDER_BITS:0] order_less;
+  logic [ORDER_BITS:0] order_pushed;
+  logic [ORDER_BITS:0] order_kept;
+  logic [ORDER_BITS:0] order_empty_next;
 
-  assign order_more = order_count + 1'b1;
-  assign order_less = order_count - 1'b1;
-  assign order_in   = push_take & !bypass;
-  assign order_out  = queued & entry_credit;
+  // With the queue empty a push is queued only when it has no credit; with
+  // entries queued every push is. The count's candidates for a push and for
+  // none are formed from registers, and the late push handshake selects.
+  assign order_more       = order_count + 1'b1;
+  assign order_less       = order_count - 1'b1;
+  assign order_out        = queued & entry_credit;
+  assign order_in         = queued ? push_take : (push_take & !push_credit);
+  assign order_pushed     = order_out ? order_count : order_more;
+  assign order_kept       = order_out ? order_less : order_count;
+  assign order_empty_next = (ORDER_BITS + 1)'(push_take & !push_credit);
+
+  assign push_entry    = {push_kind, alloc_slot, push_lane, push_last, push_power, push_bytes, push_tag};
+  assign order_behind  = order_read + 1'b1;
+  assign entry_behind  = order_entry[order_behind];
+  assign entry_forward = (order_count == (ORDER_BITS + 1)'(order_out));
+  assign entry_next    = entry_forward ? push_entry : (order_out ? entry_behind : entry_head);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -284,12 +316,29 @@ module mse_frame_blocks import mse_pkg::*; #(
         order_write <= order_write + 1'b1;
       end
       if (order_out) begin
-        order_read <= order_read + 1'b1;
+        order_read <= order_behind;
       end
-      order_count <= ({(ORDER_BITS + 1){order_in & !order_out}} & order_more)
-                   | ({(ORDER_BITS + 1){order_in ~^ order_out}} & order_count)
-                   | ({(ORDER_BITS + 1){!order_in & order_out}} & order_less);
+      if (!queued) begin
+        order_count <= order_empty_next;
+      end else if (push_take) begin
+        order_count <= order_pushed;
+      end else begin
+        order_count <= order_kept;
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_head <= entry_next;
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : g_entry_hot
+    mse_frame_copy #(.WIDTH(SLOTS)) u_entry_hot (
+      .clk  (clk),
+      .load (1'b1),
+      .d    (SLOTS'(1) << entry_next[ENTRY_BITS-4 -: SLOT_BITS]),
+      .q    (entry_hot[half])
+    );
   end
 
   // The free entry is written every cycle and kept only when the write
@@ -305,7 +354,19 @@ module mse_frame_blocks import mse_pkg::*; #(
   // --------------------------------------------------------------------------
   logic [127:0] send_data;
 
-  assign send_data = (head_kind == KIND_END) ? 128'd0 : (queued ? slot_data[head_entry_slot] : push_data);
+  logic [127:0] queued_data;
+
+  always_comb begin
+    queued_data = '0;
+    for (int half = 0; half < 2; half++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        queued_data[64 * half +: 64] = queued_data[64 * half +: 64]
+                                     | ({64{entry_hot[half][slot]}} & slot_data[slot][64 * half +: 64]);
+      end
+    end
+  end
+
+  assign send_data = (head_kind == KIND_END) ? 128'd0 : (queued ? queued_data : push_data);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -375,7 +436,7 @@ module mse_frame_blocks import mse_pkg::*; #(
   logic [SLOTS-1:0] mask_release;
   logic [SLOTS-1:0] send_release;
 
-  assign send_release = send_frees ? (SLOTS'(1) << entry_slot) : '0;
+  assign send_release = send_frees ? entry_hot[0] : '0;
 
   // released ciphertext slots return to the pool one cycle late
   logic [SLOTS-1:0] release_mask_held;
@@ -629,6 +690,11 @@ module mse_frame_blocks import mse_pkg::*; #(
         else $error("lane result kind does not match its slot");
       assert (!(data_count < (SLOT_BITS + 1)'(release_count)))
         else $error("ciphertext released before it was queued");
+      assert (!(queued && entry_head != order_entry[order_read]))
+        else $error("head entry register differs from the order's head");
+      assert (!(queued && (entry_hot[0] != (SLOTS'(1) << entry_slot)
+                           || entry_hot[1] != (SLOTS'(1) << entry_slot))))
+        else $error("one-hot head slot copies differ from the head entry's slot");
       assert (!(push_slot && slot_busy[alloc_slot]))
         else $error("return buffer overflow");
       assert (!(send && needs_credit && credit[head_tag][head_lane] == 2'd0

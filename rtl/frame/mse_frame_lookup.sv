@@ -294,11 +294,13 @@ module mse_frame_lookup import mse_pkg::*; (
     end
   end
 
-  // The packet number loads the output register and the record's register
-  // alike; each keeps a copy at its own loads.
+  // The packet number loads the record's register at every table read and
+  // the output register only for a read that sends a context request, the
+  // cycle before ctx_valid; the port then changes only with a request, and
+  // each copy stands at its own loads.
   mse_frame_copy #(.WIDTH(64)) u_ctx_pn (
     .clk  (clk),
-    .load (look_state == LOOK_READ),
+    .load (record_busy & (look_state == LOOK_READ)),
     .d    (pn_read_data),
     .q    (ctx_pn)
   );
