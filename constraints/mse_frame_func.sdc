@@ -80,9 +80,12 @@ set_output_delay {*}$outside -max 680.0 [get_ports ctx_valid]
 # Frame input
 # ============================================================================
 # 460 ps outside the top and 100 ps along the top's band from the west
-# edge, where the placed top's wire took 77 ps.
+# edge, where the placed top's wire took 77 ps. The minimum is 20 ps: the
+# top's port buffer and its band wire took at least 31.4 ps at FF (run R24),
+# and at 0 ps hold repair put a 42 ps buffer (SS) on the keep input's path
+# to the ready register, which then missed setup by 39 ps in flat timing.
 set_input_delay  {*}$outside -max 560.0 [get_ports -filter "direction == input" s_axis_*]
-set_input_delay  {*}$outside -min 0.0   [get_ports -filter "direction == input" s_axis_*]
+set_input_delay  {*}$outside -min 20.0  [get_ports -filter "direction == input" s_axis_*]
 set_output_delay {*}$outside -max 560.0 [get_ports s_axis_tready]
 set_output_delay {*}$outside -min 0.0   [get_ports s_axis_tready]
 

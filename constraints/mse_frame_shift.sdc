@@ -46,13 +46,15 @@ set_load 4.0 [all_outputs]
 # broadcast inputs come straight from the top's broadcast registers in this
 # mode too, whose clock-to-output alone is at least 20 ps at FF, so their
 # minimum is 20 ps as in the functional mode; at 0 ps one of them missed
-# hold by 1.1 ps at FF (run R22).
+# hold by 1.1 ps at FF (run R22). The frame inputs (s_axis_*) keep their
+# functional minimum of 20 ps too: the top's port buffer and band wire lie
+# in front of them in both modes.
 set outside [at_mean_arrival clk]
 set data_inputs {}
 set broadcast_inputs {}
 foreach port [all_inputs -no_clocks] {
   set name [get_full_name $port]
-  if {[string match bc_in_* $name]} {
+  if {[string match bc_in_* $name] || [string match s_axis_* $name]} {
     lappend broadcast_inputs $port
   } elseif {$name ne "scan_en"} {
     lappend data_inputs $port

@@ -39,7 +39,7 @@ output_ns = [0.0, 0.560]
 [[timing.port]]
 name      = ["s_axis_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.560]
+input_ns  = [0.02, 0.560]
 
 # ctx_valid enables the top's context registers in the band (the held PN
 # and tag and the three tables' addresses), so the top keeps 680 ps of it
@@ -56,7 +56,7 @@ input_ns  = [0.0, 0.528333]
 output_ns = [0.0, 0.528333]
 
 [[timing.port]]
-name      = ["bc_in_*"]
+name      = ["bc_in_*", "s_axis_*"]
 modes     = ["shift"]
 input_ns  = [0.02, 2.5]
 
