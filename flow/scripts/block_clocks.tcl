@@ -197,7 +197,11 @@ proc mse_memory_clocks {memory_clocks} {
       error "no leaf net for [$inst getName]"
     }
     set feed [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
-    set name clk_memory_[string map {. _} [$inst getName]]
+    set name clk_memory_[string map {. _ / _} [$inst getName]]
+    if {[$::block findInst $name] ne "NULL"} {
+      # an SRAM with a second clock pin (the register file's read clock)
+      append name _[[$iterm getMTerm] getName]
+    }
     set net [mse_clock_buffer $name $::mse_block_buffer $feed $x $y]
     $iterm connect $net
     lappend memories [list $iterm $name $root]

@@ -105,17 +105,14 @@ if {[llength $block_clocks]} {
   estimate_parasitics -placement
   mse_memory_clocks $memory_clocks
   mse_block_clocks $block_clocks
-} else {
-  foreach entry $memory_clocks {
-    lassign $entry iterm root
-    set box [[$iterm getInst] getBBox]
-    set leaf [nearest_leaf $root [$box xMin] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    if {$leaf eq ""} {
-      set leaf $root
-    }
-    $iterm connect $leaf
-    puts "memory clock [[$iterm getInst] getName] on [$leaf getName]"
-  }
+} elseif {[llength $memory_clocks]} {
+  # A partition: each SRAM clock pin gets a buffer of its own too. Hung on
+  # the nearest leaf net, the beat delay SRAM's two pins shared a leaf with
+  # the frame queue's registers 20 um away, which had 72.1 ps of clock slew
+  # at TT against 60 (run R24).
+  source $::env(FLOW_DIR)/scripts/block_clocks.tcl
+  estimate_parasitics -placement
+  mse_memory_clocks $memory_clocks
 }
 estimate_parasitics -placement
 detailed_placement -max_displacement $::env(DETAIL_PLACE_DISPLACEMENT)
