@@ -85,7 +85,13 @@ number register (the output register loads only at a table read that
 sends a context request, the cycle before ``ctx_valid``, so the port
 changes only with a request), and the copy of the input ready register that drives
 ``s_axis_tready`` alone, while the other copy drives the accept term and
-the input register's enables. The lookup's two state registers keep their
+the input register's enables. A copy that loads in every cycle is built
+without a load input, which would otherwise keep a multiplexer in front of
+each flop. The input's ready and stall decisions on the beat's valid, last
+and keep bits, which arrive late in the cycle from the top's port, stand in
+a kept instance of their own (``mse_frame_ready``), so that synthesis maps
+them apart and those bits pass only the last gates ahead of the registers.
+The lookup's two state registers keep their
 RTL encoding, so that every register of the layout answers to one of the
 RTL.
 

@@ -333,7 +333,7 @@ module mse_frame_blocks import mse_pkg::*; #(
   end
 
   for (genvar half = 0; half < 2; half++) begin : g_entry_hot
-    mse_frame_copy #(.WIDTH(SLOTS)) u_entry_hot (
+    mse_frame_copy #(.ENABLE(1'b0), .WIDTH(SLOTS)) u_entry_hot (
       .clk  (clk),
       .load (1'b1),
       .d    (SLOTS'(1) << entry_next[ENTRY_BITS-4 -: SLOT_BITS]),
@@ -389,7 +389,7 @@ module mse_frame_blocks import mse_pkg::*; #(
   assign message = {head_lane, head_kind, head_tag, head_last, head_power, head_bytes,
                     head_tag, head_entry_slot, send_data};
 
-  mse_frame_copy #(.WIDTH(MESSAGE_BITS)) u_west_message (
+  mse_frame_copy #(.ENABLE(1'b0), .WIDTH(MESSAGE_BITS)) u_west_message (
     .clk  (clk),
     .load (1'b1),
     .d    (message),
@@ -397,7 +397,7 @@ module mse_frame_blocks import mse_pkg::*; #(
             blk_west_bytes, blk_west_seq, blk_west_data})
   );
 
-  mse_frame_copy #(.WIDTH(MESSAGE_BITS)) u_east_message (
+  mse_frame_copy #(.ENABLE(1'b0), .WIDTH(MESSAGE_BITS)) u_east_message (
     .clk  (clk),
     .load (1'b1),
     .d    (message),
@@ -538,7 +538,7 @@ module mse_frame_blocks import mse_pkg::*; #(
     release_next <= next_slot_next;
   end
 
-  mse_frame_copy #(.WIDTH(2 * SLOT_BITS)) u_slot_copy (
+  mse_frame_copy #(.ENABLE(1'b0), .WIDTH(2 * SLOT_BITS)) u_slot_copy (
     .clk  (clk),
     .load (1'b1),
     .d    ({head_slot_next, next_slot_next}),
@@ -556,7 +556,7 @@ module mse_frame_blocks import mse_pkg::*; #(
   assign next_hot_next = SLOTS'(1) << next_slot_next;
 
   for (genvar half = 0; half < 2; half++) begin : g_hot_copy
-    mse_frame_copy #(.WIDTH(2 * SLOTS)) u_hot_copy (
+    mse_frame_copy #(.ENABLE(1'b0), .WIDTH(2 * SLOTS)) u_hot_copy (
       .clk  (clk),
       .load (1'b1),
       .d    ({head_hot_next, next_hot_next}),

@@ -73,8 +73,6 @@ module mse_frame_ingress import mse_pkg::*; (
   logic [2:0]  queue_count;
   logic        in_valid;
   logic [2:0]  beats_in_flight;
-  logic        tag_hit;
-  logic        icv_hit;
   logic [3:0]  stall_load;
   logic [15:0] tag_index;
   logic [15:0] end_index;
@@ -99,21 +97,11 @@ module mse_frame_ingress import mse_pkg::*; (
   logic       room_taken;
   logic       room_idle;
   logic       stall_hit;
-  logic       end_match;
 
   assign tag_stall    = armed_sc ? 4'd4 : 4'd2;
   assign both_stall   = armed_sc ? 4'd8 : 4'd6;
   assign stall_down   = (stall_count != 4'd0) ? stall_count - 4'd1 : 4'd0;
   assign stall_ending = (stall_count <= 4'd1);
-
-  assign tag_hit   = tag_due & s_axis_tkeep[2];
-  assign end_match = s_axis_tkeep == end_keep;
-  assign icv_hit   = icv_due & s_axis_tlast & end_match;
-  assign stall_hit = accept & (tag_hit | icv_hit);
-
-  assign stall_load = ({4{tag_hit & !icv_hit}} & tag_stall)
-                    | ({4{icv_hit & !tag_hit}} & 4'd4)
-                    | ({4{tag_hit & icv_hit}} & both_stall);
 
   // The insertion points are compared one cycle ahead, for the beat count
   // with and without an accepted beat, so that only the port selects
@@ -186,20 +174,31 @@ module mse_frame_ingress import mse_pkg::*; (
   logic ready_idle;
   logic ready_plain;
   logic ready_last;
-  logic ready_icv;
-  logic ready_taken;
+  logic ready_next;
 
   assign ready_idle  = stall_ending & room_idle & !(frame_hold & !lookup_clear);
   assign ready_plain = stall_ending & room_taken & (!frame_hold | lookup_clear);
   assign ready_last  = ready_plain & (frame_hold | !hold_due);
-  assign ready_icv   = ready_last & !icv_due;
-  assign ready_taken = !tag_hit & (s_axis_tlast ? (end_match ? ready_icv : ready_last) : ready_plain);
 
-  logic ready_next;
+  mse_frame_ready u_ready (
+    .tvalid     (s_axis_tvalid),
+    .tlast      (s_axis_tlast),
+    .tkeep      (s_axis_tkeep),
+    .end_keep   (end_keep),
+    .tag_due    (tag_due),
+    .icv_due    (icv_due),
+    .take_ready (take_ready),
+    .idle_go    (rst_n & ready_idle),
+    .plain_go   (rst_n & take_ready & ready_plain),
+    .last_go    (rst_n & take_ready & ready_last),
+    .tag_stall  (tag_stall),
+    .both_stall (both_stall),
+    .ready_next (ready_next),
+    .stall_hit  (stall_hit),
+    .stall_load (stall_load)
+  );
 
-  assign ready_next = rst_n & (accept ? ready_taken : ready_idle);
-
-  mse_frame_copy #(.WIDTH(1)) u_ready_port (
+  mse_frame_copy #(.ENABLE(1'b0), .WIDTH(1)) u_ready_port (
     .clk  (clk),
     .load (1'b1),
     .d    (ready_next),
