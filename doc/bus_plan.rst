@@ -116,7 +116,7 @@ and none on the lane chains.
 ==================
 
 The flat post-route slack of each bus comes from ``scripts/flat_timing.sh``
-on the routed netlists and SPEF of run R24 (the top and the frame
+on the routed netlists and SPEF of run R26 (the top and the frame
 partition) and run R23 (the lane), with propagated clocks. Setup is at SS
 and hold at FF, in ``func``; a crossing between partitions is timed at the
 receiving partition's input, and a crossing to the top at the top's loads.
@@ -126,61 +126,57 @@ receiving partition's input, and a crossing to the top at the top's loads.
    ========== ======== ======== ============ ===========
    Bus        From     To       Setup at SS  Hold at FF
    ========== ======== ======== ============ ===========
-   ``bc``     top      frame    197.7        25.7
-   ``bc``     frame    lane 1   359.2        48.0
-   ``bc``     frame    lane 2   424.6        48.8
-   ``bc``     lane 1   lane 0   313.1        65.6
-   ``bc``     lane 2   lane 3   310.2        68.8
-   ``blk``    frame    lane 1   276.8        73.2
-   ``blk``    frame    lane 2   371.4        60.0
-   ``blk``    lane 1   lane 0   317.2        59.8
-   ``blk``    lane 2   lane 3   314.3        63.1
-   ``ct``     lane 0   lane 1   374.9        66.2
-   ``ct``     lane 1   frame    428.8        46.2
-   ``ct``     lane 2   frame    408.8        49.2
-   ``ct``     lane 3   lane 2   376.6        66.0
-   ``ph``     lane 0   lane 1   355.7        53.1
-   ``ph``     lane 1   frame    423.5        46.4
-   ``ph``     lane 2   frame    389.7        51.5
-   ``ph``     lane 3   lane 2   364.5        52.8
-   ``cfg``    top      frame    382.9        42.5
-   ``cfg``    frame    top      146.0        45.8
-   ``ctx``    frame    top      69.2         11.4
-   ``s_axis`` top      frame    -39.2        39.3
-   ``s_axis`` frame    top      67.4         145.9
-   ``m_axis`` top      frame    89.4         34.1
-   ``m_axis`` frame    top      226.8        87.3
-   ``rst_n``  top      frame    216.3        227.7
-   ``rst_n``  top      lane 0   199.0        238.7
-   ``rst_n``  top      lane 1   198.6        239.9
-   ``rst_n``  top      lane 2   259.2        201.5
-   ``rst_n``  top      lane 3   255.5        203.8
-   ``scan``   top      frame    94.2         26.6
-   ``scan``   top      lane 0   106.8        26.5
-   ``scan``   top      lane 1   117.3        27.0
-   ``scan``   top      lane 2   135.3        27.2
-   ``scan``   top      lane 3   122.5        28.6
-   ``scan``   frame    top      211.4        63.3
-   ``scan``   lanes    top      252.3        53.5
+   ``bc``     top      frame    188.5        64.6
+   ``bc``     frame    lane 1   379.2        47.6
+   ``bc``     frame    lane 2   471.6        41.6
+   ``bc``     lane 1   lane 0   315.2        67.1
+   ``bc``     lane 2   lane 3   312.5        70.6
+   ``blk``    frame    lane 1   284.9        45.8
+   ``blk``    frame    lane 2   434.1        43.5
+   ``blk``    lane 1   lane 0   319.4        61.4
+   ``blk``    lane 2   lane 3   316.7        64.9
+   ``ct``     lane 0   lane 1   377.1        67.5
+   ``ct``     lane 1   frame    411.7        58.3
+   ``ct``     lane 2   frame    403.1        57.5
+   ``ct``     lane 3   lane 2   378.7        67.2
+   ``ph``     lane 0   lane 1   365.2        54.4
+   ``ph``     lane 1   frame    394.3        56.7
+   ``ph``     lane 2   frame    364.4        60.3
+   ``ph``     lane 3   lane 2   366.8        54.1
+   ``cfg``    top      frame    423.0        53.5
+   ``cfg``    frame    top      137.9        24.1
+   ``ctx``    frame    top      3.8          10.7
+   ``s_axis`` top      frame    -36.7        31.8
+   ``s_axis`` frame    top      87.0         130.7
+   ``m_axis`` top      frame    164.5        25.3
+   ``m_axis`` frame    top      244.7        77.1
+   ``rst_n``  top      frame    229.5        216.6
+   ``rst_n``  top      lane 0   228.1        218.0
+   ``rst_n``  top      lane 1   227.8        219.1
+   ``rst_n``  top      lane 2   276.4        192.5
+   ``rst_n``  top      lane 3   279.5        189.8
+   ``scan``   top      frame    114.3        28.2
+   ``scan``   top      lane 0   100.3        33.3
+   ``scan``   top      lane 1   126.7        25.3
+   ``scan``   top      lane 2   140.9        27.6
+   ``scan``   top      lane 3   142.0        26.4
+   ``scan``   frame    top      222.4        51.5
+   ``scan``   lanes    top      248.5        55.9
    ========== ======== ======== ============ ===========
 
-Every chain hop has at least 276 ps of setup slack and 46 ps of hold
-slack. The one miss is the frame input into the frame partition's input
-ready decision (``s_axis_tkeep`` into ``u_ingress/u_ready_port``,
--39.2 ps; -55.9 ps into ``u_ingress/in_data`` in run R23, before the
-top's port buffers became BUFx6f). The top's own sign-off passes the same
-path. The two read the top's port budgets from different clocks: the
-top's SDC counts them from the register nearest the mean clock arrival of
-every register in the session, which at the top's own level are the
-top's registers (449.5 ps at SS) and flat are the registers of all levels
-(489.4 ps), because the partitions' registers are clocked 34 to 54 ps after
-the top's (frame 487.9 ps, lanes 483.6 to 503.0 ps). The top's tree
-balanced them at the tree stage on placement parasitics and on the middle
-of each view's shortest and longest clock path, and routing took more
-from the top's own tree than from the partitions' branches. The
-``ctx`` outputs meet setup by 69.2 ps, with 11.4 ps of hold. In ``shift``
-every bus meets setup by at least 2.5 ns, now with the lanes' scan
-outputs timed (Floorplan and Clocking Notes, section 13).
+Every chain hop has at least 284 ps of setup slack and 41 ps of hold
+slack. The one miss is the frame input's valid bit into the frame
+partition's ICV insertion flag (``s_axis_tvalid`` into
+``u_ingress/icv_due``, -36.7 ps), which the frame partition's own sign-off
+passes. The frame input's ready decision, the miss of run R24 (-39.2 ps),
+now meets setup. Flat, the top's SDC counts the frame input's budget from
+the register nearest the mean clock arrival of every register in the
+session, a lane register whose late arrival is 498.3 ps, while the
+capture register's early arrival is 426.5 ps, and the 5% derates of the
+two separate clock paths cost more than inside the partition alone. The
+``ctx`` outputs meet setup by 3.8 ps, with 10.7 ps of hold. In ``shift``
+every bus meets setup by at least 2.5 ns (Floorplan and Clocking Notes,
+section 13).
 
 The partition-level port slacks of the routed partitions are given below,
 at SS in ``func``, from their sign-off runs against the budgets of the
@@ -202,10 +198,10 @@ Floorplan and Clocking Notes.
    mse_frame    every other group                   +19.1 or more R22
    ============ =================================== ============= ============
 
-The table is that of run R22; run R24's ports were not broken down by
-group again. Its 14 setup misses are register to register inside the
-partition (the input queue's head entry into the order count, and the
-order read pointer into the message registers). Every port path of the
+The table is that of run R22; the ports of runs R24 and R26 were not
+broken down by group again. Run R26's 12 setup misses are register to
+register inside the partition (the output stage's frame queue read into
+its skid and output data registers). Every port path of the
 frame partition of run R22 meets its budget; its
 setup misses are inside it (the lookup's ``look_attribute`` register and
 the output stage's registers behind the slot multiplexer). The frame

@@ -126,24 +126,25 @@ set to 7.9 um instead of growing S: after rounding, the channels are 7.99
 to 8.21 um wide, they carry only wires, chain hops and supply connections,
 and the outline stays at 344 um.
 In run R24 the frame partition's one-hot selects and packed register
-arrays gave 7,566.9 um2 of cells, and its die came out 95.04 um wide; the
-outline stays at 344 um.
+arrays gave 7,566.9 um2 of cells, and its die came out 95.04 um wide. In
+run R26 its head register and ready decision gave 7,452.7 um2, and its die
+came out 94.176 um wide; the outline stays at 344 um.
 
 4 Top Outline
 =============
 
 The positions below follow from section 3. Each x is rounded up to 0.432 um.
 
-.. table:: Partition and SRAM positions at S = 344 um (run R24)
+.. table:: Partition and SRAM positions at S = 344 um (run R26)
 
    ================== =========== =========== =============== ===========
    Object             x (um)      y (um)      Size (um)       Orientation
    ================== =========== =========== =============== ===========
    ``u_lane0``        1.080       8.64        45.792 x 171.72 MY
    ``u_lane1``        54.888      8.64        45.792 x 171.72 MY
-   ``u_frame``        108.864     8.64        95.040 x 171.72 R0
-   ``u_lane2``        212.112     8.64        45.792 x 171.72 R0
-   ``u_lane3``        266.112     8.64        45.792 x 171.72 R0
+   ``u_frame``        108.864     8.64        94.176 x 171.72 R0
+   ``u_lane2``        211.248     8.64        45.792 x 171.72 R0
+   ``u_lane3``        265.248     8.64        45.792 x 171.72 R0
    Salt and SSCI      11.080      258.672     16.72 x 84.0    R0
    H^3, H^4 table     37.800      258.672     33.25 x 84.0    R0
    H^1, H^2 table     81.050      258.672     33.25 x 84.0    R0
@@ -157,7 +158,7 @@ a first legalization, and are then made soft, so that port and repair
 buffers may stand there. The band between the row (top at y = 180.36 um) and
 the SRAM row (bottom at y = 258.672 um) is 78.3 um tall and holds the top's
 logic, together with the area east of the key table. The core ends about
-9 um east of lane 3 (x = 320.922 um in run R24), 23.1 um short of the
+9 um east of lane 3 (x = 320.058 um in run R26), 23.9 um short of the
 die's east edge, and its rows end at the notch's inner edge.
 
 The top ties the unused chain inputs on the far sides of lanes 0 and 3
@@ -435,8 +436,8 @@ level is listed below.
    Level     WNS (ps)      TNS (ps)      Run
    ========= ============= ============= ====================================
    Lane      -4.0          -5.6          R23
-   Frame     +20.9         0             R24, one-hot selects
-   Top       +17.4         0             R24, on the routed partitions' views
+   Frame     +20.2         0             R26, head register and ready decision
+   Top       +18.3         0             R26, on the routed partitions' views
    ========= ============= ============= ====================================
 
 The frame partition's placement was first missed by 343 ps (run R02). The
@@ -463,10 +464,14 @@ one gate and one subtree (about 150 ps at SS) before its registers. Every
 gate's enable therefore comes from registers through a few cells, as section
 2 of the specification describes. The SRAM clock pins are taken off the tree while
 it is built, because the builder would put them on one macro tree with the
-clock gates. In the partitions they are then joined to the nearest leaf net
-that drives flops. In run R24 the leaf that took the frame partition's beat
-delay SRAM, 20 um from its 13 flops, gave four of them 72.1 ps of clock
-slew at TT against 60 ps.
+clock gates. In the partitions each SRAM clock pin then gets a BUFx12 of
+its own beside it, fed from the net that feeds the nearest leaf buffer, as
+at the top (below). In run R24 the pins had joined the nearest leaf net
+that drives flops, and the leaf that took the frame partition's beat delay
+SRAM, 20 um from its 13 flops, gave four of them 72.1 ps of clock slew at
+TT against 60 ps. With the buffers, the frame partition's SRAM clock pins
+came 0 to 10 ps after the mean of its registers on placement parasitics
+(run R26), and its clock slew check passes.
 
 At the top, the partitions' clock pins leave the tree too. In run R13 the
 builder took them as macro sinks with the insertion delay of their views
@@ -656,7 +661,7 @@ its overall figure on every rail. The drop is not recomputed.
 -----------------------------------
 
 The figures below come from ``final.odb`` of the lane of run R23 and of
-the frame partition and the top of run R24, run from the repository root.
+the frame partition and the top of run R26, run from the repository root.
 
 .. table:: SLVT share on final
 
@@ -664,13 +669,13 @@ the frame partition and the top of run R24, run from the repository root.
    Level        Cells      SLVT     Share     Result
    ============ ========== ======== ========= ========
    mse_lane     38,885     0        0.00%     PASS
-   mse_frame    58,229     2,137    3.67%     PASS
-   mse_tx       10,927     0        0.00%     PASS
-   all levels   224,696    2,137    0.95%     PASS
+   mse_frame    56,363     1,452    2.58%     PASS
+   mse_tx       11,159     0        0.00%     PASS
+   all levels   223,062    1,452    0.65%     PASS
    ============ ========== ======== ========= ========
 
-Both partitions start within 0.2 points of their targets, and the routed
-partitions hold 68.3% and 60.0% of their cores.
+Both partitions start within 0.3 points of their targets, and the routed
+partitions hold 68.3% and 59.9% of their cores.
 
 .. table:: Partition utilization
 
@@ -678,7 +683,7 @@ partitions hold 68.3% and 60.0% of their cores.
    Level     Target   Core um2   Synthesis  Start    final      Result
    ========= ======== ========== ========== ======== ========== ========
    mse_lane  58%      7,398.2    53.4%      57.88%   68.3%      PASS
-   mse_frame 52%      15,748.7   48.0%      51.99%   60.0%      PASS
+   mse_frame 52%      15,602.2   47.8%      51.76%   59.9%      PASS
    ========= ======== ========== ========== ======== ========== ========
 
 The routed top has 13 channels, all within 12 um: 8.016 to 8.208 um
@@ -689,7 +694,7 @@ neighbouring SRAMs.
 The clock latency record on the final databases, at SS in ``func`` with the
 extracted SPEF, is listed below. The top counts only its own registers;
 its port registers include the reset synchronizers' flops beside the clock
-port, which are clocked first (234.3 ps), while sign-off's port skew leaves
+port, which are clocked first (216.1 ps), while sign-off's port skew leaves
 the reset ports out.
 
 .. table:: Clock latency on final, SS, func (ps)
@@ -698,9 +703,9 @@ the reset ports out.
    Level     Registers            Min     Mean    Max     Skew
    ========= ==================== ======= ======= ======= =======
    mse_lane  whole tree, 4,516    266.6   280.9   307.8   41.2
-   mse_frame whole tree, 8,064    242.4   262.9   298.1   55.7
-   mse_tx    ``clk``, 1,725       234.3   448.9   521.2   286.9
-   mse_tx    ``mgmt_clk``, 91     204.6   212.8   282.5   77.8
+   mse_frame whole tree, 8,097    252.9   267.8   299.8   46.8
+   mse_tx    ``clk``, 1,725       216.1   440.6   490.4   274.3
+   mse_tx    ``mgmt_clk``, 91     202.9   211.8   274.9   72.0
    ========= ==================== ======= ======= ======= =======
 
 The summed static IR drop, the top's figure plus the worst partition's on
@@ -711,8 +716,8 @@ each rail from the three sign-off runs, is within its 3% budget:
    ===== ======== ========= ======== ============= ======== ========
    Rail  mse_tx   mse_frame mse_lane Worst         Total    Result
    ===== ======== ========= ======== ============= ======== ========
-   VDD   1.034%   0.533%    0.388%   mse_frame     1.567%   PASS
-   VSS   1.091%   0.474%    0.346%   mse_frame     1.565%   PASS
+   VDD   1.046%   0.588%    0.388%   mse_frame     1.634%   PASS
+   VSS   1.103%   0.538%    0.346%   mse_frame     1.641%   PASS
    ===== ======== ========= ======== ============= ======== ========
 
 12.4 Checks on Bad Inputs
@@ -892,46 +897,47 @@ of each (``buses.rpt``).
 13.5 Results on the Routed Netlists
 -----------------------------------
 
-On the final netlists and SPEF of run R24 (the top and the frame
+On the final netlists and SPEF of run R26 (the top and the frame
 partition) and run R23 (the lane), with propagated clocks, every partition
-copy was annotated (99.06% of the drivers, the rest unloaded), and the
+copy was annotated (99.05% of the drivers, the rest unloaded), and the
 sessions gave the figures below. In ``shift`` the sessions leave
 ``scan_en`` free, since OpenSTA passes no rising edge through a clock gate
 whose test enable is held high: they time every shift path, the lanes'
 scan outputs among them, and the functional paths at the shift clock
-besides. With ``scan_en`` held high, as in run R23, the lanes' scan
-outputs were untimed and both ``shift`` sessions failed on that.
+besides.
 
-.. table:: Flat timing of the routed netlists, run R24 (ps)
+.. table:: Flat timing of the routed netlists, run R26 (ps)
 
    ====== ====== ========= ========== ======== ================================
    Corner Mode   Setup WNS Setup TNS  Hold WNS Result
    ====== ====== ========= ========== ======== ================================
-   slow   func   -39.2     -233.9     15.7     fail, negative setup slack
-   slow   shift  424.3     0.0        15.7     pass
-   fast   func   113.2     0.0        2.3      pass
-   fast   shift  591.3     0.0        2.3      pass
+   slow   func   -36.7     -196.9     18.0     fail, negative setup slack
+   slow   shift  433.9     0.0        18.0     pass
+   fast   func   112.8     0.0        2.3      pass
+   fast   shift  598.3     0.0        2.3      pass
    ====== ====== ========= ========== ======== ================================
 
 Hold is met flat at both corners in both modes. The setup miss in
-``func`` at the slow corner is the frame input into the frame partition's
-input ready decision (``s_axis`` top to frame, -39.2 ps; -55.9 ps into
-the ingress data registers in run R23, before the top's port buffers
-became BUFx6f), which the top's own sign-off passes. The top's SDC counts
-its port budgets from the register nearest the mean clock arrival of
-every register in the session. The sessions print each level's mean at
-SS: the top's registers 449.5 ps, the frame partition's 487.9 ps, the
-lanes' 483.6 to 503.0 ps, all levels 489.4 ps, so flat the budgets count
-from a lane register 40 ps later than at the top's own level. The
-partitions' registers are clocked 34 to 54 ps after the top's: the tree
-stage balanced them on placement parasitics and on the middle of each
-view's shortest and longest clock path, and routing then took more from
-the top's own tree than from the partitions' branches. Every other bus
-group meets setup by at least 67.4 ps and hold by at least 11.4 ps. The
-per-bus figures are in the Bus Plan, section 3.
+``func`` at the slow corner is the frame input's valid bit into the frame
+partition's ICV insertion flag (``s_axis`` top to frame, -36.7 ps), which
+the frame partition's own sign-off passes; the frame input's ready
+decision, the miss of run R24 (-39.2 ps), meets setup. The top's SDC
+counts its port budgets from the register nearest the mean clock arrival
+of every register in the session. The sessions print each level's mean
+at SS: the top's registers 441.3 ps, the frame partition's 450.7 ps, the
+lanes' 465.4 to 482.7 ps, all levels 465.6 ps (449.5, 487.9, 483.6 to
+503.0 and 489.4 ps in run R24). The reference is a lane register whose
+late arrival is 498.3 ps, and the capture register's early arrival is
+426.5 ps; the two clock paths part at the top's partition clock buffer,
+so the 5% derates of both count in full, where inside the frame partition
+the reference and the capture register share most of one tree. Every
+other bus group meets setup by at least 3.8 ps (the ``ctx`` outputs) and
+hold by at least 10.7 ps. The per-bus figures are in the Bus Plan,
+section 3.
 
 The reset fan-out that the placed netlists showed (``rst_n`` to lanes 0
-and 1, -214.6 ps) is met after routing (+178.4 ps or more on every reset crossing).
+and 1, -214.6 ps) is met after routing (+227.8 ps or more on every reset
+crossing in run R26).
 
 13.6 Results Before Routing
 ---------------------------

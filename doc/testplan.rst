@@ -412,6 +412,10 @@ The flush gave the results below.
                                572, 89
    ========= ====== ========== ===================== ========= ======
 
+On the final netlists of run R26 (the top and the frame partition) and run
+R23 (the lane) every chain passes; the frame partition's four chains hold
+2,023, 2,024, 2,023 and 2,024 flops (8,094 in all).
+
 At the top, chains 0 to 11 run through the partitions and add no flop of the
 top. The four flops that are not scan flops are the first stages of the
 synchronizers. Each flush itself takes well under a second. An Icarus run of
@@ -513,9 +517,9 @@ The placed netlists gave the figures below.
    extra_stall_cycles  0     0
    =================== ===== =====
 
-The build took 7.6 minutes and the run 2 seconds. The final netlists had not
-been written when these figures were taken, so the routed values are still
-to be measured.
+The build took 7.6 minutes and the run 2 seconds. On the final netlists of
+run R26 (the top and the frame partition) and run R23 (the lane) the run
+gives the same three figures: 31 cycles, 1000 permille and no extra stall.
 
 6.4 Faults seen to fail
 -----------------------

@@ -94,6 +94,25 @@ own count.
    R24   mse_tx     global     +1.1       0           +14.9     0         not run   n/a    n/a
    R24   mse_tx     routed     -8.5       -8.5        -7.9      0         0         n/a    n/a
    R24   mse_tx     ECO        +11.4      0           +12.7     0         0         10,927 1,555
+   R25   mse_frame  synthesis  n/a        n/a         n/a       n/a       n/a       48,071 7,504
+   R25   mse_frame  placement  -6.3       -8.3        n/a       not run   not run   n/a    n/a
+   R25   mse_frame  tree       -29.3      -88.8       +1.1      not run   not run   n/a    n/a
+   R25   mse_frame  global     -83.8      -6,789.8    +3.5      0         not run   n/a    n/a
+   R25   mse_frame  routed     -155.6     -14,888.1   -3.6      0         0         n/a    n/a
+   R25   mse_frame  ECO        -40.9      -662.3      +2.9      0         0         n/a    n/a
+   R25   mse_frame  ECO 2      -24.3      -103.5      +2.7      0         0         n/a    n/a
+   R26   mse_frame  synthesis  n/a        n/a         n/a       n/a       n/a       47,437 7,453
+   R26   mse_frame  placement  +20.2      0           n/a       not run   not run   n/a    n/a
+   R26   mse_frame  tree       +4.7       0           +2.8      not run   not run   n/a    n/a
+   R26   mse_frame  global     -66.1      -4,724.6    +1.8      0         not run   n/a    n/a
+   R26   mse_frame  routed     -93.9      -10,185.7   +0.8      0         0         n/a    n/a
+   R26   mse_frame  ECO        -8.9       -25.0       +3.6      0         0         n/a    n/a
+   R26   mse_frame  ECO 2      -6.9       -34.9       +3.6      0         0         56,363 7,706
+   R26   mse_tx     placement  +18.3      0           n/a       not run   not run   n/a    n/a
+   R26   mse_tx     tree       +24.4      0           +12.8     not run   not run   n/a    n/a
+   R26   mse_tx     global     +2.6       0           +15.0     0         not run   n/a    n/a
+   R26   mse_tx     routed     +19.7      0           -1.6      0         0         n/a    n/a
+   R26   mse_tx     ECO        +9.5       0           +14.0     0         0         11,159 1,562
    ===== ========== ========== ========== =========== ========= ========= ========= ====== =============
 
 2 Records
@@ -143,4 +162,8 @@ Each run that decided something has a short record.
          which keep every register's RTL name; top level again on its views
          with stronger port buffers and port registers moved into the
          sign-off window
+   R25   Frame partition with the message order's head register, its SRAM
+         clock buffers and a minimum delay on the frame inputs (R25), then
+         its input ready decision in a kept instance (R26); top level again
+         on its views
    ===== =====================================================================

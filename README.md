@@ -11,7 +11,7 @@ cipher lane (`mse_lane`) and four SRAM tables, in an L-shaped outline of
 
 ![Routed top level](runs/mse_tx.png)
 
-The top level as routed (run R24): the partition row along the south leg
+The top level as routed (run R26): the partition row along the south leg
 (lanes 0 and 1, the frame partition, lanes 2 and 3), the four table SRAMs
 along the north edge of the west leg, the top's logic in the band between
 them, and the notch for the MAC and PCS at the northeast. Flops are red,
@@ -21,74 +21,69 @@ logic green, buffers orange, partitions and SRAMs blue.
 
 The design is not signed off. Every level has been taken from synthesis to
 GDS and through the sign-off command with every check: the lane on its
-layout of run R23, the frame partition and the top on those of run R24.
+layout of run R23, the frame partition and the top on those of run R26.
 Every miss stands in `signoff/pending` with its figure. The RTL is not
-frozen, because the frame partition still calls for changes (see Open).
+frozen, because the frame partition still calls for a change (see Open).
 
 - The lane (layout of run R23) is signed off (SIGNOFF PASS): setup
-  +2.1 ps at SS, hold +2.3 ps at FF. It was signed off again in run R24,
-  since its bench reads the frame partition's RTL through the top's
+  +2.1 ps at SS, hold +2.3 ps at FF. It was signed off again on the R26
+  RTL, since its bench reads the frame partition's RTL through the top's
   testbench.
-- The frame partition (run R24) selects the record attribute and the
-  output stage's ciphertext blocks with one-hot registers, and its
-  register arrays are packed, so that every register keeps its RTL name.
-  Its sign-off run ends SIGNOFF OPEN: setup misses by 14.6 ps on 14
-  endpoints (the input queue's head entry into the message order's count,
-  and the order's read pointer into the message registers), four clock
-  pins of one leaf net have 72.1 ps of clock slew at TT against 60 ps, and
-  the `rtl` check's random runs report `ctx_pn` different in their first
-  cycle, which is listed as a tool row (the check merges two register
-  copies that the netlist keeps apart; its proof matches every register).
-  Hold is met in both modes, and the slew misses of run R22 are gone.
-- The top (run R24) routes clean with BUFx6f port buffers and its two late
-  port registers moved to a nearer leaf of the tree. Its sign-off run
-  ends SIGNOFF OPEN with 28 checks passed and only `levels` open: setup
-  +11.4 ps at SS, hold +12.7 ps at FF, port register skew 40.2 ps against
-  42.7 ps, clock slew 50.5 ps at TT, DRC and LVS clean; its `levels`
-  check waits for the frame partition.
-- Flat timing across the three routed netlists misses setup by 39.2 ps at
-  SS on the frame input into the frame partition's ready decision, which
-  the top's sign-off passes: flat, the top's port budgets count from the
-  mean clock arrival of all levels' registers, 40 ps after that of the
-  top's own registers. Every other bus, hold at both corners and both
-  shift sessions pass.
+- The frame partition (run R26) keeps its message order's head entry in a
+  register of its own with one-hot slot copies, takes its input ready
+  and stall decisions from a kept instance of their own, and gives each
+  SRAM clock pin a buffer of its own. Its sign-off run ends SIGNOFF OPEN
+  with 26 checks passed and only `slack` open: setup misses by 6.9 ps at
+  SS on 12 endpoints, the output stage's frame queue read into its skid
+  and output data registers. The register paths of run R24 meet setup,
+  the clock slew check passes, and the `rtl` check passes with every
+  register paired (its tool row of run R24 is gone). Hold is met in both
+  modes (+3.6 ps at FF).
+- The top (run R26) routes clean on the frame partition's new views. Its
+  sign-off run ends SIGNOFF OPEN with 28 checks passed and only `levels`
+  open: setup +9.5 ps at SS, hold +14.0 ps at FF, port register skew
+  25.6 ps against 42.7 ps, DRC and LVS clean; its `levels` check waits
+  for the frame partition.
+- Flat timing across the three routed netlists misses setup by 36.7 ps
+  at SS on the frame input's valid bit into the frame partition's ICV
+  insertion flag, which the frame partition's sign-off passes. The frame
+  input's ready decision, the miss of run R24, now meets setup. Every
+  other bus, hold at both corners and both shift sessions pass.
 
 The figures below come from the sign-off runs recorded in
 `runs/signoff.csv`: the lane's layout of run R23 and the frame partition
-and the top of run R24, all signed off in run R24, on the RTL,
-constraints, flow and sign-off configuration of commit 6210906 with the
-pending list committed beside these records. The frame partition and the
-top were laid out with that flow; its changes made during run R24 (port
-buffers, port register moves, the trunk-flop step) act only at the top.
-The lane was laid out before the flow changes of runs R23 and R24, which
-act only at the top. Each row names the run that made its figure
-(records in `runs/`).
+and the top of run R26, on the RTL, constraints, flow and sign-off
+configuration of commit 4c22bb0 with the pending list committed beside
+these records. The lane was laid out before the flow changes of runs R23
+to R26, which act only at the top and, for the SRAM clock buffers, only
+where a partition holds SRAMs. Each row names the run that made its
+figure (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained workload | 1000 permille | 1000 (RTL and routed netlists) | testbench `test=workload`, `make -C sim latency` (R24) |
+| Throughput, sustained workload | 1000 permille | 1000 (RTL and routed netlists) | testbench `test=workload`, `make -C sim latency` (R26) |
 | Input stall beyond inserted beats | 0 cycles | 0 (RTL and routed netlists) | testbench `test=workload` |
-| Worst beat latency | at most 32 cycles | 31 on the RTL; 31 on the routed netlists | testbench, `make -C sim latency` (R24) |
-| Setup at SS, routed, lane | no negative slack | +2.1 ps | R23 layout, sign-off (again in R24) |
-| Hold at FF, routed, lane | no negative slack | +2.3 ps | R23 layout, sign-off (again in R24) |
-| Setup at SS, routed, frame partition | no negative slack | -14.6 ps, 14 endpoints | R24, sign-off |
-| Hold at FF, routed, frame partition | no negative slack | +3.1 ps in both modes | R24, sign-off |
-| Setup at SS, routed, top | no negative slack | +11.4 ps | R24, sign-off |
-| Hold at FF, routed, top | no negative slack | +12.7 ps | R24, sign-off |
-| Flat timing, routed | no negative slack | setup -39.2 ps at SS in func (frame input); hold +15.7 ps SS, +2.3 ps FF; shift passes | R24, `scripts/flat_timing.sh` |
-| Shift mode, routed | no negative slack | setup +2.19 ns (lane), +2.09 ns (frame), +424.3 ps (top) | R23, R24, sign-off |
-| Static IR drop per rail | 1% per partition, 2% top, 3% in all | lane 0.39% (R23), frame 0.53% (R24), top 1.09% (R24); summed 1.567% VDD, 1.565% VSS | sign-off `ir`, `make -f scripts/Makefile.phys ir-drop` |
-| DRC, LVS, routing | clean | lane, frame and top clean | R23, R24 |
-| Clock slew at typical | at most 60 ps | lane 44.3 ps (R23), frame 72.1 ps on 4 pins (R24), top 50.5 ps (R24) | sign-off `clocks` |
-| Port register skew | 5% of the period (42.7 ps) | lane 26.8 ps, frame 27.0 ps, top 40.2 ps | R23, R24, sign-off `clocks` |
-| Slew, electrical | Liberty's limits | clean at every level | R23, R24, sign-off `electrical` |
-| SLVT share | at most 28% | lane 0%, frame 3.67%, top 0%, all levels 0.95% | R23, R24, `make -f scripts/Makefile.phys slvt` |
-| Starting utilization | lane 58%, frame 52% | 57.88%, 51.99% (68.3% and 60.0% routed) | R23, R24, `make -f scripts/Makefile.phys utilization` |
-| Top channels | at most 12 um | 8.016 to 8.208 um between partitions, 8.64 um south strip, 10.0 to 11.08 um at the SRAMs | R24, `make -f scripts/Makefile.phys channels` |
+| Worst beat latency | at most 32 cycles | 31 on the RTL; 31 on the routed netlists | testbench, `make -C sim latency` (R26) |
+| Setup at SS, routed, lane | no negative slack | +2.1 ps | R23 layout, sign-off (again on the R26 RTL) |
+| Hold at FF, routed, lane | no negative slack | +2.3 ps | R23 layout, sign-off (again on the R26 RTL) |
+| Setup at SS, routed, frame partition | no negative slack | -6.9 ps, 12 endpoints | R26, sign-off |
+| Hold at FF, routed, frame partition | no negative slack | +3.6 ps in both modes | R26, sign-off |
+| Setup at SS, routed, top | no negative slack | +9.5 ps | R26, sign-off |
+| Hold at FF, routed, top | no negative slack | +14.0 ps | R26, sign-off |
+| Flat timing, routed | no negative slack | setup -36.7 ps at SS in func (frame input); hold +18.0 ps SS, +2.3 ps FF; shift passes | R26, `scripts/flat_timing.sh` |
+| Shift mode, routed | no negative slack | setup +2.19 ns (lane), +2.10 ns (frame), +433.9 ps (top) | R23, R26, sign-off |
+| Static IR drop per rail | 1% per partition, 2% top, 3% in all | lane 0.39% (R23), frame 0.59% (R26), top 1.10% (R26); summed 1.634% VDD, 1.641% VSS | sign-off `ir`, `make -f scripts/Makefile.phys ir-drop` |
+| DRC, LVS, routing | clean | lane, frame and top clean | R23, R26 |
+| Clock slew at typical | at most 60 ps | lane 44.3 ps (R23), frame and top within the limit (R26) | sign-off `clocks` |
+| Port register skew | 5% of the period (42.7 ps) | lane 26.8 ps, frame 32.0 ps, top 25.6 ps | R23, R26, sign-off `clocks` |
+| Slew, electrical | Liberty's limits | clean at every level | R23, R26, sign-off `electrical` |
+| SLVT share | at most 28% | lane 0%, frame 2.58%, top 0%, all levels 0.65% | R23, R26, `make -f scripts/Makefile.phys slvt` |
+| Starting utilization | lane 58%, frame 52% | 57.88%, 51.76% (68.3% and 59.9% routed) | R23, R26, `make -f scripts/Makefile.phys utilization` |
+| Top channels | at most 12 um | 8.016 to 8.208 um between partitions, 8.64 um south strip, 10.0 to 11.08 um at the SRAMs | R26, `make -f scripts/Makefile.phys channels` |
 | Coverage, lines and branches | 90% | lane 96.5% and 99.2%, frame 100% and 99.8%, top 98.9% and 99.6% | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 in control | lane 26 and 15, frame 28 and 17, top 29 and 18 | sign-off `mutants` |
-| Scan chains | every flop but synchronizer first stages | lane 2 x 2,258, frame 3 x 2,015 and 1 x 2,016, top 16 chains flushed on the final netlists | R24, `make -C sim scan` |
-| Unknown control outputs after reset | none | none in 9,886 core cycles | `make -C sim xprop` (R24 RTL) |
+| Mutants caught | 26 of 30, 14 of 20 in control | lane 26 and 15, frame 28 and 17, top 28 and 18 | sign-off `mutants` |
+| Scan chains | every flop but synchronizer first stages | lane 2 x 2,258, frame 2 x 2,023 and 2 x 2,024, top 16 chains flushed on the final netlists | R26, `make -C sim scan` |
+| Unknown control outputs after reset | none | none in 9,886 core cycles | `make -C sim xprop` (R26 RTL) |
 
 Closed: the specification, interface datasheet, protocol models, reference
 model (with the GCM-AES-256 and GCM-AES-XPN-256 frames of IEEE Std
@@ -98,47 +93,33 @@ for both modes at every level, the flow from synthesis through clock
 trees, routing, ECO rounds, fill, parasitics, GDS and partition views at
 every level, the top's clock plan, the top's power grid joined to the
 SRAMs and partitions, the assembled top GDS with the partitions merged,
-the lane's sign-off (run R23), the top's port register skew (run R24),
-the project's scan, reset, latency, physical target and flat timing
-scripts, and CI with coverage.
+the lane's sign-off (run R23), the frame partition's clock slew and `rtl`
+check (run R26), the top's port register skew, the project's scan, reset,
+latency, physical target and flat timing scripts, and CI with coverage.
 
 Open:
 
-- The frame partition (run R24) misses setup by 14.6 ps on 14 endpoints:
-  the input queue's head entry into the message order's count, and the
-  order's read pointer through the 16-entry order and the 8:1 slot
-  multiplexer into both chain edges' message registers. Its second ECO
-  round's useful skew and sizing found nothing more on them; the next
-  step is an RTL one, as the one-hot selects of run R24 were for the
-  attribute and output paths.
-- Four clock pins of the frame partition's output frame queue
-  (`u_egress/frame_entry[73]` and three more) have 72.1 ps of clock slew
-  at TT against 60 ps. Their leaf net also drives both clock pins of the
-  beat delay SRAM 20 um away: the partitions' flow joins each SRAM clock
-  pin to the nearest leaf after the tree, where the top gives each SRAM a
-  buffer of its own.
-- The frame partition's `rtl` check: the proof matches every register of
-  the final netlist with the RTL's and proves every output, SRAM input and
-  all but 28 next states equal, but its random runs report `ctx_pn`
-  different in their first cycle. The check's own reading of the RTL
-  merges the `ctx_pn` output register with `look_pn`, which the netlist
-  keeps as two copies on purpose, and the two copies start each random
-  run from different states. This stands as a tool row in
-  `signoff/pending`; the bench's gate-level runs on the final netlist
-  stand in, and pass.
+- The frame partition (run R26) misses setup by 6.9 ps on 12 endpoints:
+  the output stage's frame queue read pointer (`u_egress/frame_read`)
+  through the queue entry's read and a select net of 41 loads into the
+  skid and output data registers. Two ECO rounds took it from -93.9 ps
+  routed to -6.9 ps. A third round, tried by hand, stopped in the useful
+  skew step, which names its buffers by round and index only and found
+  the second round's names taken. The next step is an RTL one, as for
+  the message order's head in this run.
 - The top's `levels` check waits for the frame partition's sign-off.
-- Flat timing misses setup by 39.2 ps on the frame input into the frame
-  partition's ready decision, which the top's sign-off passes. The
-  partitions' registers are clocked 34 to 54 ps after the top's own, so
-  flat the top's port budgets count from a clock 40 ps later than at the
-  top's level. Balancing the partitions' clock pins again on the routed
-  parasitics, against each partition's mean register arrival, is the
-  next step.
+- Flat timing misses setup by 36.7 ps on the frame input's valid bit into
+  the frame partition's ICV insertion flag. Flat, the frame input's
+  budget counts from a lane register whose late clock arrival is 72 ps
+  after the capture register's early one, while inside the partition the
+  two share most of one tree, so the 5% derates cost less there. The
+  frame partition's budget for these inputs has to count that in, or the
+  lanes' clock pins have to come earlier.
 - RTL freeze waits for the frame partition.
 - `make signoff` has not been run end to end from a clean checkout. In
-  run R24 the frame partition and the top were built again by their flow
-  targets, the lane's views were written again from its run R23 layout,
-  and each level was signed off on its own.
+  run R26 the frame partition was built in a second checkout of the same
+  commit and its build folder copied here, the top was built again by its
+  flow targets on its views, and each level was signed off on its own.
 - A frame right behind a short length-mismatched frame leaves up to four
   cycles late (Interface Datasheet, section 3.3).
 
