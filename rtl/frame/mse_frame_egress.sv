@@ -202,8 +202,23 @@ module mse_frame_egress import mse_pkg::*; #(
   logic       frame_sc;
   logic       frame_tag;
   logic       encrypt;
+  logic       frame_pop;
+  logic [3:0] resolve_entry;
+  logic [3:0] frame_head;
+  logic [3:0] frame_after;
 
-  assign {frame_kind, frame_sc, frame_tag} = frame_entry[frame_read];
+  // The head decision stands in a register (frame_head), loaded a cycle
+  // ahead, so that the departure logic starts from a register and not
+  // from the queue's 64-entry read. Both candidates come from registers
+  // and the decision input; the pop only chooses between them at the end.
+  // At a pop the next head is the entry after the read pointer, or the
+  // decision written in this cycle when the queue holds one decision; an
+  // empty queue loads the decision written in this cycle.
+  assign resolve_entry = {resolve_kind, resolve_sc, resolve_tag};
+  assign frame_pop     = leave & head_last;
+  assign frame_after   = frame_entry[frame_read + 6'd1];
+
+  assign {frame_kind, frame_sc, frame_tag} = frame_head;
   assign frame_known = (frame_count != 7'd0);
   assign encrypt     = (frame_kind == RESOLVE_ENCRYPT);
 
@@ -216,16 +231,24 @@ module mse_frame_egress import mse_pkg::*; #(
       if (resolve_valid) begin
         frame_write <= frame_write + 6'd1;
       end
-      if (leave && head_last) begin
+      if (frame_pop) begin
         frame_read <= frame_read + 6'd1;
       end
-      frame_count <= frame_count + 7'(resolve_valid) - 7'(leave & head_last);
+      frame_count <= frame_count + 7'(resolve_valid) - 7'(frame_pop);
     end
   end
 
   always_ff @(posedge clk) begin
     if (resolve_valid) begin
-      frame_entry[frame_write] <= {resolve_kind, resolve_sc, resolve_tag};
+      frame_entry[frame_write] <= resolve_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_pop) begin
+      frame_head <= (frame_count == 7'd1) ? resolve_entry : frame_after;
+    end else if (frame_count == 7'd0) begin
+      frame_head <= resolve_entry;
     end
   end
 
@@ -493,6 +516,8 @@ module mse_frame_egress import mse_pkg::*; #(
         else $error("frame decision queue overflow");
       assert (!(consume && eligible_count == 7'd0))
         else $error("beat left before its delay");
+      assert (frame_count == 7'd0 || frame_head == frame_entry[frame_read])
+        else $error("frame decision head register differs from the queue's head entry");
       assert (head_hot[0] == (SLOTS'(1) << head_slot) && head_hot[1] == (SLOTS'(1) << head_slot)
               && next_hot[0] == (SLOTS'(1) << next_slot) && next_hot[1] == (SLOTS'(1) << next_slot))
         else $error("one-hot slot copies differ from the head and next slots");
