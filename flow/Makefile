@@ -33,7 +33,7 @@ SHELL       := /bin/bash
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 STAGE     = mkdir -p $(BUILD_DIR)/logs && $(3) $(OPENROAD) $(FLOW_DIR)/scripts/$(1).tcl 2>&1 | tee $(BUILD_DIR)/logs/$(2).log
 
-.PHONY: all synth floorplan pins pdn gplace place cts grt route eco eco2 finish gds final-report report cells abstract check run clean $(LEVELS)
+.PHONY: all synth floorplan pins pdn gplace place cts grt route eco eco2 eco3 finish gds final-report report cells abstract check run clean $(LEVELS)
 all: place report
 
 # ============================================================================
@@ -135,7 +135,13 @@ ECO2_USEFUL_SKEW_ROUNDS ?= 0
 $(BUILD_DIR)/5_4_eco.odb: $(BUILD_DIR)/5_3_eco.odb $(SCRIPTS)/eco.tcl $(SCRIPTS)/useful_skew.tcl $(SCRIPTS)/clock_nets.tcl
 	$(call STAGE,eco,5_4_eco,ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco USEFUL_SKEW_ROUNDS=$(ECO2_USEFUL_SKEW_ROUNDS))
 
-export FINISH_DB = $(BUILD_DIR)/$(if $(filter $(LEVEL),$(ECO2_LEVELS)),5_4_eco,$(if $(filter $(LEVEL),$(ECO_LEVELS)),5_3_eco,5_2_route)).odb
+# A third round on the second one's database, for the levels named in
+# ECO3_LEVELS, with the second round's useful skew setting
+ECO3_LEVELS ?=
+$(BUILD_DIR)/5_5_eco.odb: $(BUILD_DIR)/5_4_eco.odb $(SCRIPTS)/eco.tcl $(SCRIPTS)/useful_skew.tcl $(SCRIPTS)/clock_nets.tcl
+	$(call STAGE,eco,5_5_eco,ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco USEFUL_SKEW_ROUNDS=$(ECO2_USEFUL_SKEW_ROUNDS))
+
+export FINISH_DB = $(BUILD_DIR)/$(if $(filter $(LEVEL),$(ECO3_LEVELS)),5_5_eco,$(if $(filter $(LEVEL),$(ECO2_LEVELS)),5_4_eco,$(if $(filter $(LEVEL),$(ECO_LEVELS)),5_3_eco,5_2_route))).odb
 
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef &: $(FINISH_DB) $(SCRIPTS)/finish.tcl
 	$(call STAGE,finish,6_1_finish)
@@ -165,6 +171,7 @@ grt: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_2_route.odb
 eco: $(BUILD_DIR)/5_3_eco.odb
 eco2: $(BUILD_DIR)/5_4_eco.odb
+eco3: $(BUILD_DIR)/5_5_eco.odb
 finish: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 

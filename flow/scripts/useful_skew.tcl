@@ -223,6 +223,12 @@ proc mse_useful_skew {rounds window hold_margin} {
         set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
       }
       set count [llength $pins]
+      # A later ECO round runs this step again on a database that already
+      # holds the earlier rounds' buffers, so a taken name is skipped.
+      while {[$::block findInst useful_skew_${round}_$index] ne "NULL"
+             || [$::block findNet useful_skew_${round}_${index}_net] ne "NULL"} {
+        incr index
+      }
       set name useful_skew_${round}_$index
       incr index
       set out [mse_clock_buffer $name $::mse_delay_buffer $net \
