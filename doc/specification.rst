@@ -125,6 +125,17 @@ selects between them. Assertions check, in every cycle in which the order
 holds an entry, that the head register equals the order's head entry and
 that both one-hot copies equal its slot.
 
+The output stage's frame queue (64 decisions of kind, SecTAG length and
+ICV lane) keeps its head decision in a register of its own
+(``frame_head``) in the same way: at a frame's last beat it loads the
+entry after the read pointer or, when the queue holds only the leaving
+decision, the decision written in that cycle, and an empty queue loads
+each cycle's written decision. The departure logic (the discard and
+encrypt terms, the ICV lane select and the header growth) thus starts from
+a register, and the 64-entry read stands only between the read pointer
+and that register. An assertion checks, in every cycle in which the queue
+holds a decision, that the register equals the queue's head entry.
+
 The partition's register arrays (the attribute table, the message and
 ciphertext orders, the output prefetch and frame queues, the input queue
 and the inserter's history) are packed arrays, which synthesis keeps as

@@ -544,6 +544,11 @@ with the results below.
    bench   Frame partition RTL, the message order's head     ``both_reset`` seed 5 fails: the head
            register forwarded from the push only with the    entry assertion fires ("head entry
            order empty (``order_count == 0``)                register differs from the order's head")
+   bench   Frame partition RTL, the frame queue's head       ``flow`` seed 1, ``mixed`` seed 2 and
+           register loaded from the entry after the read     ``both_reset`` seed 5 fail: the head
+           pointer even with one decision queued (no         decision assertion fires ("frame decision
+           forwarding of that cycle's write)                 head register differs from the queue's
+                                                             head entry"); 11 of 14 items pass
    xprop   Conversion with every register given an initial   Fails at once: the design does not start
            value of 0 (``setundef -init -zero``)             unknown
    latency ``final.v`` missing                               make stops on the missing netlist
