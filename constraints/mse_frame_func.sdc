@@ -93,10 +93,13 @@ set_output_delay {*}$outside -min 0.0   [get_ports s_axis_tready]
 # Frame output
 # ============================================================================
 # 300 ps outside the top and 228 ps from the notch's edge to the corner pins.
+# The ready input's minimum is 15 ps: the top's port buffer and its wire to
+# the corner pin took at least 16.2 ps at FF (run R26), and at 0 ps hold
+# repair put a 63 ps buffer (SS) on its path into the output registers.
 set_output_delay {*}$outside -max 528.333 [get_ports -filter "direction == output" m_axis_*]
 set_output_delay {*}$outside -min 0.0     [get_ports -filter "direction == output" m_axis_*]
 set_input_delay  {*}$outside -max 528.333 [get_ports m_axis_tready]
-set_input_delay  {*}$outside -min 0.0     [get_ports m_axis_tready]
+set_input_delay  {*}$outside -min 15.0    [get_ports m_axis_tready]
 
 # ============================================================================
 # Reset and scan

@@ -49,6 +49,13 @@ name      = ["ctx_valid"]
 modes     = ["func"]
 output_ns = [0.0, 0.680]
 
+# The frame output's ready input comes through the top's port buffer and
+# its wire to the corner pin, at least 16.2 ps at FF (run R26).
+[[timing.port]]
+name      = ["m_axis_tready"]
+modes     = ["func"]
+input_ns  = [0.015, 0.528333]
+
 [[timing.port]]
 name      = ["bc_west_*", "bc_east_*", "blk_*", "ct_*", "ph_*", "m_axis_*", "rst_n", "scan_in*", "scan_out*"]
 modes     = ["func"]

@@ -77,9 +77,6 @@ module mse_frame_egress import mse_pkg::*; #(
   logic [63:0] read_word;
   logic        leave;
 
-  logic [PREFETCH-1:0][63:0] prefetch_word;
-  logic [1:0]  prefetch_write;
-  logic [1:0]  prefetch_read;
   logic [1:0]  prefetch_count;
 
   assign fetch      = (unfetched != 7'd0) & ({1'b0, prefetch_count} + {2'b00, fetch_pending} < 3'(PREFETCH));
@@ -115,31 +112,59 @@ module mse_frame_egress import mse_pkg::*; #(
     .read_data     (read_word)
   );
 
+  // The prefetched beats stand as the head beat, in a register of its own
+  // (head), and up to two beats behind it (behind_word), so that the merge
+  // and departure logic start from a register and not from a read of the
+  // prefetch entries. A word that the delay line returns goes to the head
+  // when the head is empty or leaves with no beat behind it, and is
+  // written behind the head otherwise; the behind entries are written
+  // whenever a head is present, and their pointers count the word only
+  // when it stays there, so that the departure selects only the head's
+  // next value and the pointer updates.
+  logic [63:0]       head;
+  logic              head_present;
+  logic [1:0][63:0]  behind_word;
+  logic              behind_write;
+  logic              behind_read;
+  logic [1:0]        behind_count;
+  logic              behind_push;
+  logic              behind_pop;
+  logic [63:0]       head_kept;
+  logic [63:0]       head_after;
+
+  assign behind_push = fetch_pending & head_present & ((behind_count != 2'd0) | !leave);
+  assign behind_pop  = leave & (behind_count != 2'd0);
+  assign head_kept   = head_present ? head : read_word;
+  assign head_after  = (behind_count != 2'd0) ? behind_word[behind_read] : read_word;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      prefetch_write <= 2'd0;
-      prefetch_read  <= 2'd0;
       prefetch_count <= 2'd0;
+      head_present   <= 1'b0;
+      behind_write   <= 1'b0;
+      behind_read    <= 1'b0;
+      behind_count   <= 2'd0;
     end else begin
-      if (fetch_pending) begin
-        prefetch_write <= (prefetch_write == 2'(PREFETCH - 1)) ? 2'd0 : prefetch_write + 2'd1;
-      end
-      if (leave) begin
-        prefetch_read <= (prefetch_read == 2'(PREFETCH - 1)) ? 2'd0 : prefetch_read + 2'd1;
-      end
       prefetch_count <= prefetch_count + 2'(fetch_pending) - 2'(leave);
+      head_present   <= leave ? ((behind_count != 2'd0) | fetch_pending) : (head_present | fetch_pending);
+      if (behind_push) begin
+        behind_write <= !behind_write;
+      end
+      if (behind_pop) begin
+        behind_read <= !behind_read;
+      end
+      behind_count   <= behind_count + 2'(behind_push) - 2'(behind_pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fetch_pending) begin
-      prefetch_word[prefetch_write] <= read_word;
+    head <= leave ? head_after : head_kept;
+    if (fetch_pending && head_present) begin
+      behind_word[behind_write] <= read_word;
     end
   end
 
   // head beat
-  logic [63:0] head;
-  logic        head_present;
   logic [31:0] head_data;
   logic [3:0]  head_keep;
   logic        head_last;
@@ -152,8 +177,6 @@ module mse_frame_egress import mse_pkg::*; #(
   logic [1:0]  head_close;
   logic [3:0]  head_icv_offset;
 
-  assign head         = prefetch_word[prefetch_read];
-  assign head_present = (prefetch_count != 2'd0);
 
   assign head_data       = head[31:0];
   assign head_keep       = head[35:32];
@@ -516,6 +539,9 @@ module mse_frame_egress import mse_pkg::*; #(
         else $error("frame decision queue overflow");
       assert (!(consume && eligible_count == 7'd0))
         else $error("beat left before its delay");
+      assert (head_present == (prefetch_count != 2'd0)
+              && {1'b0, prefetch_count} == {2'b00, head_present} + {1'b0, behind_count})
+        else $error("prefetch head and behind counts differ from the prefetch count");
       assert (frame_count == 7'd0 || frame_head == frame_entry[frame_read])
         else $error("frame decision head register differs from the queue's head entry");
       assert (head_hot[0] == (SLOTS'(1) << head_slot) && head_hot[1] == (SLOTS'(1) << head_slot)
