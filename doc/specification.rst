@@ -136,6 +136,20 @@ a register, and the 64-entry read stands only between the read pointer
 and that register. An assertion checks, in every cycle in which the queue
 holds a decision, that the register equals the queue's head entry.
 
+The output stage's prefetch of up to three beats from the beat delay SRAM
+keeps its head beat in a register of its own (``head``) and up to two
+beats behind it (``behind_word``). A returned word goes to the head when
+the head is empty or leaves with nothing behind it, and behind the head
+otherwise; the behind entries are written whenever a head is present,
+and only their pointers count whether the word stays there. The head
+register loads, at a departure, the oldest behind entry or the returned
+word, and otherwise keeps its value or takes the returned word into an
+empty head, so that the departure only selects between two values formed
+from registers and the SRAM's read data, and the merge and header
+rewrite start from the head register. An assertion checks in every cycle
+that the head's presence and the behind count add up to the prefetch
+count.
+
 The partition's register arrays (the attribute table, the message and
 ciphertext orders, the output prefetch and frame queues, the input queue
 and the inserter's history) are packed arrays, which synthesis keeps as

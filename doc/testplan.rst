@@ -549,6 +549,9 @@ with the results below.
            pointer even with one decision queued (no         decision assertion fires ("frame decision
            forwarding of that cycle's write)                 head register differs from the queue's
                                                              head entry"); 11 of 14 items pass
+   bench   Frame partition RTL, the prefetch head loaded     All eleven runs fail on output bytes
+           at a departure from the behind entry at the       (``registers``: frame 0, byte 8 is 65,
+           write pointer instead of the read pointer         expected 1d)
    xprop   Conversion with every register given an initial   Fails at once: the design does not start
            value of 0 (``setundef -init -zero``)             unknown
    latency ``final.v`` missing                               make stops on the missing netlist
