@@ -106,7 +106,7 @@ pdn: $(BUILD_DIR)/2_3_pdn.odb
 $(BUILD_DIR)/3_2_scan.odb: $(BUILD_DIR)/2_3_pdn.odb $(SCRIPTS)/global_place.tcl $(SCRIPTS)/split_port_loads.tcl $(SCRIPTS)/split_tie_loads.tcl $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/scan_clock.tcl $(COMMON)
 	$(call STAGE,global_place,3_1_gplace)
 
-$(BUILD_DIR)/3_3_place.odb: $(BUILD_DIR)/3_2_scan.odb $(SCRIPTS)/detail_place.tcl $(SCRIPTS)/split_tie_loads.tcl $(COMMON)
+$(BUILD_DIR)/3_3_place.odb: $(BUILD_DIR)/3_2_scan.odb $(SCRIPTS)/detail_place.tcl $(SCRIPTS)/split_tie_loads.tcl $(SCRIPTS)/port_repeaters.tcl $(COMMON)
 	$(call STAGE,detail_place,3_3_place)
 
 gplace: $(BUILD_DIR)/3_2_scan.odb
@@ -126,7 +126,7 @@ $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_1_cts.odb $(SCRIPTS)/global_route.tcl $
 $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb $(SCRIPTS)/detail_route.tcl
 	$(call STAGE,detail_route,5_2_route)
 
-$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_2_route.odb $(SCRIPTS)/eco.tcl $(SCRIPTS)/channel_repeaters.tcl $(SCRIPTS)/port_skew.tcl
+$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_2_route.odb $(SCRIPTS)/eco.tcl $(SCRIPTS)/channel_repeaters.tcl $(SCRIPTS)/port_skew.tcl $(SCRIPTS)/block_rebalance.tcl
 	$(call STAGE,eco,5_3_eco)
 
 # A second round on the first one's database, for the levels that need it,

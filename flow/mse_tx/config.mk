@@ -82,6 +82,15 @@ endif
 # partition run up to 100 um.
 export PORT_BUFFER = BUFx6f_ASAP7_75t_R
 
+# Each frame input's port buffer gets a repeater halfway to the frame
+# partition's pins (port_repeaters.tcl): the wire reached them with 165 ps
+# of slew at SS, and flat timing missed setup by 36.7 ps there (run R26).
+# With the repeaters and the trimmed delay lines below, a trial on run R26's
+# partitions missed by 10.3 ps (run R28).
+export PORT_REPEATER_PORTS = s_axis_*
+export PORT_REPEATER_CELL  = BUFx12f_ASAP7_75t_R
+export PORT_REPEATER_MIN   = 60
+
 export PLACE_DENSITY             = 0.55
 # Partition pins on one tie cell, at most (split_tie_loads.tcl)
 export SPLIT_TIE_LOADS           = 32
@@ -102,6 +111,15 @@ export CTS_BLOCK_CLOCKS = 1
 # Flops farther than this from their leaf buffer, in um, get one of their
 # own after the tree
 export CTS_CLOCK_WIRE_MAX = 50
+
+# In the first ECO round, a partition whose registers stand more than
+# 15 ps after the top's mean on the routed parasitics loses one buffer of
+# its clock delay line, if it then stays within 10 ps before the mean
+# (block_rebalance.tcl): the lanes stood 24 to 41 ps late at SS (run R26).
+# In run R28 lanes 0, 2 and 3 lost one buffer each, and the mean of all
+# registers in flat timing moved from 465.6 to 451.6 ps.
+export BLOCK_REBALANCE_LATE  = 15
+export BLOCK_REBALANCE_EARLY = 10
 
 # Slew and capacitance repair keep 20% of each limit in hand: routed, 23
 # pins were up to 496 ps against 320 ps (run R14).

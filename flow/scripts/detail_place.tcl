@@ -73,6 +73,13 @@ if {[info exists ::env(PORT_BUFFER)] && $::env(PORT_BUFFER) ne ""} {
 } else {
   buffer_ports
 }
+# A level may put a repeater halfway along the long wires from some of its
+# input port buffers (port_repeaters.tcl), ahead of the repair.
+if {[info exists ::env(PORT_REPEATER_PORTS)] && $::env(PORT_REPEATER_PORTS) ne ""} {
+  source $::env(FLOW_DIR)/scripts/port_repeaters.tcl
+  mse_port_repeaters $::env(PORT_REPEATER_PORTS) $::env(PORT_REPEATER_CELL) $::env(PORT_REPEATER_MIN)
+  estimate_parasitics -placement
+}
 repair_design {*}$design_args
 repair_timing -setup -repair_tns 100 -max_utilization $::env(REPAIR_MAX_UTILIZATION) {*}$timing_args
 

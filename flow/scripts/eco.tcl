@@ -51,6 +51,16 @@ if {[info exists ::env(CHANNEL_REPEATERS)] && $::env(CHANNEL_REPEATERS) ne ""} {
   source $::env(FLOW_DIR)/scripts/channel_repeaters.tcl
   mse_channel_repeaters $::env(CHANNEL_REPEATERS)
 }
+# A level may trim its partitions' clock delay lines where the routed
+# parasitics put a partition's registers late against the top's
+# (block_rebalance.tcl), in its first round.
+if {[info exists ::env(BLOCK_REBALANCE_LATE)] && $::env(BLOCK_REBALANCE_LATE) ne "" && $eco_input eq "5_2_route"} {
+  source $::env(FLOW_DIR)/scripts/clock_nets.tcl
+  source $::env(FLOW_DIR)/scripts/block_clocks.tcl
+  source $::env(FLOW_DIR)/scripts/block_rebalance.tcl
+  mse_block_rebalance $::env(BLOCK_REBALANCE_LATE) $::env(BLOCK_REBALANCE_EARLY)
+  mse_report_slack "after block rebalance"
+}
 # A round may first move the clocks of registers on paths that still miss
 # setup (useful_skew.tcl), on the routed parasitics; the new buffers are
 # legalized with the repair's cells below.
