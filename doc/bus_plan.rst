@@ -116,7 +116,7 @@ and none on the lane chains.
 ==================
 
 The flat post-route slack of each bus comes from ``scripts/flat_timing.sh``
-on the routed netlists and SPEF of run R26 (the top and the frame
+on the routed netlists and SPEF of run R31 (the top), run R29 (the frame
 partition) and run R23 (the lane), with propagated clocks. Setup is at SS
 and hold at FF, in ``func``; a crossing between partitions is timed at the
 receiving partition's input, and a crossing to the top at the top's loads.
@@ -126,57 +126,64 @@ receiving partition's input, and a crossing to the top at the top's loads.
    ========== ======== ======== ============ ===========
    Bus        From     To       Setup at SS  Hold at FF
    ========== ======== ======== ============ ===========
-   ``bc``     top      frame    188.5        64.6
-   ``bc``     frame    lane 1   379.2        47.6
-   ``bc``     frame    lane 2   471.6        41.6
-   ``bc``     lane 1   lane 0   315.2        67.1
-   ``bc``     lane 2   lane 3   312.5        70.6
-   ``blk``    frame    lane 1   284.9        45.8
-   ``blk``    frame    lane 2   434.1        43.5
-   ``blk``    lane 1   lane 0   319.4        61.4
-   ``blk``    lane 2   lane 3   316.7        64.9
-   ``ct``     lane 0   lane 1   377.1        67.5
-   ``ct``     lane 1   frame    411.7        58.3
-   ``ct``     lane 2   frame    403.1        57.5
-   ``ct``     lane 3   lane 2   378.7        67.2
-   ``ph``     lane 0   lane 1   365.2        54.4
-   ``ph``     lane 1   frame    394.3        56.7
-   ``ph``     lane 2   frame    364.4        60.3
-   ``ph``     lane 3   lane 2   366.8        54.1
-   ``cfg``    top      frame    423.0        53.5
-   ``cfg``    frame    top      137.9        24.1
-   ``ctx``    frame    top      3.8          10.7
-   ``s_axis`` top      frame    -36.7        31.8
-   ``s_axis`` frame    top      87.0         130.7
-   ``m_axis`` top      frame    164.5        25.3
-   ``m_axis`` frame    top      244.7        77.1
-   ``rst_n``  top      frame    229.5        216.6
-   ``rst_n``  top      lane 0   228.1        218.0
-   ``rst_n``  top      lane 1   227.8        219.1
-   ``rst_n``  top      lane 2   276.4        192.5
-   ``rst_n``  top      lane 3   279.5        189.8
-   ``scan``   top      frame    114.3        28.2
-   ``scan``   top      lane 0   100.3        33.3
-   ``scan``   top      lane 1   126.7        25.3
-   ``scan``   top      lane 2   140.9        27.6
-   ``scan``   top      lane 3   142.0        26.4
-   ``scan``   frame    top      222.4        51.5
-   ``scan``   lanes    top      248.5        55.9
+   ``bc``     frame    lane 1   351.9        56.9
+   ``bc``     frame    lane 2   387.5        51.0
+   ``bc``     lane 1   lane 0   318.6        68.8
+   ``bc``     lane 2   lane 3   316.2        71.7
+   ``bc``     top      frame    154.6        40.1
+   ``blk``    frame    lane 1   270.5        51.6
+   ``blk``    frame    lane 2   409.4        54.9
+   ``blk``    lane 1   lane 0   322.7        63.0
+   ``blk``    lane 2   lane 3   320.3        66.0
+   ``ct``     lane 0   lane 1   380.4        69.2
+   ``ct``     lane 1   frame    429.0        49.9
+   ``ct``     lane 2   frame    421.5        51.0
+   ``ct``     lane 3   lane 2   381.8        69.2
+   ``ph``     lane 0   lane 1   368.6        56.1
+   ``ph``     lane 1   frame    414.0        48.3
+   ``ph``     lane 2   frame    393.1        48.7
+   ``ph``     lane 3   lane 2   369.8        56.2
+   ``cfg``    frame    top      65.0         67.5
+   ``cfg``    top      frame    479.7        34.6
+   ``ctx``    frame    top      68.1         25.1
+   ``s_axis`` frame    top      108.5        125.5
+   ``s_axis`` top      frame    -9.9         15.6
+   ``m_axis`` frame    top      259.8        69.9
+   ``m_axis`` top      frame    110.5        27.4
+   ``rst_n``  top      frame    142.6        259.5
+   ``rst_n``  top      lane 0   155.8        276.2
+   ``rst_n``  top      lane 1   160.5        273.8
+   ``rst_n``  top      lane 2   375.0        149.4
+   ``rst_n``  top      lane 3   333.6        153.2
+   ``scan``   frame    top      198.4        57.3
+   ``scan``   lane 0   top      270.3        55.2
+   ``scan``   lane 1   top      273.7        52.5
+   ``scan``   lane 2   top      256.2        52.8
+   ``scan``   lane 3   top      254.6        54.1
+   ``scan``   top      frame    132.4        23.1
+   ``scan``   top      lane 0   124.1        27.8
+   ``scan``   top      lane 1   135.4        22.0
+   ``scan``   top      lane 2   196.9        8.5
+   ``scan``   top      lane 3   198.1        6.9
    ========== ======== ======== ============ ===========
 
-Every chain hop has at least 284 ps of setup slack and 41 ps of hold
-slack. The one miss is the frame input's valid bit into the frame
-partition's ICV insertion flag (``s_axis_tvalid`` into
-``u_ingress/icv_due``, -36.7 ps), which the frame partition's own sign-off
-passes. The frame input's ready decision, the miss of run R24 (-39.2 ps),
-now meets setup. Flat, the top's SDC counts the frame input's budget from
-the register nearest the mean clock arrival of every register in the
-session, a lane register whose late arrival is 498.3 ps, while the
-capture register's early arrival is 426.5 ps, and the 5% derates of the
-two separate clock paths cost more than inside the partition alone. The
-``ctx`` outputs meet setup by 3.8 ps, with 10.7 ps of hold. In ``shift``
-every bus meets setup by at least 2.5 ns (Floorplan and Clocking Notes,
-section 13).
+Every chain hop between partitions has at least 270 ps of setup slack and
+48 ps of hold slack; the top's scan links into lanes 2 and 3 hold by 8.5
+and 6.9 ps at FF. The one miss is the frame input into the frame
+partition's input registers (-9.9 ps from ``s_axis_tkeep[1]`` into
+``u_ingress/armed_sc`` and ``take_ready``, 8 endpoints, TNS -51.9 ps),
+which the frame partition's own sign-off passes; run R26 missed by 36.7 ps there.
+Two causes remain. A timing repair after placement took out the port
+repeater of ``s_axis_tvalid`` (43 of 46 repeaters stayed), so that wire still takes
+94.9 ps into the partition's first buffer. And the partitions' views give
+these inputs scalar setup arcs that count the capture clock near its late
+arrival, about 20 ps better than the partition's own timing (Floorplan
+and Clocking Notes, section 11.2), so the top's sign-off, which reads
+the views, reads +38 ps where flat timing reads the miss. The ``ctx``
+outputs meet setup by 68.1 ps (3.8 ps in run R26), since the trim of the
+delay lines brought the frame partition's registers 26.4 ps earlier. In
+``shift`` every bus meets setup by at least 287.9 ps (Floorplan and
+Clocking Notes, section 13).
 
 The partition-level port slacks of the routed partitions are given below,
 at SS in ``func``, from their sign-off runs against the budgets of the
@@ -198,10 +205,11 @@ Floorplan and Clocking Notes.
    mse_frame    every other group                   +19.1 or more R22
    ============ =================================== ============= ============
 
-The table is that of run R22; the ports of runs R24 and R26 were not
-broken down by group again. Run R26's 12 setup misses are register to
-register inside the partition (the output stage's frame queue read into
-its skid and output data registers). Every port path of the
+The table is that of run R22; the ports of runs R24, R26 and R29 were
+not broken down by group again. Run R29's frame partition meets setup
+(+5.2 ps) on every path, port paths included, at its sign-off; its
+frame inputs into the input registers had +3.6 to +22 ps in run R26 at
+the same budget. Every port path of the
 frame partition of run R22 meets its budget; its
 setup misses are inside it (the lookup's ``look_attribute`` register and
 the output stage's registers behind the slot multiplexer). The frame

@@ -128,23 +128,25 @@ and the outline stays at 344 um.
 In run R24 the frame partition's one-hot selects and packed register
 arrays gave 7,566.9 um2 of cells, and its die came out 95.04 um wide. In
 run R26 its head register and ready decision gave 7,452.7 um2, and its die
-came out 94.176 um wide; the outline stays at 344 um.
+came out 94.176 um wide. In run R29 its two head registers gave
+7,404.7 um2, and its die came out 93.312 um wide; the outline stays at
+344 um.
 
 4 Top Outline
 =============
 
 The positions below follow from section 3. Each x is rounded up to 0.432 um.
 
-.. table:: Partition and SRAM positions at S = 344 um (run R26)
+.. table:: Partition and SRAM positions at S = 344 um (run R31)
 
    ================== =========== =========== =============== ===========
    Object             x (um)      y (um)      Size (um)       Orientation
    ================== =========== =========== =============== ===========
    ``u_lane0``        1.080       8.64        45.792 x 171.72 MY
    ``u_lane1``        54.888      8.64        45.792 x 171.72 MY
-   ``u_frame``        108.864     8.64        94.176 x 171.72 R0
-   ``u_lane2``        211.248     8.64        45.792 x 171.72 R0
-   ``u_lane3``        265.248     8.64        45.792 x 171.72 R0
+   ``u_frame``        108.864     8.64        93.312 x 171.72 R0
+   ``u_lane2``        210.384     8.64        45.792 x 171.72 R0
+   ``u_lane3``        264.384     8.64        45.792 x 171.72 R0
    Salt and SSCI      11.080      258.672     16.72 x 84.0    R0
    H^3, H^4 table     37.800      258.672     33.25 x 84.0    R0
    H^1, H^2 table     81.050      258.672     33.25 x 84.0    R0
@@ -158,7 +160,7 @@ a first legalization, and are then made soft, so that port and repair
 buffers may stand there. The band between the row (top at y = 180.36 um) and
 the SRAM row (bottom at y = 258.672 um) is 78.3 um tall and holds the top's
 logic, together with the area east of the key table. The core ends about
-9 um east of lane 3 (x = 320.058 um in run R26), 23.9 um short of the
+9 um east of lane 3 (x = 319.194 um in run R31), 24.8 um short of the
 die's east edge, and its rows end at the notch's inner edge.
 
 The top ties the unused chain inputs on the far sides of lanes 0 and 3
@@ -352,7 +354,13 @@ Every minimum delay is 0 except on the frame partition's broadcast inputs
 ``bc_in_``, which come straight from the top's broadcast registers and
 keep 20 ps, the least clock-to-output of those registers at FF. With 0 ps,
 hold repair put a buffer on each of the 865 inputs in front of both
-station banks (run R15). Flat timing checks the joint hold of these paths.
+station banks (run R15). The frame inputs ``s_axis_*`` keep 20 ps too:
+the top's port buffer and band wire take at least 31.4 ps at FF (run
+R24). The frame output's ready input ``m_axis_tready`` keeps 15 ps: the
+top's port buffer and its wire to the corner pin take at least 16.2 ps at
+FF (run R26), and at 0 ps hold repair put a 63 ps buffer (SS) on its path
+into the output registers (run R27). Flat timing checks the joint hold of
+these paths.
 
 .. table:: Partition port budgets in func
 
@@ -495,6 +503,20 @@ In run R14 the top's 1,716 registers on ``clk`` came at 497 to 572 ps (mean
 529.5 ps), the partitions' registers at 523.5 to 543.0 ps, and hold repair
 after the tree needed 978 buffers.
 
+The balance reads placement parasitics, on which the top's own tree comes
+out slower against the partitions' pins than once routed: in run R26 the
+tree step put every partition within 8 ps of the top's mean, and at SS
+after routing the lanes' registers stood 24 to 41 ps after it and the
+frame partition's 9 ps. The top's first ECO round therefore weighs them
+again on the routed parasitics (``block_rebalance.tcl``): a partition
+whose registers (pin arrival plus the view's insertion) stand more than
+15 ps after the top's mean loses the first buffer of its delay line,
+provided it then stays within 10 ps before the mean; one buffer at most
+leaves each line, and the round's hold repair follows. In run R28 lanes
+0, 2 and 3 each lost one buffer (25.5 to 26.5 ps), and the mean of all
+registers in flat timing moved from 465.6 to 451.6 ps, which is the
+reference of the top's port budgets there.
+
 11.2 Repair and routing
 -----------------------
 
@@ -533,6 +555,16 @@ registers, and a round is kept only if the total negative slack falls. In
 run R22 the second round put seven groups of the output stage's registers
 behind delay buffers and advanced none.
 
+At the top, each frame input's port buffer at the west edge drives about
+150 um of band wire to the frame partition's pins. In run R26 the wire
+reached them with 165 ps of slew at SS, so that the partition's first
+buffer took 42 ps where the partition's own sign-off reads 25 ps, and
+the views' setup arcs, which are scalar, do not see that. After the port
+buffers are inserted, each such wire longer than 60 um gets a BUFx12f
+halfway along it (``port_repeaters.tcl``), which takes over all of the
+port buffer's loads; placement then legalizes and sizes it. In run R28
+the slew at the partition's pins fell to 15 ps.
+
 At the top, the ECO stage first gives a repeater to each wire that crosses
 the partition row with its routed slew over the repair's margin
 (``channel_repeaters.tcl``). Repair places no buffer over a partition, and
@@ -558,6 +590,18 @@ left 17.9 ps of hold to repair.
 Each partition's views are written from its routed database and SPEF, the
 LEF and the slow Liberty in one session, the fast and typical Liberty in a
 session each.
+
+The views' input constraints are scalar and are not exact. On run R26's
+frame partition at SS, the slow view gives ``s_axis_tvalid`` a setup of
+-26.2 ps (falling) against the clock pin, where the partition's own timing
+of the same database, parasitics and constraints without the input
+driver gives -5.2 ps (194.8 ps of data path against the capture
+register's early clock arrival of 223.8 ps and 23.8 ps of setup time):
+the view counts the capture clock near its late arrival. A slow slew at
+the pin is not seen either. The top's sign-off, which reads the views,
+is therefore optimistic on partition inputs by about 20 ps and more where
+the top's wire is slow; flat timing (section 13) reads the netlists and
+SPEF of every level and covers them.
 
 12 Physical Targets Outside Sign-Off
 ====================================
@@ -897,7 +941,7 @@ of each (``buses.rpt``).
 13.5 Results on the Routed Netlists
 -----------------------------------
 
-On the final netlists and SPEF of run R26 (the top and the frame
+On the final netlists and SPEF of run R31 (the top), run R29 (the frame
 partition) and run R23 (the lane), with propagated clocks, every partition
 copy was annotated (99.05% of the drivers, the rest unloaded), and the
 sessions gave the figures below. In ``shift`` the sessions leave
@@ -906,33 +950,36 @@ whose test enable is held high: they time every shift path, the lanes'
 scan outputs among them, and the functional paths at the shift clock
 besides.
 
-.. table:: Flat timing of the routed netlists, run R26 (ps)
+.. table:: Flat timing of the routed netlists, runs R26 and R31 (ps)
 
-   ====== ====== ========= ========== ======== ================================
-   Corner Mode   Setup WNS Setup TNS  Hold WNS Result
-   ====== ====== ========= ========== ======== ================================
-   slow   func   -36.7     -196.9     18.0     fail, negative setup slack
-   slow   shift  433.9     0.0        18.0     pass
-   fast   func   112.8     0.0        2.3      pass
-   fast   shift  598.3     0.0        2.3      pass
-   ====== ====== ========= ========== ======== ================================
+   ====== ====== ================= ================= ================= =================
+   Corner Mode   Setup WNS R26     Setup WNS R31     Hold WNS R26      Hold WNS R31
+   ====== ====== ================= ================= ================= =================
+   slow   func   -36.7             -9.9              18.0              18.0
+   slow   shift  433.9             287.9             18.0              18.0
+   fast   func   112.8             129.1             2.3               2.3
+   fast   shift  598.3             508.1             2.3               2.3
+   ====== ====== ================= ================= ================= =================
 
 Hold is met flat at both corners in both modes. The setup miss in
-``func`` at the slow corner is the frame input's valid bit into the frame
-partition's ICV insertion flag (``s_axis`` top to frame, -36.7 ps), which
-the frame partition's own sign-off passes; the frame input's ready
-decision, the miss of run R24 (-39.2 ps), meets setup. The top's SDC
-counts its port budgets from the register nearest the mean clock arrival
-of every register in the session. The sessions print each level's mean
-at SS: the top's registers 441.3 ps, the frame partition's 450.7 ps, the
-lanes' 465.4 to 482.7 ps, all levels 465.6 ps (449.5, 487.9, 483.6 to
-503.0 and 489.4 ps in run R24). The reference is a lane register whose
-late arrival is 498.3 ps, and the capture register's early arrival is
-426.5 ps; the two clock paths part at the top's partition clock buffer,
-so the 5% derates of both count in full, where inside the frame partition
-the reference and the capture register share most of one tree. Every
-other bus group meets setup by at least 3.8 ps (the ``ctx`` outputs) and
-hold by at least 10.7 ps. The per-bus figures are in the Bus Plan,
+``func`` at the slow corner is the frame inputs into the frame partition's
+input registers (``s_axis`` top to frame, -9.9 ps on 8 endpoints, TNS
+-51.9 ps against -196.9 ps in run R26), which
+the frame partition's own sign-off passes. The top's SDC counts its port
+budgets from the register nearest the mean clock arrival of every
+register in the session. The sessions print each level's mean at SS. In
+run R26 they were the top's registers 441.3 ps, the frame partition's
+450.7 ps, the lanes' 465.4 to 482.7 ps, all levels 465.6 ps, and the
+reference was a lane register whose late arrival is 498.3 ps against the
+capture register's early arrival of 426.5 ps; the two clock paths part at
+the top's partition clock buffer, so the 5% derates of both count in
+full, where inside the frame partition the reference and the capture
+register share most of one tree. In run R31, after the trim of the delay
+lines (section 11.1) and with the port repeaters (section 11.2), the
+means were 425.2 ps (top), 441.8 ps (frame partition), 436.2 to 454.9 ps
+(lanes) and 443.5 ps (all levels). Every other bus group meets setup by
+at least 65.0 ps (the ``cfg`` outputs) and hold by at least 6.9 ps (the
+top's scan link into lane 3). The per-bus figures are in the Bus Plan,
 section 3.
 
 The reset fan-out that the placed netlists showed (``rst_n`` to lanes 0

@@ -113,6 +113,28 @@ own count.
    R26   mse_tx     global     +2.6       0           +15.0     0         not run   n/a    n/a
    R26   mse_tx     routed     +19.7      0           -1.6      0         0         n/a    n/a
    R26   mse_tx     ECO        +9.5       0           +14.0     0         0         11,159 1,562
+   R27   mse_frame  synthesis  n/a        n/a         n/a       n/a       n/a       n/a    7,436
+   R27   mse_frame  placement  +23.5      0           n/a       not run   not run   n/a    n/a
+   R27   mse_frame  tree       +9.8       0           +2.7      not run   not run   n/a    n/a
+   R27   mse_frame  global     -178.3     -6,623.0    -0.1      0         not run   n/a    n/a
+   R28   mse_tx     placement  +18.3      0           n/a       not run   not run   n/a    n/a
+   R28   mse_tx     tree       +19.3      0           +12.8     not run   not run   n/a    n/a
+   R28   mse_tx     global     +3.7       0           +15.0     0         not run   n/a    n/a
+   R28   mse_tx     routed     -4.4       -4.4        -6.9      0         0         n/a    n/a
+   R28   mse_tx     ECO        +11.7      0           +14.3     0         0         n/a    n/a
+   R29   mse_frame  synthesis  n/a        n/a         n/a       n/a       n/a       46,958 7,405
+   R29   mse_frame  placement  +21.7      0           n/a       not run   not run   n/a    n/a
+   R29   mse_frame  tree       +17.4      0           +3.0      not run   not run   n/a    n/a
+   R29   mse_frame  global     -52.0      -1,085.2    +3.5      0         not run   n/a    n/a
+   R29   mse_frame  routed     -97.4      -3,806.6    -0.5      0         0         n/a    n/a
+   R29   mse_frame  ECO        -55.0      -77.3       +3.4      0         0         n/a    n/a
+   R29   mse_frame  ECO 2      -1.8       -1.8        +3.1      0         0         n/a    n/a
+   R29   mse_frame  ECO 3      +5.2       0           +3.0      0         0         55,493 7,611
+   R31   mse_tx     placement  +10.8      0           n/a       not run   not run   n/a    n/a
+   R31   mse_tx     tree       +19.1      0           +12.7     not run   not run   n/a    n/a
+   R31   mse_tx     global     +2.8       0           +12.5     0         not run   n/a    n/a
+   R31   mse_tx     routed     +40.1      0           -9.5      0         0         n/a    n/a
+   R31   mse_tx     ECO        +19.6      0           +3.3      0         0         11,751 1,615
    ===== ========== ========== ========== =========== ========= ========= ========= ====== =============
 
 2 Records
@@ -166,4 +188,10 @@ Each run that decided something has a short record.
          clock buffers and a minimum delay on the frame inputs (R25), then
          its input ready decision in a kept instance (R26); top level again
          on its views
+   R27   Frame partition with the frame queue's head register (R27, stopped
+         in detailed routing), a top trial with port repeaters and trimmed
+         clock delay lines on run R26's partitions (R28), the frame
+         partition with the prefetch head register and a third ECO round,
+         signed off (R29), and the top on its views (R30 stopped; R31 signed
+         off but for two slew checks)
    ===== =====================================================================

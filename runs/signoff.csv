@@ -4,18 +4,18 @@ mse_frame,bench_latency_max_cycles,31
 mse_frame,bench_throughput_permille,1000
 mse_frame,bench_workload_end_ns,15626
 mse_frame,bench_workload_start_ns,9238
-mse_frame,cell_area_um2,7706.46
-mse_frame,core_area_um2,15602.2
-mse_frame,die_area_um2,16171.9
+mse_frame,cell_area_um2,7610.67
+mse_frame,core_area_um2,15455.7
+mse_frame,die_area_um2,16023.5
 mse_frame,excepted_endpoints,0
 mse_frame,exceptions,2
-mse_frame,hold_slack_ns,0.003633
+mse_frame,hold_slack_ns,0.003021
 mse_frame,period_ns,0.853333
-mse_frame,power_mw,40.9735
-mse_frame,setup_slack_ns,-0.006891
-mse_frame,synth_cells,47437
-mse_frame,timed_endpoints,37168
-mse_frame,wire_length_um,559236
+mse_frame,power_mw,40.8696
+mse_frame,setup_slack_ns,0.005166
+mse_frame,synth_cells,46958
+mse_frame,timed_endpoints,37188
+mse_frame,wire_length_um,553436
 mse_lane,bench_extra_stall_cycles,0
 mse_lane,bench_latency_max_cycles,31
 mse_lane,bench_throughput_permille,1000
@@ -38,16 +38,16 @@ mse_tx,bench_latency_max_cycles,31
 mse_tx,bench_throughput_permille,1000
 mse_tx,bench_workload_end_ns,15626
 mse_tx,bench_workload_start_ns,9238
-mse_tx,cell_area_um2,1561.8
-mse_tx,core_area_um2,109033
+mse_tx,cell_area_um2,1615.17
+mse_tx,core_area_um2,108738
 mse_tx,die_area_um2,118336
 mse_tx,excepted_endpoints,362
 mse_tx,exceptions,16
-mse_tx,hold_slack_ns,0.013953
+mse_tx,hold_slack_ns,0.003342
 mse_tx,max_delays_ns,0.853333
 mse_tx,period_ns,0.853333
-mse_tx,power_mw,102.537
-mse_tx,setup_slack_ns,0.009522
+mse_tx,power_mw,102.535
+mse_tx,setup_slack_ns,0.01956
 mse_tx,synth_cells,5510
 mse_tx,timed_endpoints,21596
-mse_tx,wire_length_um,403889
+mse_tx,wire_length_um,417957
