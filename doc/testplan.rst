@@ -412,9 +412,10 @@ The flush gave the results below.
                                572, 89
    ========= ====== ========== ===================== ========= ======
 
-On the final netlists of run R26 (the top and the frame partition) and run
-R23 (the lane) every chain passes; the frame partition's four chains hold
-2,023, 2,024, 2,023 and 2,024 flops (8,094 in all).
+On the final netlists of run R31 (the top), run R29 (the frame partition)
+and run R23 (the lane) every chain passes; the frame partition's four
+chains hold 2,024, 2,025, 2,025 and 2,025 flops (8,099 in all; 2,023 and
+2,024 each, 8,094 in all, in run R26).
 
 At the top, chains 0 to 11 run through the partitions and add no flop of the
 top. The four flops that are not scan flops are the first stages of the
@@ -518,8 +519,9 @@ The placed netlists gave the figures below.
    =================== ===== =====
 
 The build took 7.6 minutes and the run 2 seconds. On the final netlists of
-run R26 (the top and the frame partition) and run R23 (the lane) the run
-gives the same three figures: 31 cycles, 1000 permille and no extra stall.
+run R31 (the top), run R29 (the frame partition) and run R23 (the lane)
+the run gives the same three figures: 31 cycles, 1000 permille and no
+extra stall.
 
 6.4 Faults seen to fail
 -----------------------
