@@ -237,7 +237,9 @@ partition (x = 204.3 um, y = 77.0 um), driven by a BUFx2 in the band
 its channel repeaters take only loads below the partition row. The two
 clock pins are flops of the register port's management clock,
 ``u_reg_mgmt.reg_rdata[4]`` (72.1 ps) and ``held_data[5]`` (63.0 ps).
-Both misses were listed in ``signoff/pending`` after the run.
+Both misses were listed in ``signoff/pending`` after the run; a run of
+those two checks alone with the rows in place (``--only
+electrical,clocks``) reads OPEN for both.
 
 .. table:: Top sign-off, runs R26 and R31
 

@@ -39,7 +39,8 @@ stands in `signoff/pending` with its figure.
   of slew against 320 ps) and `clocks` (two management-clock register
   pins at 72.1 and 63.0 ps of clock slew at TT against 60 ps). Setup is
   +19.6 ps at SS, hold +3.3 ps at FF, port register skew 39.5 ps against
-  42.7 ps, DRC and LVS clean. Both misses now stand in `signoff/pending`.
+  42.7 ps, DRC and LVS clean. Both misses now stand in `signoff/pending`,
+  with which a run of those two checks reads OPEN.
 - Flat timing across the three routed netlists misses setup by 9.9 ps at
   SS on 8 endpoints, the frame inputs into the frame partition's input
   registers (36.7 ps in run R26), which the frame partition's sign-off
