@@ -50,7 +50,7 @@ stands in `signoff/pending` with its figure.
 The figures below come from the sign-off runs recorded in
 `runs/signoff.csv` (the lane's layout of run R23, the frame partition's
 of run R29 and the top's of run R31) on the RTL, constraints, flow and
-sign-off configuration of commit 57a0b3b (the pending list as those runs read it), and from the project's own
+sign-off configuration of commit 57a0b3b (its pending list is the one the top's run read), and from the project's own
 scripts on the same layouts. Each row names the run that made its figure
 (records in `runs/`).
 
