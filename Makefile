@@ -9,7 +9,8 @@ SIGNOFF ?= signoff
 FLOW    := $(MAKE) -C flow THREADS=$(THREADS)
 OUT     := build/ci
 
-.PHONY: all ci test model-tests function early floorplan-check model synth layout pictures signoff own-checks clean
+.PHONY: all ci test model-tests function early floorplan-check model synth layout pictures signoff own-checks clean \
+        signoff-start own-checks-after-layout synth-mse_tx $(addprefix layout-,$(LEVELS)) $(addprefix signoff-,$(LEVELS))
 
 all: layout
 
@@ -54,11 +55,17 @@ synth:
 	@for level in $(LEVELS); do $(FLOW) $$level-synth || exit 1; done
 
 # The top is placed against the routed partitions' views, so the
-# partitions go first.
-layout:
-	@for level in $(PARTITIONS); do \
-	  for stage in $(PARTITION_STAGES); do $(FLOW) $$level-$$stage || exit 1; done; \
-	done
+# partitions go first. The two partitions are independent, and the top's
+# synthesis needs neither, so `make -j3` builds them side by side.
+layout: layout-mse_tx
+
+$(addprefix layout-,$(PARTITIONS)): layout-%:
+	@for stage in $(PARTITION_STAGES); do $(FLOW) $*-$$stage || exit 1; done
+
+synth-mse_tx:
+	$(FLOW) mse_tx-synth
+
+layout-mse_tx: $(addprefix layout-,$(PARTITIONS)) synth-mse_tx
 	@for stage in $(LAYOUT_STAGES); do $(FLOW) mse_tx-$$stage || exit 1; done
 
 # layout pictures of the routed levels, committed to runs/
@@ -72,15 +79,30 @@ pictures: layout
 # ============================================================================
 # Sign-off
 # ============================================================================
-# Every level to GDS, the sign-off command on each (partitions first, since
-# the top reads their verdicts), then the project's own checks.
-signoff: layout
-	@status=0; \
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) --record || status=1; \
-	done; \
-	$(MAKE) own-checks || status=1; \
-	exit $$status
+# Every level to GDS, the sign-off command on each, then the project's own
+# checks. A level is signed off as soon as its layout is done; the top goes
+# after the partitions, since it reads their verdicts, and the sign-off runs
+# go one at a time, since each records into runs/signoff.csv. A failed level
+# does not stop the others: its name goes into build/signoff.failed, and the
+# target fails at the end.
+SIGNOFF_FAILED := build/signoff.failed
+
+signoff-mse_lane: layout-mse_lane
+signoff-mse_frame: layout-mse_frame | signoff-mse_lane
+signoff-mse_tx: layout-mse_tx | signoff-mse_lane signoff-mse_frame
+$(addprefix signoff-,$(LEVELS)):
+	@$(SIGNOFF) run signoff/$(patsubst signoff-%,%,$@).toml -j $(THREADS) --record \
+	  || echo $(patsubst signoff-%,%,$@) >> $(SIGNOFF_FAILED)
+
+own-checks-after-layout: layout
+	@$(MAKE) own-checks || echo own-checks >> $(SIGNOFF_FAILED)
+
+signoff-start:
+	@mkdir -p build && rm -f $(SIGNOFF_FAILED)
+
+signoff: signoff-start
+	@$(MAKE) $(addprefix signoff-,$(LEVELS)) own-checks-after-layout
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 
 own-checks:
 	@status=0; \
