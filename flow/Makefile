@@ -27,6 +27,28 @@ export DONT_USE_CELLS ADDITIONAL_LEFS LIB_FILES
 
 .DELETE_ON_ERROR:
 
+# ============================================================================
+# Content stamps
+# ============================================================================
+# A stage is redone when the content of one of its committed inputs changes,
+# not its date: a checkout laid anew beside a kept build folder rebuilds
+# nothing. Each input under the checkout has a stamp in build/stamps that
+# holds its checksum. $(call S,files) brings the stamps up to date as the
+# Makefile is read (flow/stamp.sh rewrites one only when its checksum
+# changes; a first stamp takes its file's date) and names them in place of
+# the files, so that dry runs (make -n) tell the truth. Inputs outside the
+# checkout (the kit) and build outputs (the partitions' views) are taken by
+# date. A pattern (the mode's SDC) is stamped through its mode list.
+STAMPS := $(MSE_ROOT)/build/stamps
+S_FILES = $(foreach f,$(abspath $(1)),$(if $(filter $(MSE_ROOT)/build/%,$(f)),,$(if $(filter $(MSE_ROOT)/%,$(f)),$(f))))
+S_MAKE  = $(if $(strip $(1)),$(if $(shell $(FLOW_DIR)/stamp.sh $(STAMPS) $(MSE_ROOT) $(1) >&2 || echo failed),$(error stamping failed: $(1))))
+S = $(call S_MAKE,$(foreach f,$(call S_FILES,$(1)),$(if $(findstring %,$(f)),,$(f))))$(foreach f,$(abspath $(1)),$(if $(filter $(MSE_ROOT)/build/%,$(f)),$(f),$(if $(filter $(MSE_ROOT)/%,$(f)),$(patsubst $(MSE_ROOT)/%,$(STAMPS)/%.md5,$(f)),$(f))))
+
+.PHONY: stamps
+
+# every stamp of the level's committed inputs (defined below), made or checked
+stamps: $(call S,$(VERILOG_FILES) $(SDC_FILE) $(FLOW_DIR)/$(LEVEL)/config.mk $(FLOW_DIR)/floorplan.mk $(FLOW_DIR)/route.mk $(wildcard $(FLOW_DIR)/scripts/*.tcl) $(wildcard $(MSE_ROOT)/constraints/$(DESIGN_NAME)_*.sdc))
+
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
@@ -47,7 +69,7 @@ empty :=
 space := $(empty) $(empty)
 BLACKBOX_NAMES = $(subst $(space),|,$(strip $(SYNTH_BLACKBOXES)))
 
-$(BUILD_DIR)/synth.v: $(VERILOG_FILES) $(SDC_FILE) $(FLOW_DIR)/$(LEVEL)/config.mk
+$(BUILD_DIR)/synth.v: $(call S,$(VERILOG_FILES)) $(call S,$(SDC_FILE)) $(call S,$(FLOW_DIR)/$(LEVEL)/config.mk)
 	mkdir -p $(BUILD_DIR)/logs
 	rm -rf $(BUILD_DIR)/orfs
 	env -i PATH="$$PATH" HOME="$$HOME" $(MAKE) -C $(ORFS_DIR) \
@@ -87,13 +109,13 @@ else
   PDN_SCRIPT       = pdn
 endif
 
-$(BUILD_DIR)/2_1_floorplan.odb: $(BUILD_DIR)/synth.v $(SCRIPTS)/$(FLOORPLAN_SCRIPT).tcl $(SCRIPTS)/scan_swap.tcl $(COMMON) $(BLOCK_VIEWS)
+$(BUILD_DIR)/2_1_floorplan.odb: $(BUILD_DIR)/synth.v $(call S,$(SCRIPTS)/$(FLOORPLAN_SCRIPT).tcl) $(call S,$(SCRIPTS)/scan_swap.tcl) $(call S,$(COMMON)) $(BLOCK_VIEWS)
 	$(call STAGE,$(FLOORPLAN_SCRIPT),2_1_floorplan)
 
-$(BUILD_DIR)/2_2_pins.odb: $(BUILD_DIR)/2_1_floorplan.odb $(SCRIPTS)/$(PINS_SCRIPT).tcl $(SCRIPTS)/edge_pins.tcl $(COMMON)
+$(BUILD_DIR)/2_2_pins.odb: $(BUILD_DIR)/2_1_floorplan.odb $(call S,$(SCRIPTS)/$(PINS_SCRIPT).tcl) $(call S,$(SCRIPTS)/edge_pins.tcl) $(call S,$(COMMON))
 	$(call STAGE,$(PINS_SCRIPT),2_2_pins)
 
-$(BUILD_DIR)/2_3_pdn.odb: $(BUILD_DIR)/2_2_pins.odb $(SCRIPTS)/$(PDN_SCRIPT).tcl $(COMMON)
+$(BUILD_DIR)/2_3_pdn.odb: $(BUILD_DIR)/2_2_pins.odb $(call S,$(SCRIPTS)/$(PDN_SCRIPT).tcl) $(call S,$(COMMON))
 	$(call STAGE,$(PDN_SCRIPT),2_3_pdn)
 
 floorplan: $(BUILD_DIR)/2_1_floorplan.odb
@@ -103,10 +125,10 @@ pdn: $(BUILD_DIR)/2_3_pdn.odb
 # ============================================================================
 # Placement
 # ============================================================================
-$(BUILD_DIR)/3_2_scan.odb: $(BUILD_DIR)/2_3_pdn.odb $(SCRIPTS)/global_place.tcl $(SCRIPTS)/split_port_loads.tcl $(SCRIPTS)/split_tie_loads.tcl $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/scan_clock.tcl $(COMMON)
+$(BUILD_DIR)/3_2_scan.odb: $(BUILD_DIR)/2_3_pdn.odb $(call S,$(SCRIPTS)/global_place.tcl) $(call S,$(SCRIPTS)/split_port_loads.tcl) $(call S,$(SCRIPTS)/split_tie_loads.tcl) $(call S,$(SCRIPTS)/scan_stitch.tcl) $(call S,$(SCRIPTS)/scan_clock.tcl) $(call S,$(COMMON))
 	$(call STAGE,global_place,3_1_gplace)
 
-$(BUILD_DIR)/3_3_place.odb: $(BUILD_DIR)/3_2_scan.odb $(SCRIPTS)/detail_place.tcl $(SCRIPTS)/split_tie_loads.tcl $(SCRIPTS)/port_repeaters.tcl $(COMMON)
+$(BUILD_DIR)/3_3_place.odb: $(BUILD_DIR)/3_2_scan.odb $(call S,$(SCRIPTS)/detail_place.tcl) $(call S,$(SCRIPTS)/split_tie_loads.tcl) $(call S,$(SCRIPTS)/port_repeaters.tcl) $(call S,$(COMMON))
 	$(call STAGE,detail_place,3_3_place)
 
 gplace: $(BUILD_DIR)/3_2_scan.odb
@@ -117,22 +139,22 @@ place: $(BUILD_DIR)/3_3_place.odb
 # ============================================================================
 LATE = $(SCRIPTS)/load_corners.tcl $(FLOW_DIR)/$(LEVEL)/config.mk $(FLOW_DIR)/route.mk $(SDC_FILE)
 
-$(BUILD_DIR)/4_1_cts.odb: $(BUILD_DIR)/3_3_place.odb $(SCRIPTS)/cts.tcl $(SCRIPTS)/clock_nets.tcl $(SCRIPTS)/block_clocks.tcl $(LATE) $(BLOCK_VIEWS)
+$(BUILD_DIR)/4_1_cts.odb: $(BUILD_DIR)/3_3_place.odb $(call S,$(SCRIPTS)/cts.tcl) $(call S,$(SCRIPTS)/clock_nets.tcl) $(call S,$(SCRIPTS)/block_clocks.tcl) $(call S,$(LATE)) $(BLOCK_VIEWS)
 	$(call STAGE,cts,4_1_cts)
 
-$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_1_cts.odb $(SCRIPTS)/global_route.tcl $(LATE)
+$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_1_cts.odb $(call S,$(SCRIPTS)/global_route.tcl) $(call S,$(LATE))
 	$(call STAGE,global_route,5_1_grt)
 
-$(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb $(SCRIPTS)/detail_route.tcl
+$(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb $(call S,$(SCRIPTS)/detail_route.tcl)
 	$(call STAGE,detail_route,5_2_route)
 
-$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_2_route.odb $(SCRIPTS)/eco.tcl $(SCRIPTS)/channel_repeaters.tcl $(SCRIPTS)/port_skew.tcl $(SCRIPTS)/block_rebalance.tcl
+$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_2_route.odb $(call S,$(SCRIPTS)/eco.tcl) $(call S,$(SCRIPTS)/channel_repeaters.tcl) $(call S,$(SCRIPTS)/port_skew.tcl) $(call S,$(SCRIPTS)/block_rebalance.tcl)
 	$(call STAGE,eco,5_3_eco)
 
 # A second round on the first one's database, for the levels that need it,
 # with useful skew where the level asks for it (ECO2_USEFUL_SKEW_ROUNDS)
 ECO2_USEFUL_SKEW_ROUNDS ?= 0
-$(BUILD_DIR)/5_4_eco.odb: $(BUILD_DIR)/5_3_eco.odb $(SCRIPTS)/eco.tcl $(SCRIPTS)/useful_skew.tcl $(SCRIPTS)/clock_nets.tcl
+$(BUILD_DIR)/5_4_eco.odb: $(BUILD_DIR)/5_3_eco.odb $(call S,$(SCRIPTS)/eco.tcl) $(call S,$(SCRIPTS)/useful_skew.tcl) $(call S,$(SCRIPTS)/clock_nets.tcl)
 	$(call STAGE,eco,5_4_eco,ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco USEFUL_SKEW_ROUNDS=$(ECO2_USEFUL_SKEW_ROUNDS))
 
 # A third round on the second one's database, for the levels named in
@@ -141,12 +163,12 @@ $(BUILD_DIR)/5_4_eco.odb: $(BUILD_DIR)/5_3_eco.odb $(SCRIPTS)/eco.tcl $(SCRIPTS)
 # left one endpoint 1.8 ps short, the third took it to +5.2 ps (run R29).
 ECO3_LEVELS ?= mse_frame mse_tx
 ECO3_ENV ?=
-$(BUILD_DIR)/5_5_eco.odb: $(BUILD_DIR)/5_4_eco.odb $(SCRIPTS)/eco.tcl $(SCRIPTS)/useful_skew.tcl $(SCRIPTS)/clock_nets.tcl
+$(BUILD_DIR)/5_5_eco.odb: $(BUILD_DIR)/5_4_eco.odb $(call S,$(SCRIPTS)/eco.tcl) $(call S,$(SCRIPTS)/useful_skew.tcl) $(call S,$(SCRIPTS)/clock_nets.tcl)
 	$(call STAGE,eco,5_5_eco,ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco USEFUL_SKEW_ROUNDS=$(ECO2_USEFUL_SKEW_ROUNDS) $(ECO3_ENV))
 
 export FINISH_DB = $(BUILD_DIR)/$(if $(filter $(LEVEL),$(ECO3_LEVELS)),5_5_eco,$(if $(filter $(LEVEL),$(ECO2_LEVELS)),5_4_eco,$(if $(filter $(LEVEL),$(ECO_LEVELS)),5_3_eco,5_2_route))).odb
 
-$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef &: $(FINISH_DB) $(SCRIPTS)/finish.tcl
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef &: $(FINISH_DB) $(call S,$(SCRIPTS)/finish.tcl)
 	$(call STAGE,finish,6_1_finish)
 
 # KLayout's technology names the LEFs relative to the DEF's folder.
@@ -182,24 +204,25 @@ gds: $(BUILD_DIR)/final.gds
 # Reports
 # ============================================================================
 MODES = func shift
+MODE_SDC_STAMPS := $(call S,$(foreach mode,$(MODES),$(MSE_ROOT)/constraints/$(DESIGN_NAME)_$(mode).sdc))
 
-$(BUILD_DIR)/reports/timing_%.rpt: $(BUILD_DIR)/3_3_place.odb $(SCRIPTS)/report_timing.tcl $(MSE_ROOT)/constraints/$(DESIGN_NAME)_%.sdc
+$(BUILD_DIR)/reports/timing_%.rpt: $(BUILD_DIR)/3_3_place.odb $(call S,$(SCRIPTS)/report_timing.tcl) $(call S,$(MSE_ROOT)/constraints/$(DESIGN_NAME)_%.sdc)
 	mkdir -p $(BUILD_DIR)/reports
 	MODE=$* SDC_FILE=$(MSE_ROOT)/constraints/$(DESIGN_NAME)_$*.sdc \
 	  $(OPENROAD) $(SCRIPTS)/report_timing.tcl > $@ 2>&1
 
-$(BUILD_DIR)/reports/final_%.rpt: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(SCRIPTS)/report_final.tcl $(MSE_ROOT)/constraints/$(DESIGN_NAME)_%.sdc
+$(BUILD_DIR)/reports/final_%.rpt: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(call S,$(SCRIPTS)/report_final.tcl) $(call S,$(MSE_ROOT)/constraints/$(DESIGN_NAME)_%.sdc)
 	mkdir -p $(BUILD_DIR)/reports
 	MODE=$* SDC_FILE=$(MSE_ROOT)/constraints/$(DESIGN_NAME)_$*.sdc \
 	  $(OPENROAD) $(SCRIPTS)/report_final.tcl > $@ 2>&1
 
 final-report: $(foreach mode,$(MODES),$(BUILD_DIR)/reports/final_$(mode).rpt)
 
-$(BUILD_DIR)/reports/cells_synth.rpt: $(BUILD_DIR)/synth.v $(SCRIPTS)/report_cells.tcl
+$(BUILD_DIR)/reports/cells_synth.rpt: $(BUILD_DIR)/synth.v $(call S,$(SCRIPTS)/report_cells.tcl)
 	mkdir -p $(BUILD_DIR)/reports
 	$(OPENROAD) $(SCRIPTS)/report_cells.tcl > $@ 2>&1
 
-$(BUILD_DIR)/reports/cells_place.rpt: $(BUILD_DIR)/3_3_place.odb $(SCRIPTS)/report_cells.tcl
+$(BUILD_DIR)/reports/cells_place.rpt: $(BUILD_DIR)/3_3_place.odb $(call S,$(SCRIPTS)/report_cells.tcl)
 	mkdir -p $(BUILD_DIR)/reports
 	REPORT_DB=$< $(OPENROAD) $(SCRIPTS)/report_cells.tcl > $@ 2>&1
 
@@ -207,10 +230,10 @@ cells: $(BUILD_DIR)/reports/cells_synth.rpt
 report: $(foreach mode,$(MODES),$(BUILD_DIR)/reports/timing_$(mode).rpt) $(BUILD_DIR)/reports/cells_place.rpt
 
 
-$(BUILD_DIR)/$(DESIGN_NAME).lef $(BUILD_DIR)/$(DESIGN_NAME)_slow.lib &: $(BUILD_DIR)/final.odb $(SCRIPTS)/abstract.tcl
+$(BUILD_DIR)/$(DESIGN_NAME).lef $(BUILD_DIR)/$(DESIGN_NAME)_slow.lib &: $(BUILD_DIR)/final.odb $(call S,$(SCRIPTS)/abstract.tcl)
 	$(call STAGE,abstract,7_abstract_slow,VIEW_CORNER=slow LIB_FILES="$(VIEW_LIBS_slow)")
 
-$(BUILD_DIR)/$(DESIGN_NAME)_fast.lib $(BUILD_DIR)/$(DESIGN_NAME)_typical.lib: $(BUILD_DIR)/$(DESIGN_NAME)_%.lib: $(BUILD_DIR)/final.odb $(SCRIPTS)/abstract.tcl
+$(BUILD_DIR)/$(DESIGN_NAME)_fast.lib $(BUILD_DIR)/$(DESIGN_NAME)_typical.lib: $(BUILD_DIR)/$(DESIGN_NAME)_%.lib: $(BUILD_DIR)/final.odb $(call S,$(SCRIPTS)/abstract.tcl)
 	$(call STAGE,abstract,7_abstract_$*,VIEW_CORNER=$* LIB_FILES="$(VIEW_LIBS_$*)")
 
 abstract: $(BUILD_DIR)/$(DESIGN_NAME).lef $(BUILD_DIR)/$(DESIGN_NAME)_fast.lib $(BUILD_DIR)/$(DESIGN_NAME)_typical.lib
