@@ -130,6 +130,13 @@ the project's sign-off.
 | `make pictures` | The layout pictures in `runs/` |
 | `make model` | The Murphi models of the register handshake and the commit pipeline (outside CI) |
 
+The flow redoes a stage when the content of one of its committed inputs
+changes, not its date: `build/stamps` holds a checksum for each input
+(`flow/stamp.sh`), so a checkout laid anew beside a kept build folder
+rebuilds nothing, and `make -n` names what would be redone. The kit's
+files and the partitions' views are taken by date, and so are the inputs
+of the simulations and physical checks, which take minutes.
+
 ## Layout of the repository
 
 | Folder | Contents |
