@@ -48,14 +48,19 @@ set_load 4.0 [all_outputs]
 # minimum is 20 ps as in the functional mode; at 0 ps one of them missed
 # hold by 1.1 ps at FF (run R22). The frame inputs (s_axis_*) keep their
 # functional minimum of 20 ps too: the top's port buffer and band wire lie
-# in front of them in both modes.
+# in front of them in both modes. The ready input (m_axis_tready) keeps its
+# functional minimum of 15 ps for the same reason: at 0 ps its path into
+# the output registers missed hold by 9.7 ps at FF in this mode (run R33).
 set outside [at_mean_arrival clk]
 set data_inputs {}
 set broadcast_inputs {}
+set ready_inputs {}
 foreach port [all_inputs -no_clocks] {
   set name [get_full_name $port]
   if {[string match bc_in_* $name] || [string match s_axis_* $name]} {
     lappend broadcast_inputs $port
+  } elseif {$name eq "m_axis_tready"} {
+    lappend ready_inputs $port
   } elseif {$name ne "scan_en"} {
     lappend data_inputs $port
   }
@@ -65,5 +70,7 @@ set_input_delay  {*}$outside -max 2500.0 $data_inputs
 set_input_delay  {*}$outside -min 0.0    $data_inputs
 set_input_delay  {*}$outside -max 2500.0 $broadcast_inputs
 set_input_delay  {*}$outside -min 20.0   $broadcast_inputs
+set_input_delay  {*}$outside -max 2500.0 $ready_inputs
+set_input_delay  {*}$outside -min 15.0   $ready_inputs
 set_output_delay {*}$outside -max 2500.0 $data_outputs
 set_output_delay {*}$outside -min 0.0    $data_outputs

@@ -385,7 +385,11 @@ these paths.
    ============================== ===== ========== ========= ========= =============
 
 In ``shift``, every partition port has 2500 ps outside, half the period,
-and ``lane_id`` keeps 10 ps. The top's ports follow the specification in
+and ``lane_id`` keeps 10 ps. The minimum delays of ``func`` hold in
+``shift`` too on the frame partition's ``bc_in_``, ``s_axis_*`` and
+``m_axis_tready``, since the same top wires drive them. With 0 ps on
+``m_axis_tready`` in ``shift``, its path into the output registers missed
+hold by 9.7 ps at FF (run R33). The top's ports follow the specification in
 ``func`` (``s_axis_`` 460 ps, ``m_axis_`` 300 ps, ``reg_`` 4 ns on
 ``mgmt_clk``, all minimum delays 0). The core-clock scan pins of the
 partitions' chains have 400 ps, which leaves 128 ps of strip wire before a

@@ -14,7 +14,9 @@ extracted parasitics of the sign-off run, whose DRC column is the router's
 own count. In run R32 the top's rows from the tree to the first ECO round
 are the flow's own, with 65 ps of extra setup uncertainty at the frame
 partition's clock pin, and its rows for the second and third rounds come
-from sign-off.
+from sign-off. In runs R33 and R34 every row is the flow's own reading,
+the routed rows from its extraction; the last rows of R33 equal the
+sign-off's setup and functional hold.
 
 .. table:: Runs
 
@@ -144,6 +146,19 @@ from sign-off.
    R32   mse_tx     ECO        +4.2       0           +2.2      0         0         n/a    n/a
    R32   mse_tx     ECO 2      +43.6      0           -0.2      0         0         n/a    n/a
    R32   mse_tx     ECO 3      +43.4      0           +7.6      0         0         11,299 1,580
+   R33   mse_lane   placement  -4.0       -5.6        n/a       not run   not run   n/a    n/a
+   R33   mse_lane   tree       +16.1      0           +2.6      not run   not run   n/a    n/a
+   R33   mse_lane   global     +0.4       0           +3.2      0         not run   n/a    n/a
+   R33   mse_lane   routed     -8.1       -61.5       +1.9      0         0         n/a    n/a
+   R33   mse_lane   ECO        +7.6       0           +2.9      0         0         38,852 5,052
+   R33   mse_frame  placement  +21.7      0           n/a       not run   not run   n/a    n/a
+   R33   mse_frame  tree       +17.4      0           +3.0      not run   not run   n/a    n/a
+   R33   mse_frame  global     -29.5      -281.6      +2.9      0         not run   n/a    n/a
+   R33   mse_frame  routed     -78.7      -2,533.7    +0.9      0         0         n/a    n/a
+   R33   mse_frame  ECO        -92.0      -1,635.4    +2.7      0         0         n/a    n/a
+   R33   mse_frame  ECO 2      -1.8       -1.8        +2.3      0         0         n/a    n/a
+   R33   mse_frame  ECO 3      -2.7       -3.3        +2.8      0         0         55,512 7,612
+   R34   mse_frame  ECO 4      -20.3      -105.0      +3.1      0         0         n/a    n/a
    ===== ========== ========== ========== =========== ========= ========= ========= ====== =============
 
 2 Records
@@ -207,4 +222,8 @@ Each run that decided something has a short record.
          margin, resistance-aware global routing, the frame partition's
          delay line kept, and second and third ECO rounds, signed off;
          flat timing met
+   R33   Every level by make -j3 signoff from a clean checkout: lane signed
+         off, frame partition failed on two output registers (setup) and on
+         the ready input's shift hold; a fourth ECO round on it made setup
+         worse (R34)
    ===== =====================================================================

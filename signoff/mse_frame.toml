@@ -67,6 +67,12 @@ name      = ["bc_in_*", "s_axis_*"]
 modes     = ["shift"]
 input_ns  = [0.02, 2.5]
 
+# the same top wire drives the ready input in both modes (run R33)
+[[timing.port]]
+name      = ["m_axis_tready"]
+modes     = ["shift"]
+input_ns  = [0.015, 2.5]
+
 [[timing.port]]
 name      = ["bc_*", "blk_*", "ct_*", "ph_*", "cfg_*", "ctx_*", "s_axis_*", "m_axis_*", "rst_n", "scan_*"]
 modes     = ["shift"]

@@ -20,18 +20,32 @@ logic green, buffers orange, partitions and SRAMs blue.
 ## Status
 
 Every level has been taken from synthesis to GDS and signed off by the
-sign-off command with every check (SIGNOFF PASS): the lane on its layout
-of run R23, the frame partition on that of run R29 and the top on that of
-run R32. Flat timing across the three routed levels and every other
-project check pass on the same layouts, and `signoff/pending` is empty.
-The lane and the frame partition were signed off again on their layouts
-with the final configuration and an empty pending list (SIGNOFF PASS,
-same figures).
-The RTL is frozen at commit 1f2ce9a, the last commit that changed a file
-under `rtl/`; every sign-off run above was made on that RTL. The levels
-were built and signed off one at a time; the single `make signoff` run
-from a clean checkout, which signs the design off as a whole, has not
-been made (see Open), so the design is not yet signed off as a whole.
+sign-off command with every check (SIGNOFF PASS), one level at a time:
+the lane on its layout of run R23, the frame partition on that of run R29
+and the top on that of run R32. Flat timing across the three routed
+levels and every other project check pass on the same layouts. The RTL is
+frozen at commit 1f2ce9a, the last commit that changed a file under
+`rtl/`; every sign-off run here was made on that RTL.
+
+The single `make -j3 signoff` run from a clean checkout, which signs the
+design off as a whole, has been made once (run R33, commit 4ff98f3) and
+did not sign it off, so the design is not yet signed off as a whole. Its
+lane passed (setup +7.6 ps, hold +2.9 ps). Its frame partition took
+another course than run R29's from the clock tree's detailed placement on
+and failed on slack alone: setup -2.7 ps at SS on two output registers
+after the third ECO round, and hold -9.7 ps at FF in `shift` from
+`m_axis_tready`, which the shift constraints left without the functional
+mode's 15 ps minimum input delay. The shift constraints now keep those
+15 ps, and with them R33's frame layout holds +2.8 ps at FF in `shift`.
+The setup miss stands in `signoff/pending`. A fourth ECO round on R33's
+frame partition (run R34) made it worse (-20.3 ps), because its hold
+repair buffered `m_axis_tready` ahead of its fanout into the output
+registers, so the flow keeps three rounds and the output stage is the
+next work. R33's top was in its last ECO round when these records were
+written (setup +3.5 ps, hold +12.4 ps after the second round, in the
+flow's own timing with the frame pin's margin); its sign-off, which reads
+the frame partition's verdict, and the project's own checks on R33 had
+not yet run.
 
 - The lane (run R23): setup +2.1 ps at SS, hold +2.3 ps at FF.
 - The frame partition (run R29): setup +5.2 ps at SS, hold +3.0 ps at FF,
@@ -98,14 +112,15 @@ scripts, and CI with coverage.
 
 Open:
 
-- `make signoff` has not been run end to end from a clean checkout, so
-  the design is not yet signed off by one such run. The frame partition
-  of run R29 was built in a second checkout with the same RTL,
-  constraints and partition flow (the top-only flow additions since then
-  do not act on partitions) and its build folder copied here; the top of
-  run R32 was built here from run R31's placed database (the top's
-  synthesis and placement did not change) by its flow targets, and each
-  level was signed off on its own.
+- A `make -j3 signoff` run from a clean checkout that passes at every
+  level. Run R33 is the first such run (see Status). Runs at a fixed
+  thread count do not repeat exactly (R33's frame partition parted from
+  run R29's at the tree's detailed placement), so a level's closure must
+  hold in every such run, not in one.
+- The frame partition's output stage: the ready input's paths into
+  `m_axis_tdata` are setup- and hold-critical at once, and ECO rounds move
+  them either way (R29 +5.2 ps, R33 -2.7 ps, a fourth round -20.3 ps in
+  run R34). The cure must come before routing (`signoff/pending`).
 - The top's repair takes 65 ps of extra setup uncertainty at the frame
   partition's clock pin, an estimate of how much better the views read
   the frame inputs than flat timing does (about 51 ps in run R31). Flat
