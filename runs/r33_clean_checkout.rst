@@ -173,4 +173,16 @@ picoseconds either way. Another round does not settle it.
   ``signoff run --only slack``: hold in ``shift`` is +2.8 ps at FF (from
   -9.7 ps), and setup -2.7 ps at SS in ``func`` is unchanged. The other
   checks were not run again.
-- Run R33's top was still in its flow when these records were written.
+- Run R33's top reached GDS, and its sign-off and the project's own checks
+  had not finished when these records were written. Its flow readings
+  with the frame pin's margin were +4.7 ps and +2.7 ps of hold after the
+  first ECO round and +3.5 ps and +12.4 ps after the second; the third
+  round, for hold in the fast corner alone, added 32 hold buffers. The
+  flow's final report, which times the SDC alone at both corners, reads
+  setup -17.6 ps at SS (R32: +41.2 ps) on ``s_axis_tkeep[1]`` into the
+  frame partition, through two BUFx2 hold buffers that the third round
+  put on the input's wire (``hold8348`` and ``hold8349``, 35.5 and 53.3
+  ps; neither is in the second round's database), hold +8.8 ps, and
+  one slew miss, 340.7 ps against 320 ps at ``wire5186/A`` (the repeater
+  east of the frame partition that missed in run R31). These are flow
+  figures, not sign-off's.

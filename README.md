@@ -41,11 +41,13 @@ The setup miss stands in `signoff/pending`. A fourth ECO round on R33's
 frame partition (run R34) made it worse (-20.3 ps), because its hold
 repair buffered `m_axis_tready` ahead of its fanout into the output
 registers, so the flow keeps three rounds and the output stage is the
-next work. R33's top was in its last ECO round when these records were
-written (setup +3.5 ps, hold +12.4 ps after the second round, in the
-flow's own timing with the frame pin's margin); its sign-off, which reads
-the frame partition's verdict, and the project's own checks on R33 had
-not yet run.
+next work. R33's top reached GDS, but its sign-off and the project's own
+checks on R33 had not finished when these records were written. Its
+flow's final report, which times the SDC alone, reads setup -17.6 ps at
+SS on `s_axis_tkeep[1]` into the frame partition (through two hold
+buffers that the third ECO round put on the input's wire), hold +8.8 ps, and one slew miss (340.7 ps
+against 320 ps at the repeater east of the frame partition), so the top's
+ECO rounds do not hold either. These misses stand in `signoff/pending`.
 
 - The lane (run R23): setup +2.1 ps at SS, hold +2.3 ps at FF.
 - The frame partition (run R29): setup +5.2 ps at SS, hold +3.0 ps at FF,
@@ -121,6 +123,10 @@ Open:
   `m_axis_tdata` are setup- and hold-critical at once, and ECO rounds move
   them either way (R29 +5.2 ps, R33 -2.7 ps, a fourth round -20.3 ps in
   run R34). The cure must come before routing (`signoff/pending`).
+- The top's third ECO round repairs hold in a session of the fast corner
+  alone, blind to setup: in run R33 it ended with setup -17.6 ps on a
+  frame input in the flow's final report, and the slew repair of run R32
+  did not hold either (`signoff/pending`).
 - The top's repair takes 65 ps of extra setup uncertainty at the frame
   partition's clock pin, an estimate of how much better the views read
   the frame inputs than flat timing does (about 51 ps in run R31). Flat
