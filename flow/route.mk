@@ -18,6 +18,10 @@ export HOLD_MARGIN  ?= 4
 # Setup repair on a routed database keeps this much in hand, in ps.
 export ECO_SETUP_MARGIN ?= 8
 
+# Hold repair on a routed database buffers no net of more than this many
+# loads (eco.tcl).
+export HOLD_FANOUT_MAX ?= 16
+
 # Slew and capacitance repair after the tree keeps this share of each limit
 # in hand, in percent, for the wires that routing lengthens.
 export SLEW_MARGIN ?= 0

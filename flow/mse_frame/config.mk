@@ -110,6 +110,12 @@ export ROUTE_SETUP_REPAIR = 0
 export SLEW_MARGIN = 20
 export CAP_MARGIN  = 20
 
+# Each ECO round routes every net again from the guides, which moved the
+# worst setup slack by up to 11 ps from the round's estimate: the second
+# and third rounds of run R33 read +8.3 and +8.2 ps against their 8 ps
+# margin and -1.8 and -2.7 ps once routed. The rounds keep 20 ps in hand.
+export ECO_SETUP_MARGIN = 20
+
 # A second ECO round on the first one's database moves the clocks of the
 # registers on paths that still miss setup, keeping each register within
 # 25 ps of the mean clock arrival (run R22).

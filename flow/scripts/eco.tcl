@@ -95,7 +95,34 @@ if {[catch {repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CA
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
   -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -skip_last_gasp \
   -max_utilization $::env(REPAIR_MAX_UTILIZATION)
+# Hold repair leaves alone the nets of more than HOLD_FANOUT_MAX loads, so
+# that its buffers go on the branches behind them. A buffer ahead of such a
+# fanout delays every load, and the repair judges its new net by placement
+# estimates: a BUFx2 on the frame partition's ready input ahead of its 109
+# loads took setup from -2.7 to -20.3 ps once routed (run R34).
+set hold_protected {}
+if {[info exists ::env(HOLD_FANOUT_MAX)] && $::env(HOLD_FANOUT_MAX) ne ""} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+    if {$loads > $::env(HOLD_FANOUT_MAX)} {
+      $net setDoNotTouch 1
+      lappend hold_protected $net $loads
+    }
+  }
+  puts "hold repair: [expr {[llength $hold_protected] / 2}] nets of more than $::env(HOLD_FANOUT_MAX) loads left alone"
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(REPAIR_MAX_UTILIZATION)
+set hold_changed 0
+foreach {net loads} $hold_protected {
+  $net setDoNotTouch 0
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1 != $loads} {
+    incr hold_changed
+  }
+}
+if {$hold_changed} {
+  error "hold repair changed $hold_changed nets that it was to leave alone"
+}
 mse_report_slack "after repair, routed parasitics where unchanged"
 
 set locked {}
