@@ -236,7 +236,11 @@ elsewhere. Rows stop 4 um short of each SRAM on both sides.
 
 The top's pins follow the specification's edges, as listed below. The scan
 pins of chains 0 to 11 stand right below the partition pins that they feed,
-so that their wires cross only the strip.
+so that their wires cross only the strip. The pins of the top's own chains
+(12 to 15) are first placed under the east lanes, and after stitching
+(section 9) each moves along the south edge to the M5 track nearest under
+its chain's first or last flop, 2 um clear of every other pin, so that its
+wire runs straight down over the partition row on M7.
 
 .. table:: Top pins by edge
 
@@ -249,7 +253,9 @@ so that their wires cross only the strip.
                   their partition pins
    South          ``reg_*``, under the frame partition         M5, M7
    South          clocks, resets, ``scan_en``, ``scan_mode``,  M5, M7
-                  chains 12 to 15, under the east lanes
+                  under the east lanes
+   South          ``scan_in`` and ``scan_out`` 12 to 15, under M5
+                  their chains' first and last flops
    ============== ============================================ ===========
 
 6 Power Grid
@@ -417,6 +423,14 @@ clock are cut into as many vertical slices as the clock has chains. Each
 slice is walked north in 5 um bands along its west half and back south along
 its east half, so every chain starts and ends near the south edge, where the
 scan ports are. SDFH has only QN, so each link inverts the shifted bit.
+
+At the top, each chain of the band then ends just north of the partition
+row, and its ports move under its end flops (``SCAN_PORTS_FOLLOW``). In run
+R33 they stood east of the frame partition, 200 um from chain 12's last
+flop, whose wire to ``scan_out[12]`` went around the frame partition: 340.7
+ps of slew at SS against 320 ps at the repeater east of it, and 1.4 ps
+short of the port's output budget in ``func``. In a trial on run R33's
+placement the ports moved to x = 42.4 to 204.6 um, each under its flop.
 
 .. table:: Scan chains
 

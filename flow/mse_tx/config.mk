@@ -68,6 +68,9 @@ export PIN_EDGE_MARGIN = 2.0
 # Scan
 # ============================================================================
 export SCAN_CHAINS = clk=12,13,14 mgmt_clk=15
+# The chains' ports move along the south edge to stand under their first
+# and last flops (scan_stitch.tcl).
+export SCAN_PORTS_FOLLOW = 1
 # Flops below the band, in the partition row and the strip, stand in the
 # middle of their chain, never at its ends.
 # Synthesis reads this file without the outline figures.
@@ -144,11 +147,14 @@ export PIN_UNCERTAINTY = u_frame/clk 90 10
 export HOLD_MARGIN = 15
 
 # The third ECO round repairs hold in a session of the fast corner alone,
-# as sign-off times it, to 8 ps. With both corners loaded the SDC takes the
+# as sign-off times it, to 4 ps. With both corners loaded the SDC takes the
 # port budgets from another reference register, and the flow read +15.2 ps
 # where sign-off read -0.2 ps on s_axis_tkeep[1] into the frame partition
-# (run R32).
-ECO3_ENV = STAGE_CORNERS=fast HOLD_MARGIN=8
+# (run R32). The session sees no setup at SS: with 8 ps, the round put two
+# hold buffers (35.5 and 53.3 ps at SS) on s_axis_tkeep[1], whose setup
+# then missed by 0.6 ps at sign-off, while hold, read +8.1 ps by the round
+# after its routing, was +8.8 ps there (run R33).
+ECO3_ENV = STAGE_CORNERS=fast HOLD_MARGIN=4
 
 # Repeater for the wires that cross the partition row to the south-edge
 # output buffers, in the ECO round (channel_repeaters.tcl)

@@ -8,6 +8,14 @@
 # south along its east half, so that a chain starts and ends near the south
 # edge, where its ports are. ASAP7 scan flops have only QN, so each link
 # inverts.
+#
+# With SCAN_PORTS_FOLLOW = 1 (the top), a chain's ports then move along the
+# south edge to stand under its first and last flops, so that each port's
+# wire runs straight down over the partition row on M7. From ports east of
+# the frame partition, chain 12's last flop 200 um to the west reached its
+# port around the frame partition, with 340.7 ps of slew at SS against
+# 320 ps at the repeater east of it, and missed the port's output budget
+# by 1.4 ps (run R33).
 
 source $::env(FLOW_DIR)/scripts/scan_clock.tcl
 
@@ -20,6 +28,49 @@ proc output_net {inst pin} {
     $iterm connect $net
   }
   return $net
+}
+
+# A port moves to the M5 track on the south edge nearest under the flop,
+# 2 um clear of every other pin on that edge.
+proc mse_follow_port {bterm inst} {
+  global block dbu
+  set track [expr {round(0.048 * $dbu)}]
+  set offset [expr {round(0.012 * $dbu)}]
+  set clear [expr {round(2.0 * $dbu)}]
+  set core [$block getCoreArea]
+  set taken {}
+  foreach other [$block getBTerms] {
+    if {[$other getName] eq [$bterm getName]} continue
+    foreach pin [$other getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[$box yMin] == 0} {
+          lappend taken [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+      }
+    }
+  }
+  lassign [$inst getLocation] x y
+  set base [expr {$x / $track * $track + $offset}]
+  for {set step 0} {$step < 4000} {incr step} {
+    foreach candidate [list [expr {$base + $step * $track}] [expr {$base - $step * $track}]] {
+      if {$candidate < [$core xMin] || $candidate > [$core xMax]} continue
+      set free 1
+      foreach other $taken {
+        if {abs($other - $candidate) < $clear} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        set microns [expr {$candidate / double($dbu)}]
+        place_pin -pin_name [$bterm getName] -layer M5 -location [list $microns 0] \
+          -force_to_die_boundary -placed_status
+        puts "scan_stitch: [$bterm getName] at x = $microns um, under [$inst getName]"
+        return
+      }
+    }
+  }
+  error "scan_stitch: no free place on the south edge for [$bterm getName]"
 }
 
 set flops_of {}
@@ -119,6 +170,10 @@ foreach entry $::env(SCAN_CHAINS) {
     }
     $output_port connect $previous
     puts "scan_stitch: chain $chain on $clock has [llength $ordered] flops"
+    if {[info exists ::env(SCAN_PORTS_FOLLOW)] && $::env(SCAN_PORTS_FOLLOW)} {
+      mse_follow_port $input_port [lindex $ordered 0 2]
+      mse_follow_port $output_port [lindex $ordered end 2]
+    }
   }
   dict unset flops_of $clock
 }
