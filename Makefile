@@ -7,6 +7,12 @@ THREADS ?= 8
 PYTHON  ?= /usr/bin/python3
 SIGNOFF ?= signoff
 FLOW    := $(MAKE) -C flow THREADS=$(THREADS)
+# Threads of each level's layout and sign-off under make -j3: the lane
+# runs beside the frame partition, whose layout is the longer (3.3 h at 8
+# threads against the lane's 1.5 h in run R33), and the top runs alone.
+THREADS_mse_lane  ?= 5
+THREADS_mse_frame ?= 10
+THREADS_mse_tx    ?= 14
 OUT     := build/ci
 
 .PHONY: all ci test model-tests function early floorplan-check model synth layout pictures signoff own-checks clean \
@@ -60,13 +66,13 @@ synth:
 layout: layout-mse_tx
 
 $(addprefix layout-,$(PARTITIONS)): layout-%:
-	@for stage in $(PARTITION_STAGES); do $(FLOW) $*-$$stage || exit 1; done
+	@for stage in $(PARTITION_STAGES); do $(MAKE) -C flow THREADS=$(THREADS_$*) $*-$$stage || exit 1; done
 
 synth-mse_tx:
 	$(FLOW) mse_tx-synth
 
 layout-mse_tx: $(addprefix layout-,$(PARTITIONS)) synth-mse_tx
-	@for stage in $(LAYOUT_STAGES); do $(FLOW) mse_tx-$$stage || exit 1; done
+	@for stage in $(LAYOUT_STAGES); do $(MAKE) -C flow THREADS=$(THREADS_mse_tx) mse_tx-$$stage || exit 1; done
 
 # layout pictures of the routed levels, committed to runs/
 pictures: layout
@@ -91,7 +97,7 @@ signoff-mse_lane: layout-mse_lane
 signoff-mse_frame: layout-mse_frame | signoff-mse_lane
 signoff-mse_tx: layout-mse_tx | signoff-mse_lane signoff-mse_frame
 $(addprefix signoff-,$(LEVELS)):
-	@$(SIGNOFF) run signoff/$(patsubst signoff-%,%,$@).toml -j $(THREADS) --record \
+	@$(SIGNOFF) run signoff/$(patsubst signoff-%,%,$@).toml -j $(THREADS_$(patsubst signoff-%,%,$@)) --record \
 	  || echo $(patsubst signoff-%,%,$@) >> $(SIGNOFF_FAILED)
 
 own-checks-after-layout: layout

@@ -146,7 +146,7 @@ the project's sign-off.
 |---|---|
 | `make ci` | The test command: model tests, testbench, coverage and mutants at every level, the lane through global placement, early sign-off at every level, floorplan check |
 | `make layout` | Every level from synthesis to GDS, the partitions first with their views |
-| `make -j3 signoff` | `make layout`, then the sign-off command on every level (recorded in `runs/signoff.csv`) and the project's own checks; with `-j3` the two partitions and the top's synthesis run side by side, and each level is signed off once its layout is done (about six hours at `THREADS=8`) |
+| `make -j3 signoff` | `make layout`, then the sign-off command on every level (recorded in `runs/signoff.csv`) and the project's own checks; with `-j3` the two partitions and the top's synthesis run side by side, and each level is signed off once its layout is done; each level's flow and sign-off take their own thread count (`THREADS_mse_lane=5`, `THREADS_mse_frame=10`, `THREADS_mse_tx=14`, for a machine of 15 cores) |
 | `make own-checks` | Scan flush, four-state reset, routed-netlist workload, physical targets and flat timing |
 | `make pictures` | The layout pictures in `runs/` |
 | `make model` | The Murphi models of the register handshake and the commit pipeline (outside CI) |
