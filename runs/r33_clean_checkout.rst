@@ -186,3 +186,32 @@ picoseconds either way. Another round does not settle it.
   one slew miss, 340.7 ps against 320 ps at ``wire5186/A`` (the repeater
   east of the frame partition that missed in run R31). These are flow
   figures, not sign-off's.
+
+6 The top's sign-off
+====================
+
+The top's sign-off on run R33's layout was run afterwards in the clean
+checkout of commit 4ff98f3, without ``--record`` (the checkout stands
+apart from the specification's locked limits, so ``lock`` had nothing to
+compare). It failed on four checks, with 25 passed::
+
+    fail slew/func/SS: 1 pins over; worst wire5186/A 0.3407 ns (at most 0.32)
+    fail setup/func/SS: -0.000557 ns (at least 0), s_axis_tkeep[1] to u_frame/s_axis_tkeep[1]
+    fail output_setup/func/SS: -0.001436 ns (at least 0), u_context.bc_iv[95]$_DFF_P_/QN to scan_out[12]
+    fail mse_frame: build/signoff/mse_frame/report.json says FAIL
+
+The ``record`` check failed as well, since the setup figure differs from
+the recorded row of run R32. Hold was +8.8 ps at FF. Sign-off read
+``s_axis_tkeep[1]`` at -0.6 ps, where the flow's final report had read
+-17.6 ps: the path runs through the third round's two hold buffers
+``hold8348`` and ``hold8349`` (35.5 and 53.3 ps at SS). The slew miss and
+the output miss are one wire: chain 12's last flop ``u_context.bc_iv[95]``
+stands at x = 45.6 um in the band, its port ``scan_out[12]`` at x = 267.8
+um on the south edge east of the frame partition, and the repeaters that
+the repair put along the way stand in the channel west of the frame
+partition (``wire5187``, x = 106.2 um) and the one east of it
+(``wire5186``, x = 204.3 um). Their wire carries 56.2 fF, gives 167.5 ps
+of delay and reaches ``wire5186/A`` with 340.7 ps of slew; it read the
+same after the second ECO round (a probe of that round's database), whose
+slew repair left it as it was. The flow changes that followed are in the
+record of run R35.

@@ -159,6 +159,7 @@ sign-off's setup and functional hold.
    R33   mse_frame  ECO 2      -1.8       -1.8        +2.3      0         0         n/a    n/a
    R33   mse_frame  ECO 3      -2.7       -3.3        +2.8      0         0         55,512 7,612
    R34   mse_frame  ECO 4      -20.3      -105.0      +3.1      0         0         n/a    n/a
+   R35   mse_frame  ECO 3      +7.1       0           +3.9      0         0         55,512 7,613
    ===== ========== ========== ========== =========== ========= ========= ========= ====== =============
 
 2 Records
@@ -226,4 +227,9 @@ Each run that decided something has a short record.
          off, frame partition failed on two output registers (setup) and on
          the ready input's shift hold; a fourth ECO round on it made setup
          worse (R34)
+   R35   R33's frame partition with its third ECO round again, under the
+         hold repair's fanout limit and 20 ps of setup in hand, signed off;
+         the top from synthesis on its views with the ports of its own
+         chains under their end flops; a try at keeping the untouched wires
+         through an ECO round, dropped
    ===== =====================================================================

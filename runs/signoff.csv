@@ -4,18 +4,18 @@ mse_frame,bench_latency_max_cycles,31
 mse_frame,bench_throughput_permille,1000
 mse_frame,bench_workload_end_ns,15626
 mse_frame,bench_workload_start_ns,9238
-mse_frame,cell_area_um2,7610.67
+mse_frame,cell_area_um2,7612.87
 mse_frame,core_area_um2,15455.7
 mse_frame,die_area_um2,16023.5
 mse_frame,excepted_endpoints,0
 mse_frame,exceptions,2
-mse_frame,hold_slack_ns,0.003021
+mse_frame,hold_slack_ns,0.003861
 mse_frame,period_ns,0.853333
-mse_frame,power_mw,40.8696
-mse_frame,setup_slack_ns,0.005166
+mse_frame,power_mw,40.9043
+mse_frame,setup_slack_ns,0.007077
 mse_frame,synth_cells,46958
 mse_frame,timed_endpoints,37188
-mse_frame,wire_length_um,553436
+mse_frame,wire_length_um,552976
 mse_lane,bench_extra_stall_cycles,0
 mse_lane,bench_latency_max_cycles,31
 mse_lane,bench_throughput_permille,1000
