@@ -597,8 +597,17 @@ buffer took 42 ps where the partition's own sign-off reads 25 ps, and
 the views' setup arcs, which are scalar, do not see that. After the port
 buffers are inserted, each such wire longer than 60 um gets a BUFx12f
 halfway along it (``port_repeaters.tcl``), which takes over all of the
-port buffer's loads; placement then legalizes and sizes it. In run R28
-the slew at the partition's pins fell to 15 ps.
+port buffer's loads; placement then legalizes it. In run R28 the slew at
+the partition's pins fell to 15 ps. In run R35 the repair after the tree
+or after global routing took the repeater of ``s_axis_tlast`` out again
+(the placed netlist still has it), its port buffer drove the 147 um wire
+alone, and flat timing missed setup by 3.2 ps on that input. A fourth
+ECO round that put the repeater back on the routed database made flat
+setup worse (-22.2 ps), since the faster wire broke hold and took a hold
+buffer ahead of the port buffer. The top's setup repair after the tree
+and on global route parasitics therefore keeps every buffer
+(``REPAIR_KEEP_BUFFERS``). A trial of the tree stage on R35's placement
+ran its setup repair so; no run has yet taken that setting to GDS.
 
 On wires this long the layer sets the delay. In run R31 the global router
 put the 157 um wire of ``s_axis_tvalid`` on M2 and M3, which have 46 and

@@ -22,6 +22,10 @@ export ECO_SETUP_MARGIN ?= 8
 # loads (eco.tcl).
 export HOLD_FANOUT_MAX ?= 16
 
+# Whether setup repair after the tree and on global route parasitics keeps
+# every buffer (cts.tcl, global_route.tcl)
+export REPAIR_KEEP_BUFFERS ?= 0
+
 # Slew and capacitance repair after the tree keeps this share of each limit
 # in hand, in percent, for the wires that routing lengthens.
 export SLEW_MARGIN ?= 0

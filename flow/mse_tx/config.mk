@@ -93,6 +93,11 @@ export PORT_BUFFER = BUFx6f_ASAP7_75t_R
 export PORT_REPEATER_PORTS = s_axis_*
 export PORT_REPEATER_CELL  = BUFx12f_ASAP7_75t_R
 export PORT_REPEATER_MIN   = 60
+# Setup repair after the tree keeps every buffer, these repeaters with
+# them: run R35's took out the one of s_axis_tlast, whose port buffer then
+# drove 147 um of band wire to the frame partition's pin, and flat timing
+# missed setup by 3.2 ps there.
+export REPAIR_KEEP_BUFFERS = 1
 
 export PLACE_DENSITY             = 0.55
 # Partition pins on one tie cell, at most (split_tie_loads.tcl)

@@ -136,8 +136,12 @@ mse_report_slack "after the tree"
 # The shift enable reaches every scan flop and is buffered only now, when
 # the flow no longer holds it constant.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+# A level may keep every buffer through setup repair (REPAIR_KEEP_BUFFERS):
+# the top's repair took out the repeater on the port wire of s_axis_tlast,
+# and flat timing missed setup by 3.2 ps there (run R35).
+set keep_buffers [expr {$::env(REPAIR_KEEP_BUFFERS) ? "-skip_buffer_removal" : ""}]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 \
-  -max_utilization $::env(REPAIR_MAX_UTILIZATION)
+  -max_utilization $::env(REPAIR_MAX_UTILIZATION) {*}$keep_buffers
 # Hold repair stops at its buffer limit (RSZ-0060) where the clock tree
 # leaves hundreds of ps of skew, as at the top. The stage then goes on with
 # the misses, which sign-off reports.

@@ -37,7 +37,8 @@ estimate_parasitics -global_routing
 # A level may leave setup repair on global route parasitics out: on the
 # frame partition it took the worst slack from -77.6 to -115.0 ps (run R16).
 if {$::env(ROUTE_SETUP_REPAIR)} {
-  repair_timing -setup -repair_tns 100 -max_utilization $::env(REPAIR_MAX_UTILIZATION)
+  set keep_buffers [expr {$::env(REPAIR_KEEP_BUFFERS) ? "-skip_buffer_removal" : ""}]
+  repair_timing -setup -repair_tns 100 -max_utilization $::env(REPAIR_MAX_UTILIZATION) {*}$keep_buffers
 }
 # Hold repair stops at its buffer limit (RSZ-0060) where the clock tree
 # leaves hundreds of ps of skew, as at the top. The stage then goes on with
