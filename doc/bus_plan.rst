@@ -116,8 +116,8 @@ and none on the lane chains.
 ==================
 
 The flat post-route slack of each bus comes from ``scripts/flat_timing.sh``
-on the routed netlists and SPEF of run R32 (the top), run R29 (the frame
-partition) and run R23 (the lane), with propagated clocks. Setup is at SS
+on the routed netlists and SPEF of run R35 (the top and the frame
+partition) and run R33 (the lane), with propagated clocks. Setup is at SS
 and hold at FF, in ``func``; a crossing between partitions is timed at the
 receiving partition's input, and a crossing to the top at the top's loads.
 
@@ -126,52 +126,54 @@ receiving partition's input, and a crossing to the top at the top's loads.
    ========== ======== ======== ============ ===========
    Bus        From     To       Setup at SS  Hold at FF
    ========== ======== ======== ============ ===========
-   ``bc``     frame    lane 1   325.9        72.7
-   ``bc``     frame    lane 2   370.3        58.2
-   ``bc``     lane 1   lane 0   318.8        70.6
-   ``bc``     lane 2   lane 3   315.9        71.6
-   ``bc``     top      frame    174.9        36.8
-   ``blk``    frame    lane 1   244.4        67.3
-   ``blk``    frame    lane 2   391.8        62.3
-   ``blk``    lane 1   lane 0   323.0        64.8
-   ``blk``    lane 2   lane 3   320.0        65.9
-   ``ct``     lane 0   lane 1   382.1        70.0
-   ``ct``     lane 1   frame    454.1        35.1
-   ``ct``     lane 2   frame    436.0        43.4
-   ``ct``     lane 3   lane 2   381.1        69.3
-   ``ph``     lane 0   lane 1   370.2        56.9
-   ``ph``     lane 1   frame    438.9        33.4
-   ``ph``     lane 2   frame    407.7        40.6
-   ``ph``     lane 3   lane 2   369.1        56.3
-   ``cfg``    frame    top      59.2         116.5
-   ``cfg``    top      frame    496.8        22.1
-   ``ctx``    frame    top      106.3        36.6
-   ``s_axis`` frame    top      95.3         131.6
-   ``s_axis`` top      frame    5.6          17.2
-   ``m_axis`` frame    top      246.4        80.0
-   ``m_axis`` top      frame    127.4        16.0
-   ``rst_n``  top      frame    196.6        218.4
-   ``rst_n``  top      lane 0   185.4        242.8
-   ``rst_n``  top      lane 1   186.3        242.9
-   ``rst_n``  top      lane 2   383.9        135.5
-   ``rst_n``  top      lane 3   323.1        156.1
-   ``scan``   frame    top      181.6        66.7
-   ``scan``   lane 0   top      281.2        49.7
-   ``scan``   lane 1   top      283.8        47.5
-   ``scan``   lane 2   top      256.2        55.0
-   ``scan``   lane 3   top      254.6        56.3
-   ``scan``   top      frame    146.0        13.1
-   ``scan``   top      lane 0   113.9        34.5
-   ``scan``   top      lane 1   125.8        28.3
-   ``scan``   top      lane 2   166.4        18.1
-   ``scan``   top      lane 3   167.9        16.4
+   ``bc``     frame    lane 1   331.6        68.5
+   ``bc``     frame    lane 2   400.0        52.8
+   ``bc``     lane 1   lane 0   332.8        70.8
+   ``bc``     lane 2   lane 3   327.4        71.8
+   ``bc``     top      frame    188.1        42.6
+   ``blk``    frame    lane 1   244.7        72.5
+   ``blk``    frame    lane 2   384.9        67.6
+   ``blk``    lane 1   lane 0   316.6        66.2
+   ``blk``    lane 2   lane 3   313.6        67.4
+   ``ct``     lane 0   lane 1   378.5        71.5
+   ``ct``     lane 1   frame    455.2        33.9
+   ``ct``     lane 2   frame    437.7        45.9
+   ``ct``     lane 3   lane 2   377.5        70.8
+   ``ph``     lane 0   lane 1   357.1        57.7
+   ``ph``     lane 1   frame    440.5        32.6
+   ``ph``     lane 2   frame    389.0        40.7
+   ``ph``     lane 3   lane 2   350.6        56.9
+   ``cfg``    frame    top      49.6         106.2
+   ``cfg``    top      frame    457.5        27.1
+   ``ctx``    frame    top      108.1        29.5
+   ``s_axis`` frame    top      108.7        120.0
+   ``s_axis`` top      frame    -3.2         17.0
+   ``m_axis`` frame    top      249.9        80.0
+   ``m_axis`` top      frame    73.5         29.7
+   ``rst_n``  top      frame    153.7        261.3
+   ``rst_n``  top      lane 0   138.8        295.4
+   ``rst_n``  top      lane 1   144.2        292.4
+   ``rst_n``  top      lane 2   411.3        133.3
+   ``rst_n``  top      lane 3   414.4        130.4
+   ``scan``   frame    top      187.4        63.8
+   ``scan``   lane 0   top      282.8        49.2
+   ``scan``   lane 1   top      285.4        46.9
+   ``scan``   lane 2   top      257.7        54.4
+   ``scan``   lane 3   top      256.0        55.8
+   ``scan``   top      frame    115.0        28.9
+   ``scan``   top      lane 0   88.1         47.4
+   ``scan``   top      lane 1   86.7         49.8
+   ``scan``   top      lane 2   138.1        32.0
+   ``scan``   top      lane 3   121.7        31.5
    ========== ======== ======== ============ ===========
 
 Every chain hop between partitions has at least 244 ps of setup slack and
-33 ps of hold slack, and every bus meets both. The frame input into the
-frame partition's input registers is the tightest, with 5.6 ps of setup
-from ``s_axis_tkeep[1]``, where runs R26 and R31 missed by 36.7 and 9.9 ps.
-Its six control inputs (``s_axis_tvalid``, ``s_axis_tlast``,
+32 ps of hold slack. One bus misses: the frame input into the frame
+partition's input registers, by 3.2 ps of setup on ``s_axis_tlast`` into
+``u_frame/u_ingress/take_ready``, whose port wire had lost its repeater
+to the repair after the top's tree (run R35; Floorplan and Clocking Notes,
+section 11.2). In runs R26, R31 and R32 this bus read -36.7, -9.9 and +5.6
+ps. Its six control inputs (``s_axis_tvalid``, ``s_axis_tlast``,
 ``s_axis_tkeep``) cross the band from the west edge to the partition's
 north pins, about 157 um, with a port buffer and a repeater. In run R31
 they ran on M2 and M3; in run R32 four of them ran 58 to 118 um on M6,
@@ -179,11 +181,10 @@ after the top's repair was given the frame pin's extra setup uncertainty
 and global routing weighed the layers' resistance (Floorplan and Clocking
 Notes, section 11.2). The views read these inputs about 51 ps better than
 flat timing, so the top's sign-off reads them with more slack than this
-table. The third ECO round's hold buffers on the frame inputs, which
-sign-off's fast corner asked for, took 15.2 ps of that setup slack. The
-top's scan link into the frame partition holds by 13.1 ps at FF, the
-least of any bus. In ``shift`` every bus meets setup by at least
-321.5 ps (Floorplan and Clocking Notes, section 13).
+table; they are also the top's worst hold paths at its sign-off (+8.4 ps
+on ``s_axis_tvalid``). The frame input also holds by the least, 17.0 ps
+at FF, and the register bus into the frame partition by 27.1 ps. In
+``shift`` every bus meets setup by at least 2,515 ps in flat timing.
 
 The partition-level port slacks of the routed partitions are given below,
 at SS in ``func``, from their sign-off runs against the budgets of the

@@ -14,9 +14,12 @@ extracted parasitics of the sign-off run, whose DRC column is the router's
 own count. In run R32 the top's rows from the tree to the first ECO round
 are the flow's own, with 65 ps of extra setup uncertainty at the frame
 partition's clock pin, and its rows for the second and third rounds come
-from sign-off. In runs R33 and R34 every row is the flow's own reading,
+from sign-off. In runs R33 to R35 every row is the flow's own reading,
 the routed rows from its extraction; the last rows of R33 equal the
-sign-off's setup and functional hold.
+sign-off's setup and functional hold. In run R35 the top's rows up to
+its second ECO round carry the frame pin's 65 ps of extra setup
+uncertainty, and its last row, and the frame partition's, come from
+sign-off.
 
 .. table:: Runs
 
@@ -160,6 +163,13 @@ sign-off's setup and functional hold.
    R33   mse_frame  ECO 3      -2.7       -3.3        +2.8      0         0         55,512 7,612
    R34   mse_frame  ECO 4      -20.3      -105.0      +3.1      0         0         n/a    n/a
    R35   mse_frame  ECO 3      +7.1       0           +3.9      0         0         55,512 7,613
+   R35   mse_tx     placement  +13.0      0           n/a       not run   not run   n/a    n/a
+   R35   mse_tx     tree       -24.1      -82.6       +12.8     not run   not run   n/a    n/a
+   R35   mse_tx     global     +0.9       0           +3.4      0         not run   n/a    n/a
+   R35   mse_tx     routed     +21.1      0           +2.8      0         0         n/a    n/a
+   R35   mse_tx     ECO        +20.8      0           +4.6      0         0         n/a    n/a
+   R35   mse_tx     ECO 2      +19.9      0           +4.5      0         0         n/a    n/a
+   R35   mse_tx     ECO 3      +49.8      0           +8.4      0         0         11,337 1,576
    ===== ========== ========== ========== =========== ========= ========= ========= ====== =============
 
 2 Records

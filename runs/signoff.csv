@@ -21,33 +21,33 @@ mse_lane,bench_latency_max_cycles,31
 mse_lane,bench_throughput_permille,1000
 mse_lane,bench_workload_end_ns,15626
 mse_lane,bench_workload_start_ns,9238
-mse_lane,cell_area_um2,5054.35
+mse_lane,cell_area_um2,5051.82
 mse_lane,core_area_um2,7398.24
 mse_lane,die_area_um2,7863.4
 mse_lane,excepted_endpoints,0
 mse_lane,exceptions,2
-mse_lane,hold_slack_ns,0.002343
+mse_lane,hold_slack_ns,0.002864
 mse_lane,period_ns,0.853333
-mse_lane,power_mw,8.86574
-mse_lane,setup_slack_ns,0.002101
+mse_lane,power_mw,8.86857
+mse_lane,setup_slack_ns,0.00761
 mse_lane,synth_cells,30168
 mse_lane,timed_endpoints,20656
-mse_lane,wire_length_um,253968
+mse_lane,wire_length_um,253627
 mse_tx,bench_extra_stall_cycles,0
 mse_tx,bench_latency_max_cycles,31
 mse_tx,bench_throughput_permille,1000
 mse_tx,bench_workload_end_ns,15626
 mse_tx,bench_workload_start_ns,9238
-mse_tx,cell_area_um2,1579.63
+mse_tx,cell_area_um2,1575.86
 mse_tx,core_area_um2,108738
 mse_tx,die_area_um2,118336
 mse_tx,excepted_endpoints,362
 mse_tx,exceptions,16
-mse_tx,hold_slack_ns,0.00759
+mse_tx,hold_slack_ns,0.008351
 mse_tx,max_delays_ns,0.853333
 mse_tx,period_ns,0.853333
-mse_tx,power_mw,102.567
-mse_tx,setup_slack_ns,0.043418
+mse_tx,power_mw,102.579
+mse_tx,setup_slack_ns,0.049756
 mse_tx,synth_cells,5510
 mse_tx,timed_endpoints,21596
-mse_tx,wire_length_um,413566
+mse_tx,wire_length_um,411637
