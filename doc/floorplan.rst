@@ -1030,18 +1030,23 @@ whose test enable is held high: they time every shift path, the lanes'
 scan outputs among them, and the functional paths at the shift clock
 besides.
 
-.. table:: Flat timing of the routed netlists, runs R26, R31 and R32 (ps)
+.. table:: Flat timing of the routed netlists, runs R26, R31, R32 and R35 (ps)
 
-   ====== ====== ========= ========= ========= ========= ========= =========
-   Corner Mode   Setup R26 Setup R31 Setup R32 Hold R26  Hold R31  Hold R32
-   ====== ====== ========= ========= ========= ========= ========= =========
-   slow   func   -36.7     -9.9      2.1       18.0      18.0      18.0
-   slow   shift  433.9     287.9     321.5     18.0      18.0      18.0
-   fast   func   112.8     129.1     149.3     2.3       2.3       2.3
-   fast   shift  598.3     508.1     552.3     2.3       2.3       2.3
-   ====== ====== ========= ========= ========= ========= ========= =========
+   ====== ====== ========= ========= ========= ========= ========= ========= ========= =========
+   Corner Mode   Setup R26 Setup R31 Setup R32 Setup R35 Hold R26  Hold R31  Hold R32  Hold R35
+   ====== ====== ========= ========= ========= ========= ========= ========= ========= =========
+   slow   func   -36.7     -9.9      2.1       -3.2      18.0      18.0      18.0      19.3
+   slow   shift  433.9     287.9     321.5     393.5     18.0      18.0      18.0      19.3
+   fast   func   112.8     129.1     149.3     126.1     2.3       2.3       2.3       2.9
+   fast   shift  598.3     508.1     552.3     568.5     2.3       2.3       2.3       2.9
+   ====== ====== ========= ========= ========= ========= ========= ========= ========= =========
 
-Every session passes on run R32. The worst setup path at SS is inside the
+Run R35 (the lane of run R33, the frame partition and top of run R35)
+fails in ``slow func`` on ``s_axis_tlast`` into the frame partition's
+``take_ready`` register, -3.2 ps, whose port wire had lost its repeater
+(section 11.2); its means at SS were 422.1 ps (top), 461.8 ps (frame
+partition), 432.6 to 460.9 ps (lanes) and 449.7 ps (all levels). Every
+session passes on run R32. The worst setup path at SS is inside the
 lanes' AES rounds (``u_keystream/u_aes/state``), +2.1 ps as in the lane's
 own sign-off, and the worst hold path is inside the lanes as well. The
 frame inputs into the frame partition's input registers (``s_axis`` top
