@@ -1,7 +1,6 @@
-===================================================================
-Run R35: Frame Partition's Third ECO Round Again, Top with Scan Ports
-under Their Chains
-===================================================================
+================================================================
+Run R35: Frame Partition's Third ECO Round Again, Top Scan Ports
+================================================================
 
 1 Run
 =====
