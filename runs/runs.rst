@@ -16,7 +16,8 @@ are the flow's own, with 65 ps of extra setup uncertainty at the frame
 partition's clock pin, and its rows for the second and third rounds come
 from sign-off. In runs R33 to R35 every row is the flow's own reading,
 the routed rows from its extraction; the last rows of R33 equal the
-sign-off's setup and functional hold. In run R35 the top's rows up to
+sign-off's setup and functional hold, and R33's top row comes from its
+sign-off, run afterwards. In run R35 the top's rows up to
 its second ECO round carry the frame pin's 65 ps of extra setup
 uncertainty, and its last row, and the frame partition's, come from
 sign-off.
@@ -161,6 +162,7 @@ sign-off.
    R33   mse_frame  ECO        -92.0      -1,635.4    +2.7      0         0         n/a    n/a
    R33   mse_frame  ECO 2      -1.8       -1.8        +2.3      0         0         n/a    n/a
    R33   mse_frame  ECO 3      -2.7       -3.3        +2.8      0         0         55,512 7,612
+   R33   mse_tx     ECO 3      -1.4       -2.0        +8.8      0         0         11,377 1,584
    R34   mse_frame  ECO 4      -20.3      -105.0      +3.1      0         0         n/a    n/a
    R35   mse_frame  ECO 3      +7.1       0           +3.9      0         0         55,512 7,613
    R35   mse_tx     placement  +13.0      0           n/a       not run   not run   n/a    n/a
