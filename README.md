@@ -66,8 +66,10 @@ wires, 118,336 um2 of die. The lane is 45.792 x 171.72 um and the frame
 partition 93.312 x 171.72 um (Floorplan and Clocking Notes, section 4).
 
 The figures below come from the sign-off runs recorded in
-`runs/signoff.csv` (the lane's layout of run R33, the frame partition's
-and the top's of run R35), on the RTL of commit 1f2ce9a, signed off with
+`runs/signoff.csv` (the lane's layout of run R33 from the flow of commit
+4ff98f3, the frame partition's of run R35, whose third ECO round came
+from the flow of commit 5a7fe7d, and the top's of run R35 from the flow of
+commit d15aa82), on the RTL of commit 1f2ce9a, signed off with
 the sign-off configuration of commit a23849e and no pending row,
 and from the project's own scripts on the same layouts. Each row names
 the run that made its figure (records in `runs/`).
