@@ -22,6 +22,12 @@ export ECO_SETUP_MARGIN ?= 8
 # loads (eco.tcl).
 export HOLD_FANOUT_MAX ?= 16
 
+# Each ECO round cuts a net of more than this many loads whose routed slew
+# is over the margin into groups, each behind a buffer of its own
+# (split_fanout.tcl); empty leaves every net as it is.
+export ECO_SPLIT_FANOUT ?= 24
+export ECO_SPLIT_BUFFER ?= BUFx6f_ASAP7_75t_R
+
 # Whether setup repair after the tree and on global route parasitics keeps
 # every buffer (cts.tcl, global_route.tcl)
 export REPAIR_KEEP_BUFFERS ?= 0

@@ -35,6 +35,7 @@ proc mse_channel_repeaters {master_name} {
 
   set limit [expr {320.0 * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]
   set added 0
+  set index 0
   foreach net [$::block getNets] {
     if {[$net getSigType] ne "SIGNAL"} continue
     set driver ""
@@ -69,7 +70,11 @@ proc mse_channel_repeaters {master_name} {
           set channel $candidate
         }
       }
-      set name channel_repeater_$added
+      # Names go on from those of earlier rounds.
+      while {[$::block findInst channel_repeater_$index] ne "NULL" || [$::block findNet channel_repeater_${index}_net] ne "NULL"} {
+        incr index
+      }
+      set name channel_repeater_$index
       set repeater [odb::dbInst_create $::block $master $name]
       set low [expr {max($row_bottom, min($row_top, min($driver_y, $load_y)))}]
       set high [expr {max($row_bottom, min($row_top, max($driver_y, $load_y)))}]

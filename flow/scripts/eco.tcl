@@ -87,6 +87,13 @@ if {[info exists ::env(PORT_SKEW_WINDOW)] && $::env(PORT_SKEW_WINDOW) ne ""} {
     $::env(PORT_SKEW_RADIUS)
   mse_report_slack "after port skew"
 }
+# Nets of many loads whose routed slew is over the margin are cut into
+# groups first (split_fanout.tcl), in every round.
+if {[info exists ::env(ECO_SPLIT_FANOUT)] && $::env(ECO_SPLIT_FANOUT) ne ""} {
+  source $::env(FLOW_DIR)/scripts/split_fanout.tcl
+  mse_split_fanout $::env(ECO_SPLIT_FANOUT) $::env(ECO_SPLIT_BUFFER)
+  mse_report_slack "after fanout split"
+}
 # Slew and capacitance first, with the stage's margins; at the top two
 # inverters drove 100 um of broadcast wire with 339 ps of slew (run R18).
 if {[catch {repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)} message]} {
