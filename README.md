@@ -33,7 +33,16 @@ the three levels does not: setup -3.2 ps at SS in `func` on
 repeater to the repair after the top's clock tree.
 
 The design is not yet signed off as a whole by one `make -j3 signoff`
-from a clean checkout. The only such run (R33, commit 4ff98f3) failed on
+from a clean checkout. Run R36 (commit a7143ee) passed the lane (setup
++4.9 ps, hold +1.0 ps), failed the frame partition on one slow net
+(setup -22.6 ps, 56 load pins over the slew limit) and stopped in the
+top's second ECO round on a repeater name already taken; its top missed
+setup by 33.0 ps on the frame inputs after the first round, where the
+routed tree put the top's registers 63 ps later against the frame
+partition's clock pin than in R35. The flow now splits such slow nets in
+every ECO round and names repeaters afresh (trial run R37: the frame
+partition's fourth round +13.0 ps, no sign-off run). Records in
+`runs/r36_clean_checkout.rst`. The run before it (R33, commit 4ff98f3) failed on
 the frame partition's setup (-2.7 ps) and on the top's setup (-0.6 ps on
 a frame input, -1.4 ps on `scan_out[12]`) and slew (340.7 ps against 320
 ps). Run R35 took R33's build folder further with the flow changes that
@@ -120,6 +129,11 @@ Open:
   count do not repeat exactly (R33's frame partition parted from run
   R29's at the tree's detailed placement), so a level's closure must hold
   in every such run, not in one.
+- The top's frame inputs depend on where the routed tree puts the top's
+  registers against the frame partition's clock pin (run R36: -33.0 ps
+  after the first round, 63 ps lost there against R35); the first
+  round's rebalance may only take delay out of a branch and leaves the
+  frame partition's alone.
 - Flat timing misses setup by 3.2 ps at SS on `s_axis_tlast` into the
   frame partition (run R35): the repair after the top's tree took out the
   repeater that placement had put on its 147 um port wire. A fourth ECO
