@@ -139,8 +139,9 @@ Open:
   repeater that placement had put on its 147 um port wire. A fourth ECO
   round that put the repeater back made it worse (-22.2 ps), since the
   faster wire then took a hold buffer. The top's setup repair after the
-  tree now keeps every buffer (`REPAIR_KEEP_BUFFERS`), which no run has
-  yet taken to GDS.
+  tree now keeps every buffer (`REPAIR_KEEP_BUFFERS`): in run R36 all 46
+  port repeaters, `s_axis_tlast`'s among them, were still there after the
+  first ECO round, but no run has yet taken it to GDS.
 - The frame inputs are setup- and hold-critical at once: at the top's
   sign-off the worst hold paths are `s_axis_tvalid` (+8.4 ps) and
   `s_axis_tkeep[1]` (+12.1 ps), while flat setup is worst on them (-3.2
