@@ -23,9 +23,13 @@ set spef $::env(BUILD_DIR)/$eco_input.spef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $spef
-foreach corner $::mse_corners {
-  read_spef -corner $corner $spef
+proc mse_read_spef {spef} {
+  foreach corner $::mse_corners {
+    read_spef -corner $corner $spef
+  }
 }
+mse_read_spef $spef
+mse_constraints_on_parasitics [list mse_read_spef $spef]
 mse_report_slack "routed"
 
 # ============================================================================
@@ -177,7 +181,6 @@ write_db $::env(BUILD_DIR)/$eco_output.odb
 # Slack on the parasitics of the new routes
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(BUILD_DIR)/$eco_output.spef
-foreach corner $::mse_corners {
-  read_spef -corner $corner $::env(BUILD_DIR)/$eco_output.spef
-}
+mse_read_spef $::env(BUILD_DIR)/$eco_output.spef
+mse_constraints_on_parasitics [list mse_read_spef $::env(BUILD_DIR)/$eco_output.spef]
 mse_report_slack "after the ECO's routing"

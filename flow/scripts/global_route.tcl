@@ -23,6 +23,7 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/congesti
 write_db $::env(BUILD_DIR)/5_0_grt.odb
 
 estimate_parasitics -global_routing
+mse_constraints_on_parasitics {estimate_parasitics -global_routing}
 mse_report_slack "global route"
 
 # ============================================================================

@@ -35,11 +35,35 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # A level may give the repair more setup uncertainty at a partition's clock
 # pin than the SDC does (PIN_UNCERTAINTY: pin, setup, hold). The final
 # report times the SDC alone.
-if {[info exists ::env(PIN_UNCERTAINTY)] && ![info exists ::mse_sdc_only]} {
-  foreach {pin setup hold} $::env(PIN_UNCERTAINTY) {
-    set_clock_uncertainty -setup $setup [get_pins $pin]
-    set_clock_uncertainty -hold $hold [get_pins $pin]
+proc mse_pin_uncertainty {} {
+  if {[info exists ::env(PIN_UNCERTAINTY)] && ![info exists ::mse_sdc_only]} {
+    foreach {pin setup hold} $::env(PIN_UNCERTAINTY) {
+      set_clock_uncertainty -setup $setup [get_pins $pin]
+      set_clock_uncertainty -hold $hold [get_pins $pin]
+    }
   }
+}
+mse_pin_uncertainty
+
+# The SDC's port budgets count from the register nearest the mean clock
+# arrival, which it picks when it is read (at_mean_arrival). Read before
+# any parasitics, as above, it picks on cell delays alone: on run R36's
+# routed top that register stood 40.5 ps after the mean at SS, and the
+# frame inputs read -33.0 ps where, picked on the routed parasitics, they
+# read +6.8 ps and hold went from +12.9 to -0.9 ps. Sign-off reads the SDC
+# on the extracted parasitics and then reads the SPEF again, since a load
+# that the SDC sets after it is timed wrongly until then. A stage does the
+# same once its parasitics are loaded: `reload` loads them again.
+proc mse_constraints_on_parasitics {reload} {
+  read_sdc $::env(SDC_FILE)
+  mse_pin_uncertainty
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  if {[info exists ::mse_scan_freed]} {
+    mse_free_scan_enable
+  }
+  uplevel #0 $reload
 }
 
 # Clock wires are routed on M4 to M6, whose resistance is a third of the
@@ -56,6 +80,7 @@ set dbu [$block getDbUnitsPerMicron]
 # at 0, which hides the hold checks of scan flop to scan flop, so the flow
 # frees it. Sign-off's modes hold it in each mode by case analysis.
 proc mse_free_scan_enable {} {
+  set ::mse_scan_freed 1
   foreach port [get_ports -quiet {scan_en scan_mode}] {
     unset_case_analysis $port
   }

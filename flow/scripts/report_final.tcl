@@ -7,10 +7,14 @@ set mse_sdc_only 1
 set clock_tree_built 1
 source $::env(FLOW_DIR)/scripts/load_corners.tcl
 
-foreach corner $::mse_corners {
-  read_spef -corner $corner $::env(BUILD_DIR)/final.spef
+proc mse_read_final {} {
+  foreach corner $::mse_corners {
+    read_spef -corner $corner $::env(BUILD_DIR)/final.spef
+  }
 }
+mse_read_final
 set_propagated_clock [all_clocks]
+mse_constraints_on_parasitics mse_read_final
 
 puts "mode $::env(MODE)"
 mse_report_slack "routed"
