@@ -127,25 +127,46 @@ The first round's six misses are all frame partition inputs
 ``s_axis_tkeep[3]`` -12.5 ps, ``s_axis_tkeep[1]`` -9.1 ps). Their port
 wires and the frame views' setup arcs read as in R35 (``s_axis_tkeep[2]``:
 view setup -43.9 ps in R36, -43.4 ps in R35); the clock does not. The
-inputs are launched at the top registers' mean clock arrival and captured
-at the frame partition's clock pin:
+inputs' budget counts from the register that the SDC picks as nearest the
+mean clock arrival (at_mean_arrival), and they are captured at the frame
+partition's clock pin. Every flow stage read the SDC right after the
+database, before any parasitics, so that register was picked on cell
+delays alone and kept once the SPEF was read:
 
-.. table:: Frame input clocks on the routed top, SS
+.. table:: Frame input clocks on the routed top (5_2_route), SS
 
-   ============================= ============ ============
-   Figure                        R35          R36
-   ============================= ============ ============
-   Top registers' mean arrival   441.5 ps     527.9 ps
-   Frame partition's clock pin   219.0 ps     242.2 ps
-   Difference                    222.5 ps     285.7 ps
-   ============================= ============ ============
+   ================================= ============ ============
+   Figure                            R35          R36
+   ================================= ============ ============
+   Top registers' mean arrival       451.5 ps     487.4 ps
+   Reference register's arrival      441.9 ps     527.9 ps
+   Reference against the mean        -9.6 ps      +40.5 ps
+   Frame partition's clock pin       248.1 ps     274.0 ps
+   Frame registers against the mean  +31.4 ps     +21.4 ps
+   ================================= ============ ============
 
-The R35 column is from the routed top of R35 read with the same script.
-At the tree stage the plan had put the frame partition's registers 2.5
-ps after the top's mean (555.0 against 552.5 ps); routed, the top's tree
-came out later than the frame pin's branch by 63 ps more than in R35, and
-the first round's rebalance leaves the frame partition's branch as it is
-(``BLOCK_REBALANCE_KEEP``), since its inputs are hold-critical as well.
+The figures come from a script that reads each routed database with the
+flow's libraries, its SPEF and the SDC, and prints the mean of the top's
+registers and each partition's pin arrival plus the insertion delay of
+its slow view (the measure of block_clocks.tcl). A first reading of these
+runs took the launch clock of the input paths for the top's mean and put
+the loss on the tree (285.7 against 222.5 ps between that clock and the
+frame pin); the table above replaces it. The frame partition's registers
+stood after the top's mean in both runs, within 10 ps of each other; the
+63 ps came from the reference register, 9.6 ps early in R35 and 40.5 ps
+late in R36.
+
+Read again on the first round's extracted database of R36, the SDC picks
+a register at 488.0 ps, and the worst setup becomes +6.8 ps
+(``s_axis_tkeep[2]``) and the worst hold -0.9 ps, against -33.0 and +12.9
+ps with the register picked before the parasitics. On R35's first round
+the same reading gives +9.3 and +8.8 ps, against +20.8 and +4.6 ps.
+Sign-off reads the SDC on the extracted parasitics and then the SPEF
+again. The flow now does the same in every stage once its parasitics are
+loaded (load_corners.tcl, ``mse_constraints_on_parasitics``), so its
+repair sees the budgets that sign-off times. With several corners in one
+session the SDC picks the register nearest the mean at every corner at
+once, which sign-off, with one corner per session, need not pick.
 
 5 Run R37: trials on run R36's databases
 ========================================
@@ -167,7 +188,8 @@ commit, in a build folder of its own.
   with the repeaters' new names: the second round put in 2 channel
   repeaters without error, and the split step cut one net (57 loads, 257.4
   ps against the top's margin) into 4 groups; the estimate stayed at -33.0
-  ps, since the misses are the frame inputs' clock (section 4), and was
+  ps, since the misses come from the budgets' reference register (section
+  4), and was
   -32.2 ps routed. The third round (fast corner alone) ran without error,
   hold +4.5 ps. No sign-off was run on it.
 
@@ -178,7 +200,7 @@ commit, in a build folder of its own.
   in R36 the lane passed, the frame partition failed on one slow net and
   the top stopped in its second round. The flow now has both fixes; no
   clean run has had them.
-- The top's frame inputs depend on where the routed tree puts the top's
-  registers against the frame partition's clock pin; R36 lost 63 ps there
-  against R35. The rebalance in the first round may only take delay out of
-  a branch, and leaves the frame partition's branch alone.
+- R36's top misses on the frame inputs came from the flow's choice of the
+  budgets' reference register before any parasitics were loaded (section
+  4). The flow now reads the SDC again on its parasitics; no run from the
+  global route on has been made with it yet.

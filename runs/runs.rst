@@ -20,7 +20,13 @@ sign-off's setup and functional hold, and R33's top row comes from its
 sign-off, run afterwards. In run R35 the top's rows up to
 its second ECO round carry the frame pin's 65 ps of extra setup
 uncertainty, and its last row, and the frame partition's, come from
-sign-off.
+sign-off. Runs R36 and R37 are the flow's own readings throughout. Their
+top rows from the global route on count the frame inputs' budget from a
+register that the SDC picked before any parasitics were loaded, 40.5 ps
+after the routed mean at SS; with the register picked on the routed
+parasitics, the top's first ECO round reads +6.8 ps of setup and -0.9 ps
+of hold (see the R36 record). R37's third round times the fast corner
+alone, so its setup figure is that corner's.
 
 .. table:: Runs
 
@@ -172,6 +178,26 @@ sign-off.
    R35   mse_tx     ECO        +20.8      0           +4.6      0         0         n/a    n/a
    R35   mse_tx     ECO 2      +19.9      0           +4.5      0         0         n/a    n/a
    R35   mse_tx     ECO 3      +49.8      0           +8.4      0         0         11,337 1,576
+   R36   mse_lane   placement  -4.0       -5.6        n/a       not run   not run   n/a    n/a
+   R36   mse_lane   tree       +13.8      0           +2.9      not run   not run   n/a    n/a
+   R36   mse_lane   global     +0.4       0           +3.8      0         not run   n/a    n/a
+   R36   mse_lane   routed     -9.8       -59.9       +0.8      0         0         n/a    n/a
+   R36   mse_lane   ECO        +4.9       0           +1.0      0         0         38,863 n/a
+   R36   mse_frame  placement  +21.7      0           n/a       not run   not run   n/a    n/a
+   R36   mse_frame  tree       +17.4      0           +3.0      not run   not run   n/a    n/a
+   R36   mse_frame  global     -29.5      -281.6      +2.9      0         not run   n/a    n/a
+   R36   mse_frame  routed     -78.7      -2,533.7    +0.9      0         0         n/a    n/a
+   R36   mse_frame  ECO        -104.3     -1,922.7    +3.1      0         0         n/a    n/a
+   R36   mse_frame  ECO 2      +15.8      0           +0.8      0         0         n/a    n/a
+   R36   mse_frame  ECO 3      -22.6      -77.7       +1.2      0         0         55,527 n/a
+   R36   mse_tx     placement  +6.9       0           n/a       not run   not run   n/a    n/a
+   R36   mse_tx     tree       -26.9      -83.2       +12.7     not run   not run   n/a    n/a
+   R36   mse_tx     global     -51.5      -236.5      +15.0     0         not run   n/a    n/a
+   R36   mse_tx     routed     -35.1      -140.9      +1.2      0         0         n/a    n/a
+   R36   mse_tx     ECO        -33.0      -129.2      +12.9     0         0         n/a    n/a
+   R37   mse_frame  ECO 4      +13.0      0           +3.9      0         0         n/a    n/a
+   R37   mse_tx     ECO 2      -32.2      -124.5      +12.5     0         0         n/a    n/a
+   R37   mse_tx     ECO 3      +134.9     0           +4.5      0         0         n/a    n/a
    ===== ========== ========== ========== =========== ========= ========= ========= ====== =============
 
 2 Records
@@ -244,4 +270,8 @@ Each run that decided something has a short record.
          the top from synthesis on its views with the ports of its own
          chains under their end flops; a try at keeping the untouched wires
          through an ECO round, dropped
+   R36   Every level by make -j3 signoff from a clean checkout: lane signed
+         off, frame partition failed on one slow net of 76 loads, top
+         stopped in its second ECO round on a taken repeater name; trials
+         on its databases with the net split and the names fixed (R37)
    ===== =====================================================================

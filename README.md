@@ -37,11 +37,14 @@ from a clean checkout. Run R36 (commit a7143ee) passed the lane (setup
 +4.9 ps, hold +1.0 ps), failed the frame partition on one slow net
 (setup -22.6 ps, 56 load pins over the slew limit) and stopped in the
 top's second ECO round on a repeater name already taken; its top missed
-setup by 33.0 ps on the frame inputs after the first round, where the
-routed tree put the top's registers 63 ps later against the frame
-partition's clock pin than in R35. The flow now splits such slow nets in
-every ECO round and names repeaters afresh (trial run R37: the frame
-partition's fourth round +13.0 ps, no sign-off run). Records in
+setup by 33.0 ps on the frame inputs after the first round in the flow's
+own reading. That reading counted the inputs' budget from a register that
+the SDC had picked before any parasitics were loaded, 40.5 ps after the
+routed mean; picked on the routed parasitics, as sign-off picks it, the
+same database reads +6.8 ps of setup and -0.9 ps of hold. The flow now
+reads the SDC again once a stage's parasitics are loaded, splits slow
+nets in every ECO round and names repeaters afresh (trial run R37: the
+frame partition's fourth round +13.0 ps, no sign-off run). Records in
 `runs/r36_clean_checkout.rst`. The run before it (R33, commit 4ff98f3) failed on
 the frame partition's setup (-2.7 ps) and on the top's setup (-0.6 ps on
 a frame input, -1.4 ps on `scan_out[12]`) and slew (340.7 ps against 320
@@ -129,11 +132,14 @@ Open:
   count do not repeat exactly (R33's frame partition parted from run
   R29's at the tree's detailed placement), so a level's closure must hold
   in every such run, not in one.
-- The top's frame inputs depend on where the routed tree puts the top's
-  registers against the frame partition's clock pin (run R36: -33.0 ps
-  after the first round, 63 ps lost there against R35); the first
-  round's rebalance may only take delay out of a branch and leaves the
-  frame partition's alone.
+- Before commit 4679075 every flow stage picked the port
+  budgets' reference register before its parasitics were loaded, so its
+  repair timed the ports against another register than sign-off does
+  (run R36's top: 40.5 ps off the routed mean). The signed-off set was
+  built that way. The flow now picks it on the loaded parasitics; no run
+  with that flow has reached sign-off yet. In a session with both corners
+  the SDC picks one register for both, which sign-off, one corner per
+  session, need not pick.
 - Flat timing misses setup by 3.2 ps at SS on `s_axis_tlast` into the
   frame partition (run R35): the repair after the top's tree took out the
   repeater that placement had put on its 147 um port wire. A fourth ECO
