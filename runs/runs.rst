@@ -26,7 +26,11 @@ register that the SDC picked before any parasitics were loaded, 40.5 ps
 after the routed mean at SS; with the register picked on the routed
 parasitics, the top's first ECO round reads +6.8 ps of setup and -0.9 ps
 of hold (see the R36 record). R37's third round times the fast corner
-alone, so its setup figure is that corner's.
+alone, so its setup figure is that corner's. From run R38 on the flow
+reads the SDC again once a stage's parasitics are loaded, so the rows
+from the global route on count the port budgets from a register picked
+on those parasitics, as sign-off does; R38's lane and frame partition
+rows after the tree come from a resumed build (see the R38 record).
 
 .. table:: Runs
 
@@ -198,6 +202,22 @@ alone, so its setup figure is that corner's.
    R37   mse_frame  ECO 4      +13.0      0           +3.9      0         0         n/a    n/a
    R37   mse_tx     ECO 2      -32.2      -124.5      +12.5     0         0         n/a    n/a
    R37   mse_tx     ECO 3      +134.9     0           +4.5      0         0         n/a    n/a
+   R38   mse_lane   placement  -4.0       -5.6        n/a       not run   not run   n/a    n/a
+   R38   mse_lane   tree       +15.3      0           +0.8      not run   not run   n/a    n/a
+   R38   mse_lane   global     -12.6      -80.8       +2.0      0         not run   n/a    n/a
+   R38   mse_lane   routed     -33.9      -145.8      +1.2      0         0         n/a    n/a
+   R38   mse_lane   ECO        +4.1       0           +3.5      0         0         n/a    n/a
+   R38   mse_frame  placement  +21.7      0           n/a       not run   not run   n/a    n/a
+   R38   mse_frame  tree       +17.4      0           +3.0      not run   not run   n/a    n/a
+   R38   mse_frame  global     -69.4      -817.1      +3.3      0         not run   n/a    n/a
+   R38   mse_frame  routed     -82.2      -3,663.8    -0.6      0         0         n/a    n/a
+   R38   mse_frame  ECO        +6.6       0           +2.8      0         0         n/a    n/a
+   R38   mse_frame  ECO 2      +10.1      0           +3.7      0         0         n/a    n/a
+   R38   mse_frame  ECO 3      +11.1      0           +3.6      0         0         n/a    n/a
+   R38   mse_tx     placement  +20.6      0           n/a       not run   not run   n/a    n/a
+   R38   mse_tx     tree       -41.3      -150.1      +12.0     not run   not run   n/a    n/a
+   R38   mse_tx     global     -18.2      -44.5       +9.5      0         not run   n/a    n/a
+   R39   mse_tx     ECO        +6.6       0           +5.0      0         0         n/a    n/a
    ===== ========== ========== ========== =========== ========= ========= ========= ====== =============
 
 2 Records
@@ -274,4 +294,9 @@ Each run that decided something has a short record.
          off, frame partition failed on one slow net of 76 loads, top
          stopped in its second ECO round on a taken repeater name; trials
          on its databases with the net split and the names fixed (R37)
+   R38   The port budgets' reference register picked on the loaded
+         parasitics; every level by make -j3 signoff from a clean checkout,
+         resumed once after the kernel stopped the frame partition's
+         routing: lane and frame partition signed off; the top's first ECO
+         round again on run R36's databases (R39)
    ===== =====================================================================
