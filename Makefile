@@ -100,7 +100,10 @@ $(addprefix signoff-,$(LEVELS)):
 	@$(SIGNOFF) run signoff/$(patsubst signoff-%,%,$@).toml -j $(THREADS_$(patsubst signoff-%,%,$@)) --record \
 	  || echo $(patsubst signoff-%,%,$@) >> $(SIGNOFF_FAILED)
 
-own-checks-after-layout: layout
+# The own checks read the sign-off reports too (the IR drop split), so
+# they wait for every level's sign-off: in run R38 they ran beside the
+# top's and found no report of it.
+own-checks-after-layout: layout | $(addprefix signoff-,$(LEVELS))
 	@$(MAKE) own-checks || echo own-checks >> $(SIGNOFF_FAILED)
 
 signoff-start:

@@ -103,9 +103,6 @@ pass.
 4 Top
 =====
 
-At 20:10 the top was in its detailed routing; its rows so far, with the
-frame pin's 65 ps of extra setup uncertainty:
-
 .. table:: Run R38, top, the flow's readings
 
    ================== ============ ============ ============
@@ -114,10 +111,54 @@ frame pin's 65 ps of extra setup uncertainty:
    Placement          +20.6        0            n/a
    Tree, repaired     -41.3        -150.1       +12.0
    Global route       -18.2        -44.5        +9.5
+   Routed, extracted  +2.2         0            +4.5
+   ECO 1              +2.5         0            +6.8
+   ECO 2              +3.6         0            +6.5
+   ECO 3 (fast only)  n/a          0            +6.5
    ================== ============ ============ ============
 
-5 Open
+The rows up to the second round carry the frame pin's 65 ps of extra
+setup uncertainty; the routers ended with 0 violations. The top's
+sign-off: SIGNOFF PASS, 28 checks passed (lock, frozen, antenna, rebuilt,
+faults and record not applicable): setup +23.8 ps, hold +6.5 ps, 21,596
+timed endpoints, power 102.73 mW.
+
+5 Own checks and flat timing
+============================
+
+``make own-checks`` ran as part of the target. Scan shift (every chain of
+every level, 0 errors), the four-state simulation, the latency bench
+(worst beat latency 31 cycles, no extra stall), SLVT share (0.61% over all
+levels), utilization, channel widths and clock latency passed. Flat
+timing passed at every corner and mode:
+
+.. table:: Run R38, flat timing (ps)
+
+   ====== ====== ========== ========== ==========
+   Corner Mode   Setup WNS  Setup TNS  Hold WNS
+   ====== ====== ========== ========== ==========
+   slow   func   +3.5       0          +17.2
+   slow   shift  +447.9     0          +17.2
+   fast   func   +146.7     0          +3.5
+   fast   shift  +612.2     0          +3.5
+   ====== ====== ========== ========== ==========
+
+The IR drop split failed in the run: it reads each level's sign-off
+report, and the own checks, which the target started once the layout was
+done, ran beside the top's sign-off and found no report of it. Run again
+in the same clone after the sign-off had finished, it passed (VDD: top
+1.009%, frame partition 0.573%, lane 0.395%; VSS: 1.064%, 0.576%,
+0.351%). The target now starts the own checks after every level's
+sign-off. ``make -j3 signoff`` therefore ended with ``failed:
+own-checks`` in R38.
+
+6 Open
 ======
 
-- The top's layout, its sign-off, the project's own checks and flat
-  timing of run R38 had not finished when this record was written.
+- R38's layouts passed sign-off in the clone, where nothing is compared
+  against the locked limits or recorded; they are not yet signed off in
+  the project's checkout or recorded in ``runs/signoff.csv``, and the
+  present set stays R33's lane and R35's frame partition and top.
+- R38 was resumed once (section 3), and its own checks failed on their
+  order (section 5): no single uninterrupted ``make -j3 signoff`` has yet
+  ended without a failure.

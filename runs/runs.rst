@@ -217,6 +217,9 @@ rows after the tree come from a resumed build (see the R38 record).
    R38   mse_tx     placement  +20.6      0           n/a       not run   not run   n/a    n/a
    R38   mse_tx     tree       -41.3      -150.1      +12.0     not run   not run   n/a    n/a
    R38   mse_tx     global     -18.2      -44.5       +9.5      0         not run   n/a    n/a
+   R38   mse_tx     routed     +2.2       0           +4.5      0         0         n/a    n/a
+   R38   mse_tx     ECO        +2.5       0           +6.8      0         0         n/a    n/a
+   R38   mse_tx     ECO 2      +3.6       0           +6.5      0         0         n/a    n/a
    R39   mse_tx     ECO        +6.6       0           +5.0      0         0         n/a    n/a
    ===== ========== ========== ========== =========== ========= ========= ========= ====== =============
 
@@ -297,6 +300,6 @@ Each run that decided something has a short record.
    R38   The port budgets' reference register picked on the loaded
          parasitics; every level by make -j3 signoff from a clean checkout,
          resumed once after the kernel stopped the frame partition's
-         routing: lane and frame partition signed off; the top's first ECO
-         round again on run R36's databases (R39)
+         routing: every level signed off in the clone, flat timing met;
+         the top's first ECO round again on run R36's databases (R39)
    ===== =====================================================================

@@ -34,15 +34,19 @@ repeater to the repair after the top's clock tree.
 
 The design is not yet signed off as a whole by one `make -j3 signoff`
 from a clean checkout. Run R38 (commit 4679075, the flow that reads the
-SDC again on each stage's parasitics) is the furthest: the lane (setup
-+4.1 ps, hold +3.5 ps) and the frame partition (setup +10.7 ps, hold
-+3.6 ps) passed sign-off in the clone (lock and record not applicable
-there, nothing recorded in `runs/signoff.csv`), the first clean-checkout
-build in which both partitions pass. The kernel's out-of-memory killer
-stopped the frame partition's detailed routing once, with trials running
-beside it, and the build was resumed from that stage at 12 threads. The
-top's layout, its sign-off, the own checks and flat timing of R38 had
-not finished at commit time; records in `runs/r38_clean_checkout.rst`.
+SDC again on each stage's parasitics) came closest: in a fresh clone all
+three levels passed sign-off (SIGNOFF PASS; lane setup +4.1 ps and hold
++3.5 ps, frame partition +10.7 and +3.6 ps, top +23.8 and +6.5 ps) and
+flat timing passed at every corner and mode (worst setup +3.5 ps at SS,
+worst hold +3.5 ps at FF). The clone has no locked limits beside it, so
+lock and record were not applicable and nothing went into
+`runs/signoff.csv`. The kernel's out-of-memory killer stopped the frame
+partition's detailed routing once, with trials running beside it, and
+the build was resumed from that stage at 12 threads. The own checks ran
+beside the top's sign-off and the IR drop split found no top report, so
+the target ended with `failed: own-checks`; run again afterwards it
+passed, and the target now orders the own checks after every sign-off.
+Records in `runs/r38_clean_checkout.rst`.
 Run R36 (commit a7143ee) passed the lane (setup
 +4.9 ps, hold +1.0 ps), failed the frame partition on one slow net
 (setup -22.6 ps, 56 load pins over the slew limit) and stopped in the
@@ -138,8 +142,10 @@ Open:
 
 - A `make -j3 signoff` run from a clean checkout that passes at every
   level. R33 and R36 failed; run R35, which reached the present
-  signed-off set, is a resumed build, and run R38 (lane and frame
-  partition passed) had not finished its top (see Status). Runs at a fixed thread
+  signed-off set, is a resumed build; run R38 signed off every level and
+  met flat timing, but was resumed once and ended on the own checks'
+  order (see Status). Its layouts are not yet signed off in the
+  project's checkout or recorded. Runs at a fixed thread
   count do not repeat exactly (R33's frame partition parted from run
   R29's at the tree's detailed placement), so a level's closure must hold
   in every such run, not in one.
@@ -148,8 +154,7 @@ Open:
   repair timed the ports against another register than sign-off does
   (run R36's top: 40.5 ps off the routed mean). The signed-off set was
   built that way. The flow now picks it on the loaded parasitics (run
-  R38's partitions signed off with it; its top had not finished). In a
-  session with both corners
+  R38 signed off every level with it). In a session with both corners
   the SDC picks one register for both, which sign-off, one corner per
   session, need not pick.
 - Flat timing misses setup by 3.2 ps at SS on `s_axis_tlast` into the
