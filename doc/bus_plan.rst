@@ -116,75 +116,76 @@ and none on the lane chains.
 ==================
 
 The flat post-route slack of each bus comes from ``scripts/flat_timing.sh``
-on the routed netlists and SPEF of run R35 (the top and the frame
-partition) and run R33 (the lane), with propagated clocks. Setup is at SS
-and hold at FF, in ``func``; a crossing between partitions is timed at the
-receiving partition's input, and a crossing to the top at the top's loads.
+on the routed netlists and SPEF of run R40, the clean-checkout build that
+is the signed-off set, with propagated clocks. Setup is at SS and hold at
+FF, in ``func``; a crossing between partitions is timed at the receiving
+partition's input, and a crossing to the top at the top's loads.
 
-.. table:: Flat post-route slack of each bus, func (ps)
+.. table:: Flat post-route slack of each bus, func, run R40 (ps)
 
    ========== ======== ======== ============ ===========
    Bus        From     To       Setup at SS  Hold at FF
    ========== ======== ======== ============ ===========
-   ``bc``     frame    lane 1   331.6        68.5
-   ``bc``     frame    lane 2   400.0        52.8
-   ``bc``     lane 1   lane 0   332.8        70.8
-   ``bc``     lane 2   lane 3   327.4        71.8
-   ``bc``     top      frame    188.1        42.6
-   ``blk``    frame    lane 1   244.7        72.5
-   ``blk``    frame    lane 2   384.9        67.6
-   ``blk``    lane 1   lane 0   316.6        66.2
-   ``blk``    lane 2   lane 3   313.6        67.4
-   ``ct``     lane 0   lane 1   378.5        71.5
-   ``ct``     lane 1   frame    455.2        33.9
-   ``ct``     lane 2   frame    437.7        45.9
-   ``ct``     lane 3   lane 2   377.5        70.8
-   ``ph``     lane 0   lane 1   357.1        57.7
-   ``ph``     lane 1   frame    440.5        32.6
-   ``ph``     lane 2   frame    389.0        40.7
-   ``ph``     lane 3   lane 2   350.6        56.9
-   ``cfg``    frame    top      49.6         106.2
-   ``cfg``    top      frame    457.5        27.1
-   ``ctx``    frame    top      108.1        29.5
-   ``s_axis`` frame    top      108.7        120.0
-   ``s_axis`` top      frame    -3.2         17.0
-   ``m_axis`` frame    top      249.9        80.0
-   ``m_axis`` top      frame    73.5         29.7
-   ``rst_n``  top      frame    153.7        261.3
-   ``rst_n``  top      lane 0   138.8        295.4
-   ``rst_n``  top      lane 1   144.2        292.4
-   ``rst_n``  top      lane 2   411.3        133.3
-   ``rst_n``  top      lane 3   414.4        130.4
-   ``scan``   frame    top      187.4        63.8
-   ``scan``   lane 0   top      282.8        49.2
-   ``scan``   lane 1   top      285.4        46.9
-   ``scan``   lane 2   top      257.7        54.4
-   ``scan``   lane 3   top      256.0        55.8
-   ``scan``   top      frame    115.0        28.9
-   ``scan``   top      lane 0   88.1         47.4
-   ``scan``   top      lane 1   86.7         49.8
-   ``scan``   top      lane 2   138.1        32.0
-   ``scan``   top      lane 3   121.7        31.5
+   ``bc``     frame    lane 1   332.2        65.4
+   ``bc``     frame    lane 2   366.9        50.8
+   ``bc``     lane 1   lane 0   325.9        68.0
+   ``bc``     lane 2   lane 3   323.2        69.1
+   ``bc``     top      frame    223.9        31.9
+   ``blk``    frame    lane 1   243.6        68.7
+   ``blk``    frame    lane 2   358.4        64.4
+   ``blk``    lane 1   lane 0   321.9        64.3
+   ``blk``    lane 2   lane 3   319.1        65.8
+   ``cfg``    frame    top      87.0         47.7
+   ``cfg``    top      frame    465.2        31.6
+   ``ct``     lane 0   lane 1   382.2        61.5
+   ``ct``     lane 1   frame    446.7        27.6
+   ``ct``     lane 2   frame    423.3        38.6
+   ``ct``     lane 3   lane 2   381.4        56.6
+   ``ctx``    frame    top      138.3        24.9
+   ``m_axis`` frame    top      249.6        80.4
+   ``m_axis`` top      frame    102.9        24.7
+   ``ph``     lane 0   lane 1   351.1        53.8
+   ``ph``     lane 1   frame    440.5        27.6
+   ``ph``     lane 2   frame    406.4        34.4
+   ``ph``     lane 3   lane 2   350.1        53.5
+   ``rst_n``  top      frame    174.5        233.0
+   ``rst_n``  top      lane 0   118.1        279.6
+   ``rst_n``  top      lane 1   123.8        275.8
+   ``rst_n``  top      lane 2   403.7        123.4
+   ``rst_n``  top      lane 3   402.6        123.8
+   ``s_axis`` frame    top      91.6         134.0
+   ``s_axis`` top      frame    1.4          18.3
+   ``scan``   frame    top      186.7        61.9
+   ``scan``   lane 0   top      281.2        49.8
+   ``scan``   lane 1   top      283.5        47.6
+   ``scan``   lane 2   top      257.8        53.5
+   ``scan``   lane 3   top      256.4        54.8
+   ``scan``   top      frame    110.4        25.7
+   ``scan``   top      lane 0   68.8         45.2
+   ``scan``   top      lane 1   80.8         42.1
+   ``scan``   top      lane 2   117.1        31.3
+   ``scan``   top      lane 3   105.9        35.3
    ========== ======== ======== ============ ===========
 
-Every chain hop between partitions has at least 244 ps of setup slack and
-32 ps of hold slack. One bus misses: the frame input into the frame
-partition's input registers, by 3.2 ps of setup on ``s_axis_tlast`` into
-``u_frame/u_ingress/take_ready``, whose port wire had lost its repeater
-to the repair after the top's tree (run R35; Floorplan and Clocking Notes,
-section 11.2). In runs R26, R31 and R32 this bus read -36.7, -9.9 and +5.6
-ps. Its six control inputs (``s_axis_tvalid``, ``s_axis_tlast``,
-``s_axis_tkeep``) cross the band from the west edge to the partition's
-north pins, about 157 um, with a port buffer and a repeater. In run R31
-they ran on M2 and M3; in run R32 four of them ran 58 to 118 um on M6,
-after the top's repair was given the frame pin's extra setup uncertainty
-and global routing weighed the layers' resistance (Floorplan and Clocking
-Notes, section 11.2). The views read these inputs about 51 ps better than
-flat timing, so the top's sign-off reads them with more slack than this
-table; they are also the top's worst hold paths at its sign-off (+8.4 ps
-on ``s_axis_tvalid``). The frame input also holds by the least, 17.0 ps
-at FF, and the register bus into the frame partition by 27.1 ps. In
-``shift`` every bus meets setup by at least 2,515 ps in flat timing.
+Every bus meets setup and hold. Every chain hop between partitions has at
+least 243.6 ps of setup slack (``blk`` from the frame partition to lane 1)
+and 27.6 ps of hold slack (``ct`` and ``ph`` from lane 1 into the frame
+partition). The frame input into the frame partition's input registers
+has the least setup slack of all, 1.4 ps on ``s_axis_tlast`` into
+``u_frame/u_ingress/tag_due``; in runs R26, R31, R32, R35 and R38 this bus
+read -36.7, -9.9, +5.6, -3.2 and +3.5 ps. Its six control inputs
+(``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tkeep``) cross the band
+from the west edge to the partition's north pins, about 157 um, with a
+port buffer and a repeater; the top's setup repair after the tree keeps
+every buffer (``REPAIR_KEEP_BUFFERS``), so the repeater that placement
+put on each of these wires stays (in run R35 the repair had taken out
+``s_axis_tlast``'s, which made that run's -3.2 ps; Floorplan and Clocking
+Notes, section 11.2). The views read these inputs better than flat timing,
+so the top's sign-off reads them with more setup slack than this table;
+they are also the top's worst hold paths at its sign-off (+5.5 ps on
+``s_axis_tkeep[3]``). The frame input also holds by the least of the
+buses, 18.3 ps at FF. In ``shift`` every bus meets setup by at least
+2,544 ps in flat timing (``m_axis`` into the frame partition).
 
 The partition-level port slacks of the routed partitions are given below,
 at SS in ``func``, from their sign-off runs against the budgets of the

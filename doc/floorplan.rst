@@ -1030,16 +1030,24 @@ whose test enable is held high: they time every shift path, the lanes'
 scan outputs among them, and the functional paths at the shift clock
 besides.
 
-.. table:: Flat timing of the routed netlists, runs R26, R31, R32 and R35 (ps)
+.. table:: Flat timing of the routed netlists, runs R26, R31, R32, R35 and R40 (ps)
 
-   ====== ====== ========= ========= ========= ========= ========= ========= ========= =========
-   Corner Mode   Setup R26 Setup R31 Setup R32 Setup R35 Hold R26  Hold R31  Hold R32  Hold R35
-   ====== ====== ========= ========= ========= ========= ========= ========= ========= =========
-   slow   func   -36.7     -9.9      2.1       -3.2      18.0      18.0      18.0      19.3
-   slow   shift  433.9     287.9     321.5     393.5     18.0      18.0      18.0      19.3
-   fast   func   112.8     129.1     149.3     126.1     2.3       2.3       2.3       2.9
-   fast   shift  598.3     508.1     552.3     568.5     2.3       2.3       2.3       2.9
-   ====== ====== ========= ========= ========= ========= ========= ========= ========= =========
+   ====== ====== ========= ========= ========= ========= ========= ========= ========= ========= ========= =========
+   Corner Mode   Setup R26 Setup R31 Setup R32 Setup R35 Setup R40 Hold R26  Hold R31  Hold R32  Hold R35  Hold R40
+   ====== ====== ========= ========= ========= ========= ========= ========= ========= ========= ========= =========
+   slow   func   -36.7     -9.9      2.1       -3.2      1.4       18.0      18.0      18.0      19.3      18.5
+   slow   shift  433.9     287.9     321.5     393.5     427.6     18.0      18.0      18.0      19.3      18.5
+   fast   func   112.8     129.1     149.3     126.1     137.3     2.3       2.3       2.3       2.9       3.0
+   fast   shift  598.3     508.1     552.3     568.5     594.3     2.3       2.3       2.3       2.9       3.0
+   ====== ====== ========= ========= ========= ========= ========= ========= ========= ========= ========= =========
+
+Run R40, the clean-checkout build whose levels are the signed-off set,
+passes every session. Its worst setup path at SS is ``s_axis_tlast`` into
+the frame partition's ``tag_due`` register, +1.4 ps, with the port buffer
+and the repeater on its wire; its worst hold path, +3.0 ps at FF, is
+inside lane 0's keystream, as in the lane's own sign-off. Its means at SS
+were 464.9 ps (top), 510.5 ps (frame partition), 481.5 to 507.7 ps
+(lanes) and 497.5 ps (all levels).
 
 Run R35 (the lane of run R33, the frame partition and top of run R35)
 fails in ``slow func`` on ``s_axis_tlast`` into the frame partition's

@@ -30,7 +30,10 @@ alone, so its setup figure is that corner's. From run R38 on the flow
 reads the SDC again once a stage's parasitics are loaded, so the rows
 from the global route on count the port budgets from a register picked
 on those parasitics, as sign-off does; R38's lane and frame partition
-rows after the tree come from a resumed build (see the R38 record).
+rows after the tree come from a resumed build (see the R38 record). Run
+R40 is one uninterrupted clean-checkout build of the same flow; its
+last partition rows equal their sign-off, and its top's last row comes
+from sign-off, its rows before it carrying the frame pin's 65 ps.
 
 .. table:: Runs
 
@@ -221,6 +224,25 @@ rows after the tree come from a resumed build (see the R38 record).
    R38   mse_tx     ECO        +2.5       0           +6.8      0         0         n/a    n/a
    R38   mse_tx     ECO 2      +3.6       0           +6.5      0         0         n/a    n/a
    R39   mse_tx     ECO        +6.6       0           +5.0      0         0         n/a    n/a
+   R40   mse_lane   placement  -4.0       -5.6        n/a       not run   not run   n/a    n/a
+   R40   mse_lane   tree       +10.4      0           +2.7      not run   not run   n/a    n/a
+   R40   mse_lane   global     -0.3       -0.3        +3.0      0         not run   n/a    n/a
+   R40   mse_lane   routed     -11.5      -55.8       +0.8      0         0         n/a    n/a
+   R40   mse_lane   ECO        +4.1       0           +3.0      0         0         38,928 5,058
+   R40   mse_frame  placement  +21.7      0           n/a       not run   not run   n/a    n/a
+   R40   mse_frame  tree       +17.4      0           +3.0      not run   not run   n/a    n/a
+   R40   mse_frame  global     -29.5      -281.6      +2.3      0         not run   n/a    n/a
+   R40   mse_frame  routed     -84.2      -2,344.5    +0.7      0         0         n/a    n/a
+   R40   mse_frame  ECO        +12.4      0           +2.5      0         0         n/a    n/a
+   R40   mse_frame  ECO 2      +14.4      0           +2.8      0         0         n/a    n/a
+   R40   mse_frame  ECO 3      +13.2      0           +3.5      0         0         55,542 7,615
+   R40   mse_tx     placement  +17.1      0           n/a       not run   not run   n/a    n/a
+   R40   mse_tx     tree       -14.1      -31.3       +11.6     not run   not run   n/a    n/a
+   R40   mse_tx     global     -11.3      -27.5       +1.7      0         not run   n/a    n/a
+   R40   mse_tx     routed     +3.2       0           +2.7      0         0         n/a    n/a
+   R40   mse_tx     ECO        +3.0       0           +6.5      0         0         n/a    n/a
+   R40   mse_tx     ECO 2      +4.5       0           +5.5      0         0         n/a    n/a
+   R40   mse_tx     sign-off   +23.0      0           +5.5      0         0         n/a    n/a
    ===== ========== ========== ========== =========== ========= ========= ========= ====== =============
 
 2 Records
@@ -302,4 +324,8 @@ Each run that decided something has a short record.
          resumed once after the kernel stopped the frame partition's
          routing: every level signed off in the clone, flat timing met;
          the top's first ECO round again on run R36's databases (R39)
+   R40   Every level by one uninterrupted make -j3 signoff from a clean
+         checkout of commit cb346bb: every level signed off with the
+         locked limits compared and recorded, own checks and flat timing
+         passed (flat setup +1.4 ps); the present signed-off set
    ===== =====================================================================
