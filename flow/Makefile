@@ -2,8 +2,16 @@
 # Makefile
 # Synthesis through placement for each level
 # ============================================================================
-FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
-MSE_ROOT := $(abspath $(FLOW_DIR)/..)
+# OpenROAD's results follow its heap layout, which shifts with the length
+# of the paths and other strings in its environment: one lane's detailed
+# placement came out three ways under three environments (run R41). The
+# stages therefore reach the checkout through a link whose path has the
+# same length for every checkout, and run in an environment of their own
+# (STAGE_ENV below).
+CHECKOUT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+MSE_ROOT := /tmp/mse-tx-$(shell printf '%s' '$(CHECKOUT)' | md5sum | cut -c1-12)
+$(if $(shell [ "$$(readlink $(MSE_ROOT))" = "$(CHECKOUT)" ] || ln -sfn $(CHECKOUT) $(MSE_ROOT) || echo failed),$(error cannot link $(MSE_ROOT) to $(CHECKOUT)))
+FLOW_DIR := $(MSE_ROOT)/flow
 ORFS_DIR ?= /opt/orfs/flow
 THREADS  ?= 8
 LEVEL    ?= mse_lane
@@ -52,8 +60,30 @@ stamps: $(call S,$(VERILOG_FILES) $(SDC_FILE) $(FLOW_DIR)/$(LEVEL)/config.mk $(F
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
-STAGE     = mkdir -p $(BUILD_DIR)/logs && $(3) $(OPENROAD) $(FLOW_DIR)/scripts/$(1).tcl 2>&1 | tee $(BUILD_DIR)/logs/$(2).log
+# ============================================================================
+# Stage environment
+# ============================================================================
+# Every OpenROAD session gets the variables that the makefiles export and
+# none of the caller's environment or make's own, a fixed search path and
+# the root folder as its working folder. Tcl keeps the resolved path of
+# every file that it sources, which a link does not hide, so each session
+# sources copies of the scripts and constraints from a folder of its own
+# under the link ($(1) names the session).
+# The outermost make of the flow names the caller's variables; the levels'
+# makes below it inherit the list with the makefiles' own exports.
+MSE_CALLER_VARS ?= $(foreach name,$(.VARIABLES),$(if $(filter environment,$(origin $(name))),$(name)))
+export MSE_CALLER_VARS
+STAGE_DROP  := $(sort $(MSE_CALLER_VARS) MSE_CALLER_VARS MAKEFLAGS MFLAGS MAKELEVEL MAKEOVERRIDES MAKE_TERMOUT MAKE_TERMERR \
+                 OLDPWD PWD SHLVL _)
+STAGE_SRC    = $(MSE_ROOT).src/$(LEVEL)$(BUILD_SUFFIX)/$(1)
+STAGE_ENV    = rm -rf $(STAGE_SRC) && mkdir -p $(STAGE_SRC)/flow && \
+               cp -r $(FLOW_DIR)/scripts $(STAGE_SRC)/flow/ && cp -r $(MSE_ROOT)/scripts $(MSE_ROOT)/constraints $(STAGE_SRC)/ && \
+               cd / && env $(addprefix -u ,$(STAGE_DROP)) PATH=/usr/local/bin:/usr/bin:/bin \
+               FLOW_DIR=$(STAGE_SRC)/flow SDC_FILE=$(STAGE_SRC)/constraints/$(notdir $(SDC_FILE))
+
+OPENROAD_CMD = openroad -no_init -no_splash -threads $(THREADS) -exit
+OPENROAD     = $(call STAGE_ENV,$(1)) $(OPENROAD_CMD)
+STAGE        = mkdir -p $(BUILD_DIR)/logs && $(call STAGE_ENV,$(2)) $(3) $(OPENROAD_CMD) $(call STAGE_SRC,$(2))/flow/scripts/$(1).tcl 2>&1 | tee $(BUILD_DIR)/logs/$(2).log
 
 .PHONY: all synth floorplan pins pdn gplace place cts grt route eco eco2 eco3 finish gds final-report report cells abstract check run clean $(LEVELS)
 all: place report
@@ -64,7 +94,8 @@ all: place report
 ORFS_RESULTS = $(BUILD_DIR)/orfs/results/asap7/$(DESIGN_NICKNAME)/base
 
 # Yosys writes a black box's local parameters as an override, which the
-# netlist reader refuses. They equal the defaults, so they are dropped.
+# netlist reader refuses. They equal the defaults, so they are dropped. The
+# source attributes name the checkout's path, so they are dropped too.
 empty :=
 space := $(empty) $(empty)
 BLACKBOX_NAMES = $(subst $(space),|,$(strip $(SYNTH_BLACKBOXES)))
@@ -80,6 +111,7 @@ $(BUILD_DIR)/synth.v: $(call S,$(VERILOG_FILES)) $(call S,$(SDC_FILE)) $(call S,
 	  DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 	  $(ORFS_RESULTS)/1_2_yosys.v 2>&1 | tee $(BUILD_DIR)/logs/1_synth.log
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	perl -pi -e 's/\(\* src = "[^"]*" \*\) *//g' $@
 ifneq ($(strip $(SYNTH_BLACKBOXES)),)
 	perl -0pi -e 's/\b($(BLACKBOX_NAMES)) #\(\n(?:\s*\.\w+\([^()]*\),?\n)*\s*\) /$$1 /g' $@
 endif
@@ -137,7 +169,7 @@ place: $(BUILD_DIR)/3_3_place.odb
 # ============================================================================
 # Clock tree, routing and GDS
 # ============================================================================
-LATE = $(SCRIPTS)/load_corners.tcl $(FLOW_DIR)/$(LEVEL)/config.mk $(FLOW_DIR)/route.mk $(SDC_FILE)
+LATE = $(SCRIPTS)/load_corners.tcl $(SCRIPTS)/layer_rc.tcl $(FLOW_DIR)/$(LEVEL)/config.mk $(FLOW_DIR)/route.mk $(SDC_FILE)
 
 $(BUILD_DIR)/4_1_cts.odb: $(BUILD_DIR)/3_3_place.odb $(call S,$(SCRIPTS)/cts.tcl) $(call S,$(SCRIPTS)/clock_nets.tcl) $(call S,$(SCRIPTS)/block_clocks.tcl) $(call S,$(LATE)) $(BLOCK_VIEWS)
 	$(call STAGE,cts,4_1_cts)
@@ -171,12 +203,15 @@ export FINISH_DB = $(BUILD_DIR)/$(if $(filter $(LEVEL),$(ECO3_LEVELS)),5_5_eco,$
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef &: $(FINISH_DB) $(call S,$(SCRIPTS)/finish.tcl)
 	$(call STAGE,finish,6_1_finish)
 
-# KLayout's technology names the LEFs relative to the DEF's folder.
+# KLayout's technology names the LEFs relative to the DEF's folder. The
+# placement blockages stay out of the GDS, since the top's notch blockage
+# would otherwise stand there as a shape that the notch must not hold.
 $(BUILD_DIR)/klayout.lyt: $(KLAYOUT_TECH_FILE)
 	$(PYTHON_EXE) $(ORFS_DIR)/util/generate_klayout_tech.py \
 	  --template $(KLAYOUT_TECH_FILE) --output $@ \
 	  --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(BLOCK_LEFS) \
 	  --reference-dir $(BUILD_DIR)
+	sed -i 's|<produce-placement-blockages>true<|<produce-placement-blockages>false<|' $@
 
 # Partitions' layouts merged into the top's
 BLOCK_GDS ?=
@@ -208,23 +243,23 @@ MODE_SDC_STAMPS := $(call S,$(foreach mode,$(MODES),$(MSE_ROOT)/constraints/$(DE
 
 $(BUILD_DIR)/reports/timing_%.rpt: $(BUILD_DIR)/3_3_place.odb $(call S,$(SCRIPTS)/report_timing.tcl) $(call S,$(MSE_ROOT)/constraints/$(DESIGN_NAME)_%.sdc)
 	mkdir -p $(BUILD_DIR)/reports
-	MODE=$* SDC_FILE=$(MSE_ROOT)/constraints/$(DESIGN_NAME)_$*.sdc \
-	  $(OPENROAD) $(SCRIPTS)/report_timing.tcl > $@ 2>&1
+	$(call STAGE_ENV,timing_$*) MODE=$* SDC_FILE=$(call STAGE_SRC,timing_$*)/constraints/$(DESIGN_NAME)_$*.sdc \
+	  $(OPENROAD_CMD) $(call STAGE_SRC,timing_$*)/flow/scripts/report_timing.tcl > $@ 2>&1
 
 $(BUILD_DIR)/reports/final_%.rpt: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(call S,$(SCRIPTS)/report_final.tcl) $(call S,$(MSE_ROOT)/constraints/$(DESIGN_NAME)_%.sdc)
 	mkdir -p $(BUILD_DIR)/reports
-	MODE=$* SDC_FILE=$(MSE_ROOT)/constraints/$(DESIGN_NAME)_$*.sdc \
-	  $(OPENROAD) $(SCRIPTS)/report_final.tcl > $@ 2>&1
+	$(call STAGE_ENV,final_$*) MODE=$* SDC_FILE=$(call STAGE_SRC,final_$*)/constraints/$(DESIGN_NAME)_$*.sdc \
+	  $(OPENROAD_CMD) $(call STAGE_SRC,final_$*)/flow/scripts/report_final.tcl > $@ 2>&1
 
 final-report: $(foreach mode,$(MODES),$(BUILD_DIR)/reports/final_$(mode).rpt)
 
 $(BUILD_DIR)/reports/cells_synth.rpt: $(BUILD_DIR)/synth.v $(call S,$(SCRIPTS)/report_cells.tcl)
 	mkdir -p $(BUILD_DIR)/reports
-	$(OPENROAD) $(SCRIPTS)/report_cells.tcl > $@ 2>&1
+	$(call OPENROAD,cells_synth) $(SCRIPTS)/report_cells.tcl > $@ 2>&1
 
 $(BUILD_DIR)/reports/cells_place.rpt: $(BUILD_DIR)/3_3_place.odb $(call S,$(SCRIPTS)/report_cells.tcl)
 	mkdir -p $(BUILD_DIR)/reports
-	REPORT_DB=$< $(OPENROAD) $(SCRIPTS)/report_cells.tcl > $@ 2>&1
+	$(call STAGE_ENV,cells_place) REPORT_DB=$< $(OPENROAD_CMD) $(SCRIPTS)/report_cells.tcl > $@ 2>&1
 
 cells: $(BUILD_DIR)/reports/cells_synth.rpt
 report: $(foreach mode,$(MODES),$(BUILD_DIR)/reports/timing_$(mode).rpt) $(BUILD_DIR)/reports/cells_place.rpt
@@ -248,11 +283,11 @@ $(foreach level,$(LEVELS),$(level)-%):
 # Floorplan and scan check
 # ============================================================================
 check: $(BUILD_DIR)/3_3_place.odb
-	$(OPENROAD) $(MSE_ROOT)/scripts/check_floorplan.tcl
+	$(call OPENROAD,check) $(call STAGE_SRC,check)/scripts/check_floorplan.tcl
 
 # Any script in the level's environment, for analysis.
 run:
-	$(OPENROAD) $(SCRIPT)
+	$(call OPENROAD,run) $(SCRIPT)
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -150,7 +150,6 @@ if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) \
   puts "hold repair stopped: $message"
 }
 detailed_placement -max_displacement $::env(DETAIL_PLACE_DISPLACEMENT)
-optimize_mirroring
 check_placement -verbose
 global_connect
 

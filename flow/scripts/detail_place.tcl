@@ -98,7 +98,9 @@ if {[info exists ::env(PLACE_REPAIR_AFTER_LEGALIZATION)] && $::env(PLACE_REPAIR_
   repair_timing -setup -repair_tns 100 -max_utilization $::env(REPAIR_MAX_UTILIZATION) {*}$timing_args
   detailed_placement
 }
-optimize_mirroring
+# No optimize_mirroring: at ten threads it mirrored a different set of the
+# frame partition's cells in each of three runs of one stage on one input
+# (run R41), for 1.3% of wire length.
 check_placement -verbose
 
 # Port and repair buffers join the supply nets.

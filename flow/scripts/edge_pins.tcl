@@ -63,6 +63,16 @@ proc place_edge {edge names layers first last {line ""}} {
         place_pin -pin_name $name -layer $layer_name -location $microns -force_to_die_boundary -placed_status
       } else {
         place_pin -pin_name $name -layer $layer_name -location $microns -placed_status
+        # A pin on an inner edge is centred on the line, so half of it lies
+        # in the notch, which must stay free on every layer. It is moved
+        # back by that half.
+        set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+        set overhang [expr {$edge in {west east} ? [$box xMax] - $line : [$box yMax] - $line}]
+        if {$overhang > 0} {
+          set location [expr {$edge in {west east} ? [list [expr {$line - $overhang}] $position] : [list $position [expr {$line - $overhang}]]}]
+          set microns [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+          place_pin -pin_name $name -layer $layer_name -location $microns -placed_status
+        }
       }
       set position [expr {$position + $step}]
     }

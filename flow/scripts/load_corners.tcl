@@ -30,7 +30,8 @@ if {[info exists clock_tree_built] && $clock_tree_built} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+# Layer capacitance fitted to the routed partitions' extraction (run R42)
+source $::env(FLOW_DIR)/scripts/layer_rc.tcl
 
 # A level may give the repair more setup uncertainty at a partition's clock
 # pin than the SDC does (PIN_UNCERTAINTY: pin, setup, hold). The final
