@@ -22,18 +22,30 @@ design files, sign-off configurations and the specification's limits.
 
 .. table:: Levels
 
-   ========== ============ ========================= ============ ===================
-   Level      Module       Instances                 Planned size Start utilization
-   ========== ============ ========================= ============ ===================
-   Top        mse_tx       1                         10,000 cells Channels <= 12 um
-   Frame      mse_frame    u_frame                   19,000 cells 52%
-   Lane       mse_lane     u_lane0 to u_lane3        22,000 cells 58%
-   ========== ============ ========================= ============ ===================
+   ========== ============ ========================= ============= ============= ===================
+   Level      Module       Instances                 Planned size  Synthesized   Start utilization
+   ========== ============ ========================= ============= ============= ===================
+   Top        mse_tx       1                         10,000 cells  5,510 cells   Channels <= 12 um
+   Frame      mse_frame    u_frame                   19,000 cells  46,958 cells  52%
+   Lane       mse_lane     u_lane0 to u_lane3        22,000 cells  30,168 cells  58%
+   All                     With four lanes           117,000 cells 173,140 cells
+   ========== ============ ========================= ============= ============= ===================
 
-The GHASH digit width ``GHASH_DIGIT`` is the sizing parameter. A width of 8
-would take the ICV tail past the latency bound (section 7), so only 16 and 32
-are considered. The value is set from the first synthesis so that a lane
-comes nearest to 22,000 cells.
+The synthesized sizes are the standard cells of run R40's synthesis, before
+scan insertion, which swaps each flop for a scan flop and adds no cell. A
+lane is 8,168 cells over its estimate. Its AES round and key schedule use 20
+S-boxes, which take 10,946 cells (1,569 of them buffers), and 2,755 of
+its 3,053 inverters stand at a flop's input or output, because the kit's
+DFFHQNx1 has only an inverted output. Its GHASH takes 6,071 cells and its
+two context slots 1,728 flops. The frame partition is 27,958 cells over. It
+holds the SA attributes in 1,536 flops behind 256-way selects (16,181 cells
+in the lookup), a broadcast station bank of 865 flops at each chain's edge,
+the return buffer's 1,024 flops, 7,733 inverters and 5,041 buffers. The top
+is 4,490 cells under, because its tables are SRAMs and its own logic is
+mainly the staging and broadcast registers (1,807 flops, 1,614 inverters
+and 1,848 other cells). ``GHASH_DIGIT`` is 16 in the RTL, the smallest width
+that keeps the ICV tail within the latency bound (section 7), since 8 would
+not.
 
 2 Clocks, Resets and Modes
 ==========================
@@ -83,17 +95,32 @@ kept instances of ``mse_frame_copy``: the block message registers of each
 chain edge, the ``ctx_pn`` output register beside the lookup's own packet
 number register (the output register loads only at a table read that
 sends a context request, the cycle before ``ctx_valid``, so the port
-changes only with a request), and the copy of the input ready register that drives
-``s_axis_tready`` alone, while the other copy drives the accept term and
-the input register's enables. A copy that loads in every cycle is built
-without a load input, which would otherwise keep a multiplexer in front of
-each flop. The input's ready and stall decisions on the beat's valid, last
-and keep bits, which arrive late in the cycle from the top's port, stand in
-a kept instance of their own (``mse_frame_ready``), so that synthesis maps
-them apart and those bits pass only the last gates ahead of the registers.
-The lookup's two state registers keep their
-RTL encoding, so that every register of the layout answers to one of the
-RTL.
+changes only with a request). The register that drives ``s_axis_tready``
+stands in one as well. A copy that loads in every cycle is built without a
+load input, which would otherwise keep a multiplexer in front of each flop.
+The lookup's two state registers keep their RTL encoding, so that every
+register of the layout answers to one of the RTL.
+
+The frame input's valid, last and keep bits leave the top's west edge 460 ps
+into the cycle and reach the frame partition about 125 ps later. In run R40
+they passed five or six gates (about 170 ps) of the ingress's ready, stall
+and frame state logic, and the frame input was the worst setup path in flat
+timing at +1.4 ps (SS), met only with 65 ps of extra setup uncertainty at
+the partition's clock pin. The ingress therefore takes these bits through
+one gate into the input register, the accept flag and the ready term of a
+taken beat, and through at most three into the ``s_axis_tready`` register.
+Those gates stand in kept instances (``mse_frame_take`` and
+``mse_frame_ready``), so that synthesis maps them apart with the bits last.
+The keep bits need three gates into ``s_axis_tready``, because the ICV stall
+compares them with the expected end keep, which reads each bit in both
+polarities, and the port's ready must fall in the next cycle. Every other
+decision on the beat is made one cycle later from the input register: the
+beat count, frame bit, armed flags, lookup hold, SecTAG and ICV insertion
+points and the stall count. Their register terms for a taken and an idle
+cycle are registered one cycle ahead, and the accept flag selects between
+them. The ingress's own ready (``take_ready``) is rebuilt in the same way
+and equals ``s_axis_tready`` in every cycle, which an RTL assertion checks.
+The stall schedule and D are unchanged.
 
 The lookup reads the SA attributes through a 256-way multiplexer in two
 places, and neither feeds a wide fan-out directly. The record's attribute

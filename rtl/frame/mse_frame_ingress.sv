@@ -62,204 +62,229 @@ module mse_frame_ingress import mse_pkg::*; (
   // --------------------------------------------------------------------------
   // Port side
   // --------------------------------------------------------------------------
-  logic        accept;
+  // The beat's valid, last and keep bits arrive late in the cycle. They
+  // pass one gate into the input register, the accept flag and the taken
+  // beat's ready term (mse_frame_take), and up to three into the port's
+  // ready register (mse_frame_ready). Every other decision on the beat is
+  // made a cycle later, from the input register.
+  logic        in_valid;
+  logic [3:0]  in_keep;
+  logic        in_last;
+  logic        take_ready;
   logic [15:0] port_index;
   logic        port_frame;
+  logic        port_restart;
   logic        armed;
   logic        armed_sc;
-  logic [3:0]  stall_count;
+  logic        arm_match;
   logic        frame_hold;
-  logic        hold_next;
+  logic        hold_due;
+  logic [3:0]  stall_count;
   logic [2:0]  queue_count;
-  logic        in_valid;
   logic [2:0]  beats_in_flight;
-  logic [3:0]  stall_load;
   logic [15:0] tag_index;
   logic [15:0] end_index;
   logic [1:0]  end_position;
   logic [3:0]  end_keep;
   logic        may_commit;
 
-  // The ready register has two copies: one drives the port alone, the
-  // other the accept term and the input register's enables.
-  logic take_ready;
+  assign accept_pulse = in_valid;
+  assign port_restart = in_valid & in_last;
+  assign arm_match    = arm_valid & (arm_frame == port_frame);
 
-  assign accept = s_axis_tvalid & take_ready;
-
-  // inserted beats, known in advance once the frame is committed
-  logic       tag_due;
-  logic       icv_due;
-  logic [3:0] tag_stall;
-  logic [3:0] both_stall;
-  logic [3:0] stall_down;
-  logic       stall_ending;
-  logic       hold_due;
-  logic       room_taken;
-  logic       room_idle;
-  logic       stall_hit;
-
-  assign tag_stall    = armed_sc ? 4'd4 : 4'd2;
-  assign both_stall   = armed_sc ? 4'd8 : 4'd6;
-  assign stall_down   = (stall_count != 4'd0) ? stall_count - 4'd1 : 4'd0;
-  assign stall_ending = (stall_count <= 4'd1);
-
-  // The insertion points are compared one cycle ahead, for the beat count
-  // with and without an accepted beat, so that only the port selects
-  // between them. The frame is armed only after its classification has
-  // set tag_index and end_index, so their present values serve.
-  logic        armed_soon;
-  logic [15:0] index_taken;
-  logic        tag_due_taken;
-  logic        tag_due_idle;
-  logic        icv_due_taken;
-  logic        icv_due_idle;
-
-  assign armed_soon    = armed | (arm_valid & (arm_frame == port_frame));
-  assign index_taken   = (port_index != 16'hFFFF) ? port_index + 16'd1 : port_index;
-  assign tag_due_taken = armed_soon & (index_taken == tag_index);
-  assign tag_due_idle  = armed_soon & (port_index == tag_index);
-  assign icv_due_taken = armed_soon & (index_taken == end_index);
-  assign icv_due_idle  = armed_soon & (port_index == end_index);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tag_due <= 1'b0;
-      icv_due <= 1'b0;
-    end else if (accept) begin
-      tag_due <= !s_axis_tlast & tag_due_taken;
-      icv_due <= !s_axis_tlast & icv_due_taken;
-    end else begin
-      tag_due <= tag_due_idle;
-      icv_due <= icv_due_idle;
-    end
-  end
-
-  // A new stall count is registered as it was loaded and takes over from
-  // the running count in the next cycle, so the port sees no adder.
-  logic       stall_loaded;
-  logic [3:0] stall_value;
-  logic [3:0] stall_rest;
-
-  assign stall_count = stall_loaded ? stall_value : stall_rest;
-
-  // The beat count takes the accepted beat one cycle late, so the port
-  // drives two flops rather than the incrementer.
+  // beat count, frame bit, armed flags and lookup hold
+  // These take the accepted beat one cycle late, from in_valid and
+  // port_restart, so that the port drives flops rather than their logic.
   logic [15:0] port_base;
-  logic        port_counted;
-  logic        port_restart;
+  logic        frame_base;
+  logic        armed_base;
+  logic        sc_before;
+  logic        sc_loaded;
+  logic        hold_kept;
+  logic        hold_armed;
 
   always_comb begin
     if (port_restart) begin
       port_index = 16'd0;
-    end else if (port_counted && port_base != 16'hFFFF) begin
+    end else if (in_valid && port_base != 16'hFFFF) begin
       port_index = port_base + 16'd1;
     end else begin
       port_index = port_base;
     end
   end
 
+  assign port_frame = frame_base ^ port_restart;
+  assign armed      = armed_base & !port_restart;
+  assign armed_sc   = port_restart ? sc_before : sc_loaded;
+  assign frame_hold = hold_kept | (port_restart & hold_armed);
+
   // A frame that may still commit must have its lookup settled before the
   // next frame's first beat is taken, because the lookup holds one frame.
-  assign hold_due  = (port_index >= 16'd10) & may_commit & !lookup_clear;
-  assign hold_next = frame_hold ? !lookup_clear : (accept & s_axis_tlast & hold_due);
+  assign hold_due = (port_index >= 16'd10) & may_commit & !lookup_clear;
+
+  // inserted beats, known in advance once the frame is committed
+  // The insertion points are compared one cycle ahead, for the beat count
+  // with and without an accepted beat, and in_valid selects between them.
+  // The frame is armed only after its classification has set tag_index
+  // and end_index, so their present values serve.
+  logic        armed_soon;
+  logic [15:0] index_taken;
+  logic        tag_due_taken;
+  logic        tag_due_idle;
+  logic        icv_due_taken;
+  logic        icv_due_idle;
+  logic        tag_if_taken;
+  logic        tag_if_idle;
+  logic        icv_if_taken;
+  logic        icv_if_idle;
+  logic        tag_due;
+  logic        icv_due;
+
+  assign armed_soon    = armed | arm_match;
+  assign index_taken   = (port_index != 16'hFFFF) ? port_index + 16'd1 : port_index;
+  assign tag_due_taken = armed_soon & (index_taken == tag_index);
+  assign tag_due_idle  = armed_soon & (port_index == tag_index);
+  assign icv_due_taken = armed_soon & (index_taken == end_index);
+  assign icv_due_idle  = armed_soon & (port_index == end_index);
+
+  assign tag_due = in_valid ? (tag_if_taken & !in_last) : tag_if_idle;
+  assign icv_due = in_valid ? (icv_if_taken & !in_last) : icv_if_idle;
+
+  // stalls loaded by the beat taken in the last cycle
+  logic       tag_before;
+  logic       icv_before;
+  logic [3:0] keep_before;
+  logic       tag_hit;
+  logic       icv_hit;
+  logic       stall_loaded;
+  logic [3:0] stall_value;
+  logic [3:0] stall_rest;
+  logic [3:0] stall_down;
+  logic       stall_ending;
+
+  assign tag_hit      = in_valid & tag_before & in_keep[2];
+  assign icv_hit      = in_valid & icv_before & in_last & (in_keep == keep_before);
+  assign stall_loaded = tag_hit | icv_hit;
+  assign stall_value  = !tag_hit ? 4'd4 :
+                        icv_hit  ? (sc_before ? 4'd8 : 4'd6) :
+                                   (sc_before ? 4'd4 : 4'd2);
+  assign stall_count  = stall_loaded ? stall_value : stall_rest;
+  assign stall_down   = (stall_count != 4'd0) ? stall_count - 4'd1 : 4'd0;
+  assign stall_ending = (stall_count <= 4'd1);
 
   // room for the beat in the input register and the next one
+  logic room_taken;
+  logic room_idle;
+
   assign beats_in_flight = queue_count + {2'b00, in_valid};
   assign room_taken      = (beats_in_flight < 3'd3);
   assign room_idle       = (beats_in_flight < 3'd4);
 
-  // The ready decision is split by whether a beat is taken, so that the
-  // beat's keep and last bits only select among registered terms. The
-  // frame input has 268 ps inside the partition.
+  // ready decision, split by whether a beat is taken
   logic ready_idle;
   logic ready_plain;
   logic ready_last;
-  logic ready_next;
+  logic ready_if_taken;
+  logic ready_if_idle;
 
   assign ready_idle  = stall_ending & room_idle & !(frame_hold & !lookup_clear);
   assign ready_plain = stall_ending & room_taken & (!frame_hold | lookup_clear);
   assign ready_last  = ready_plain & (frame_hold | !hold_due);
+
+  assign take_ready = in_valid ? (ready_if_taken & !icv_hit) : ready_if_idle;
+
+  // beat-side gates
+  logic accept_next;
+  logic ready_taken_next;
+  logic ready_port_next;
+
+  mse_frame_take u_take (
+    .tvalid      (s_axis_tvalid),
+    .tlast       (s_axis_tlast),
+    .tag_keep    (s_axis_tkeep[2]),
+    .take_go     (rst_n & take_ready),
+    .tag_due     (tag_due),
+    .plain_stop  (!(rst_n & ready_plain)),
+    .last_stop   (!(rst_n & ready_last)),
+    .accept_next (accept_next),
+    .ready_next  (ready_taken_next)
+  );
 
   mse_frame_ready u_ready (
     .tvalid     (s_axis_tvalid),
     .tlast      (s_axis_tlast),
     .tkeep      (s_axis_tkeep),
     .end_keep   (end_keep),
-    .tag_due    (tag_due),
-    .icv_due    (icv_due),
-    .take_ready (take_ready),
-    .idle_go    (rst_n & ready_idle),
-    .plain_go   (rst_n & take_ready & ready_plain),
-    .last_go    (rst_n & take_ready & ready_last),
-    .tag_stall  (tag_stall),
-    .both_stall (both_stall),
-    .ready_next (ready_next),
-    .stall_hit  (stall_hit),
-    .stall_load (stall_load)
+    .idle_stop  (!(rst_n & ready_idle)),
+    .take_tag   (take_ready & tag_due),
+    .take_icv   (take_ready & icv_due),
+    .plain_stop (take_ready & !(rst_n & ready_plain)),
+    .last_stop  (take_ready & !(rst_n & ready_last)),
+    .ready_next (ready_port_next)
   );
 
+  // The port's copy of the ready register stands apart from take_ready,
+  // which is rebuilt from the input register in the next cycle.
   mse_frame_copy #(.ENABLE(1'b0), .WIDTH(1)) u_ready_port (
     .clk  (clk),
     .load (1'b1),
-    .d    (ready_next),
+    .d    (ready_port_next),
     .q    (s_axis_tready)
   );
 
+  // The reset enters the terms of these two flops ahead of their gates, so
+  // they take none of their own.
+  always_ff @(posedge clk) begin
+    in_valid       <= accept_next;
+    ready_if_taken <= ready_taken_next;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      take_ready    <= 1'b0;
-      stall_loaded  <= 1'b0;
-      stall_value   <= 4'd0;
-      stall_rest    <= 4'd0;
-      frame_hold    <= 1'b0;
       port_base     <= 16'd0;
-      port_counted  <= 1'b0;
-      port_restart  <= 1'b0;
-      port_frame    <= 1'b0;
-      armed         <= 1'b0;
-      armed_sc      <= 1'b0;
-      accept_pulse  <= 1'b0;
+      frame_base    <= 1'b0;
+      armed_base    <= 1'b0;
+      sc_before     <= 1'b0;
+      sc_loaded     <= 1'b0;
+      hold_kept     <= 1'b0;
+      hold_armed    <= 1'b0;
+      tag_if_taken  <= 1'b0;
+      tag_if_idle   <= 1'b0;
+      icv_if_taken  <= 1'b0;
+      icv_if_idle   <= 1'b0;
+      ready_if_idle <= 1'b0;
+      stall_rest    <= 4'd0;
     end else begin
-      take_ready    <= ready_next;
-      stall_loaded  <= stall_hit;
-      stall_value   <= stall_load;
-      stall_rest    <= stall_down;
-      frame_hold    <= hold_next;
-      accept_pulse  <= accept;
-
       port_base     <= port_index;
-      port_counted  <= accept;
-      port_restart  <= accept & s_axis_tlast;
-      if (accept && s_axis_tlast) begin
-        port_frame <= !port_frame;
-      end
-
-      if (accept && s_axis_tlast) begin
-        armed <= 1'b0;
-      end else if (arm_valid && arm_frame == port_frame) begin
-        armed    <= 1'b1;
-        armed_sc <= arm_sc;
-      end
+      frame_base    <= port_frame;
+      armed_base    <= armed | arm_match;
+      sc_before     <= armed_sc;
+      sc_loaded     <= arm_match ? arm_sc : armed_sc;
+      hold_kept     <= frame_hold & !lookup_clear;
+      hold_armed    <= !frame_hold & hold_due;
+      tag_if_taken  <= tag_due_taken;
+      tag_if_idle   <= tag_due_idle;
+      icv_if_taken  <= icv_due_taken;
+      icv_if_idle   <= icv_due_idle;
+      ready_if_idle <= ready_idle;
+      stall_rest    <= stall_down;
     end
+  end
+
+  // read only with in_valid
+  always_ff @(posedge clk) begin
+    tag_before  <= tag_due;
+    icv_before  <= icv_due;
+    keep_before <= end_keep;
   end
 
   // --------------------------------------------------------------------------
   // Input register
   // --------------------------------------------------------------------------
   logic [31:0] in_data;
-  logic [3:0]  in_keep;
-  logic        in_last;
   logic [7:0]  in_user;
   logic [15:0] in_index;
   logic        in_frame;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      in_valid <= 1'b0;
-    end else begin
-      in_valid <= accept;
-    end
-  end
 
   // Loaded whenever the port is ready and read only with in_valid, so the
   // enables do not wait for s_axis_tvalid.
@@ -617,6 +642,8 @@ module mse_frame_ingress import mse_pkg::*; (
         else $error("ingress beat queue overflow");
       assert (!(beat_pop && queue_count == 3'd0))
         else $error("ingress beat queue underflow");
+      assert (s_axis_tready == take_ready)
+        else $error("ingress port ready differs from take_ready");
     end
   end
 
