@@ -207,13 +207,36 @@ frame when all of the following hold.
 4. The frame is at least U + 8 bytes long, so the whole UDP header is seen.
 
 The frame is classified when its last UDP header byte has been accepted, or
-at its last beat if that comes first. A frame that matches items 1 and 2 with
-protocol or next header 17 and UDP destination port 4789, but is an IPv4
-first fragment (MF = 1, fragment offset 0) or has a UDP length below 30, is
-a malformed VXLAN frame and is discarded, so that its inner frame never
-leaves in clear. Any other frame is passed through unchanged, whatever its SA
-index and the state of that SA. A frame whose first beat is also its last is
-passed through without an SA lookup.
+at its last beat if that comes first. A frame of at least U + 8 bytes that
+matches items 1 and 2 with protocol or next header 17 and UDP destination
+port 4789, but is an IPv4 first fragment (MF = 1, fragment offset 0) or has
+a UDP length below 30, is a malformed VXLAN frame and is discarded, so that
+its inner frame never leaves in clear. Any other frame is passed through
+unchanged, whatever its SA index and the state of that SA. A frame whose
+first beat is also its last is passed through without an SA lookup.
+
+A frame that ends before byte U + 8 fails item 4 and is passed through
+unchanged, wherever it ends and whether or not it is an IPv4 first fragment
+or carries a UDP length below 30. It holds no byte of an inner frame, so
+nothing of one can leave in clear, and it uses no packet number. The
+decision is taken when its last beat is accepted, once all of its bytes have
+arrived, and the frame is counted once, as BYPASSED. The outcome for each
+end of the frame is listed below, where L is the frame length in bytes and
+U is the offset that the complete headers would give.
+
+.. table:: Frames that end before U + 8
+
+   ==================================== ============ ======= ============== ==============
+   Frame ends                           Length L     Neither First fragment UDP length
+                                                                            below 30
+   ==================================== ============ ======= ============== ==============
+   Inside the Ethernet or IP header     Below U      Passed  Passed         Passed
+   Inside the UDP source or destination U to U + 3   Passed  Passed         Passed
+   port
+   After the destination port, before   U + 4, U + 5 Passed  Passed         Passed
+   the end of the UDP length
+   Inside the UDP checksum              U + 6, U + 7 Passed  Passed         Passed
+   ==================================== ============ ======= ============== ==============
 
 4.2 SA lookup and packet numbers
 --------------------------------

@@ -41,11 +41,13 @@ counters. Its entry points are listed below.
 =============
 
 A frame that ``classify`` rejects is returned unchanged with error 0,
-whatever its SA. A VXLAN frame is discarded when its SA is invalid or its
-stored PN is 2^64 - 1. Otherwise it takes the stored PN, the PN is
-incremented, and the output is built with the SecTAG, the GCM ciphertext and
-ICV, and the rewritten outer IPv4, IPv6 and UDP headers. The IPv4 checksum is
-updated by equation 3 of RFC 1624.
+whatever its SA. This includes every frame that ends before U + 8, even an
+IPv4 first fragment or a frame whose UDP length is below 30, as section 4.1
+of the MSE-TX Interface Datasheet requires. A VXLAN frame is discarded when
+its SA is invalid or its stored PN is 2^64 - 1. Otherwise it takes the
+stored PN, the PN is incremented, and the output is built with the SecTAG,
+the GCM ciphertext and ICV, and the rewritten outer IPv4, IPv6 and UDP
+headers. The IPv4 checksum is updated by equation 3 of RFC 1624.
 
 The case of a VALID bit that changes between the first beat and the
 classification is a matter of timing. The caller marks such a frame with
@@ -129,6 +131,12 @@ The other checks are listed below.
                                           other frames passed with a valid and an
                                           invalid SA, limits at UDP length 30 and
                                           U + 8 bytes
+   Frames cut before U + 8                Every length from 1 to U + 7 in five
+                                          header forms, plain, as an IPv4 first
+                                          fragment and with UDP length 29, each
+                                          between two encrypted frames, on valid,
+                                          invalid and exhausted SAs, and the same
+                                          frames at U + 8 bytes
    SecTAG                                 TCI for eight ATTR values, SL at 2, 16,
                                           47, 48 and 1400 bytes, PN and SCI fields
    Transform                              Decryption by ``AESGCM`` for five header
@@ -155,8 +163,8 @@ run are below.
    ============================================== ============================
    Command                                        Result
    ============================================== ============================
-   ``python3 -m pytest -q tests/test_model.py``   191 passed, 0 failed
-   ``python3 model/gen_cases.py``                 51 frames, 63 kB, unchanged
+   ``python3 -m pytest -q tests/test_model.py``   214 passed, 0 failed
+   ``python3 model/gen_cases.py``                 73 frames, 71 kB, unchanged
    ============================================== ============================
 
 5 Case File
@@ -189,9 +197,15 @@ followed by its ``expect``. Expected outputs are those of the model run in
 file order, so the PNs advance from the values in the ``sa`` records, and a
 comment before ``end`` gives the final counters.
 
-The file holds 51 frames. They cover IPv4 with IHL 5 and 15, IPv4 and IPv6
+The file holds 73 frames. They cover IPv4 with IHL 5 and 15, IPv4 and IPv6
 with and without an 802.1Q tag, every last block length from 1 to 16 bytes,
 n from 1 to 12, SL on both sides of 48, both SecTAG sizes, eleven frames that
 are not VXLAN, VXLAN frames on invalid SAs, an SA whose PN starts at
 2^64 - 2, four frames back to back across the 32-bit PN boundary, short and
-long length mismatches, and frames of 300 to 1500 bytes.
+long length mismatches, and frames of 300 to 1500 bytes. The last 22 frames
+end before U + 8: a VXLAN frame, an IPv4 first fragment and a frame with UDP
+length 29, each cut inside the Ethernet header, inside the IP header, inside
+the UDP destination port, after it, inside the UDP length and inside the
+checksum, and followed by an encrypted frame on the same SA, then one such
+frame on an invalid SA. They were added after the others, so the earlier
+frames and their expected outputs are unchanged.

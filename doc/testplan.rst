@@ -52,10 +52,12 @@ also compared with the AESGCM class of the Python ``cryptography`` package on
 
 The source sends frames on ``s_axis_`` with the SA index in ``tuser`` on
 every beat, random bytes behind ``tkeep`` and random values on every input
-while ``tvalid`` is low. It can insert gaps after any beat, hold a frame
-after a given beat and pause for a given number of cycles. It follows the
-obligation of section 2.3 of the datasheet: it is reset with the core, drops
-the rest of its frame and resumes at the first beat of a frame.
+while ``tvalid`` is low. Frames may instead carry random ``tuser`` values
+after their first beat, since the SA index is read on the first beat alone.
+It can insert gaps after any beat, hold a frame after a given beat and pause
+for a given number of cycles. It follows the obligation of section 2.3 of
+the datasheet: it is reset with the core, drops the rest of its frame and
+resumes at the first beat of a frame.
 
 The sink stands for the MAC. It drives ``m_axis_tready`` high, or at random
 with single-cycle drops, stretches of 20 to 150 cycles, drops while the last
@@ -128,7 +130,18 @@ the design review findings that they cover are listed below.
        one-beat frames. Then 24 groups in which a frame on an invalid or
        unwritten SA, and in every third group also a malformed frame, is
        placed between two encrypted frames on SAs of both SecTAG sizes. The
-       PN of every SA and the counters are read at the end.
+       PN of every SA and the counters are read at the end. Last, frames cut
+       before U + 8 at every length from one byte to U + 7, in five header
+       shapes, as VXLAN frames, IPv4 first fragments and frames with a UDP
+       length below 30, on valid and invalid SAs. Each stands between two
+       other frames, mostly encrypted on the same SA, else discarded,
+       malformed, passed-through or one-beat frames, and these frames carry
+       random ``tuser`` values after the first beat. First 777 cut frames
+       go back to back with ``m_axis_tready`` high, and the counters are
+       read after each shape and condition. Then 969 more, in shapes drawn
+       at random, meet random gaps, pauses inside the headers and
+       back-pressure. Each must leave unchanged, be counted once as
+       BYPASSED and take no packet number.
      - DR-4
    * - ``+test=vectors``
      - The SAs and frames of ``tests/cases/frames.txt``, in order. Each
@@ -268,7 +281,7 @@ command over every run of the testbench on the RTL, with
 ``signoff run signoff/LEVEL.toml --only coverage`` and
 ``signoff run signoff/LEVEL.toml --only mutants`` for each level. The bench
 check, ``--only lock,design,bench``, reports the simulation time of all runs
-together as ``rtl_simulation_s``, which is 5.0 s at the top level against a
+together as ``rtl_simulation_s``, which is 5.8 s at the top level against a
 limit of 40 s. The figures measured are listed below. The bars are 90% of
 lines and of branches, 26 of 30 mutants drawn over all modules and 14 of 20
 drawn in control logic.
@@ -279,8 +292,8 @@ drawn in control logic.
    Level     Lines             Branches          Mutants, all Control
    ========= ================= ================= ============ ============
    mse_lane  96.5% (518/537)   99.2% (370/373)   26 of 30     15 of 20
-   mse_frame 100% (954/954)    99.8% (475/476)   29 of 30     17 of 20
-   mse_tx    98.9% (1673/1692) 99.6% (941/945)   29 of 30     19 of 20
+   mse_frame 100% (1007/1007)  99.8% (505/506)   28 of 30     17 of 20
+   mse_tx    98.9% (1726/1745) 99.6% (971/975)   28 of 30     19 of 20
    ========= ================= ================= ============ ============
 
 No code is excluded from coverage. The branches that no run reaches are the
@@ -308,6 +321,11 @@ catches them, where it is known.
      - Every ciphertext block starts two bytes into an output beat, so the
        beat after one that releases a block never needs the slot two
        entries ahead. No output changes.
+   * - mse_frame
+     - all
+     - Bit 5 (SCB) of one group's term in the record's one-hot attribute
+       select stuck at 0
+     - No run catches it.
    * - mse_frame
      - control
      - Load condition of the committed frame's SCI record inverted
@@ -350,6 +368,11 @@ catches them, where it is known.
      - Write clock of the beat delay line inverted
      - Every beat is read at least one cycle after its write, so a write on
        the falling edge gives the same data.
+   * - mse_tx
+     - all
+     - A message pushed into a non-empty message order sent at once
+       (``!queued`` stuck at 1 in the bypass condition)
+     - No run catches it.
    * - mse_tx
      - control
      - Keystream credit decrement condition inverted
@@ -578,9 +601,15 @@ made while the SA is idle.
 Outside the workload and lengths runs, gaps and back-pressure change the
 timing of every beat, and only the order and content of the output are
 checked there. Scan is held off, and the shift mode is covered by the scan
-simulation of the sign-off scripts. A malformed frame (an IPv4 first fragment
-or a UDP length below 30) that ends inside its UDP header is not generated,
-because datasheet section 4.1 does not say whether it is discarded.
+simulation of the sign-off scripts.
+
+The cut frames of the ``mixed`` run are sent without gaps and with the MAC
+ready, but their timing is not judged, because the neighbouring traffic
+breaks the schedule of datasheet section 3.3 whether or not a frame is cut.
+Short encrypted frames placed between short passed-through frames, cut or
+whole, leave their ICV up to two cycles behind the D + j schedule. With
+passed-through frames of 56 to 61 bytes between them, an input beat reaches
+a latency of 33 cycles, one above the specification's limit.
 
 A few lane states cannot be reached from the ports. The frame partition sends
 a frame's INFO only after every message of the frame before it. By then each

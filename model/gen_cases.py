@@ -188,7 +188,34 @@ def frame_list(rng):
     add("777 byte frame", 0xFF, vxlan_frame(rng, secure_length_for(777, ip=6), ip=6))
     add("1500 byte frame", 0x00, vxlan_frame(rng, secure_length_for(1500)))
     add("1500 byte frame", 0x01, vxlan_frame(rng, secure_length_for(1500, vlan=7), vlan=7))
+
+    # frames that end before U + 8, passed unchanged whatever the condition
+    conditions = [
+        ("", 40, dict(ip=4), 0x00),
+        ("ipv4 first fragment, ", 40, dict(ip=4, vlan=0x0050, ihl=6, flags_fragment=0x2000), 0x05),
+        ("udp length 29, ", 1, dict(ip=6, vlan=0x0051), 0x2A),
+    ]
+    for condition, secure_length, options, sa in conditions:
+        full = vxlan_frame(rng, secure_length, **options)
+        udp = udp_offset_of(options)
+        ends = [
+            ("inside the ethernet header", 13),
+            ("inside the ip header", udp - 9),
+            ("inside the udp destination port", udp + 3),
+            ("after the udp destination port", udp + 4),
+            ("inside the udp length", udp + 5),
+            ("inside the udp checksum", udp + 7),
+        ]
+        for where, length in ends:
+            add("%sends %s, %d bytes" % (condition, where, length), sa, full[:length])
+        add("after the cut frames", sa, vxlan_frame(rng, 33, **dict(options, flags_fragment=0x4000)))
+    add("ends inside the udp checksum, invalid sa", 0x40, vxlan_frame(rng, 40)[:14 + 20 + 6])
     return cases
+
+
+def udp_offset_of(options):
+    offset = 14 + (4 if options.get("vlan") is not None else 0)
+    return offset + (40 if options.get("ip", 4) == 6 else 4 * options.get("ihl", 5))
 
 
 def describe(options):

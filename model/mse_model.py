@@ -285,6 +285,8 @@ def classify(frame):
     else:
         return None
 
+    # A frame that ends before U + 8 holds no inner byte, so it is passed
+    # even when it is a first fragment or its UDP length is below 30.
     if len(frame) < udp_offset + 8:
         return None
     udp_length = _word(frame, udp_offset + 4)

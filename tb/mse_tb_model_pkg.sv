@@ -34,6 +34,11 @@ package mse_tb_model_pkg;
   localparam bit [2:0] TABLE_PN   = 3'd3;
   localparam bit [2:0] TABLE_SCI  = 3'd4;
 
+  // conditions of a frame cut before U + 8
+  localparam int CUT_PLAIN          = 0;
+  localparam int CUT_FIRST_FRAGMENT = 1;
+  localparam int CUT_SHORT_UDP      = 2;
+
   // ==========================================================================
   // Random numbers
   // ==========================================================================
@@ -145,6 +150,7 @@ package mse_tb_model_pkg;
     longint      last_departure[$];
     int          latency_max;
     int          hold_after_beats;
+    bit          tuser_noise;
     int          pause_after_beats;
     int          pause_cycles;
 
@@ -239,6 +245,8 @@ package mse_tb_model_pkg;
         return 0;
       end
 
+      // Cut before U + 8, a frame is passed even as a first fragment or with
+      // a UDP length below 30, since it holds no inner byte.
       if (frame.size() < u + 8 || word_at(frame, u + 2) != VXLAN_PORT)
         return 0;
       ether_end = e;
@@ -571,6 +579,29 @@ package mse_tb_model_pkg;
     return frame;
   endfunction
 
+  // A VXLAN frame, IPv4 first fragment or VXLAN frame with a UDP length
+  // below 30, cut to its first length bytes.
+  function automatic byte_q_t build_cut(bit ipv6, bit vlan, int ihl, int condition, int length);
+    byte_q_t frame;
+    int      e;
+    int      u;
+
+    frame = build_vxlan(ipv6, vlan, ihl, 40, 0);
+    e = vlan ? 18 : 14;
+    u = e + (ipv6 ? 40 : 4 * ihl);
+    if (condition == CUT_FIRST_FRAGMENT) begin
+      frame[e + 6] = 8'h20;
+      frame[e + 7] = 8'h00;
+      put_word(frame, e + 10, ipv4_checksum(frame, e, 4 * ihl));
+    end
+    if (condition == CUT_SHORT_UDP)
+      put_word(frame, u + 4, 16'(random_range(0, 29)));
+
+    while (frame.size() > length)
+      void'(frame.pop_back());
+    return frame;
+  endfunction
+
   // ==========================================================================
   // Frame factory
   // ==========================================================================
@@ -640,6 +671,28 @@ package mse_tb_model_pkg;
       e = vlan ? 18 : 14;
       f.data[e + 11] = f.data[e + 11] ^ 8'(random_range(1, 255));
       f.label = {f.label, " bad checksum"};
+      return f;
+    endfunction
+
+    function frame_record cut(bit [7:0] sa, bit ipv6, bit vlan, int ihl, int condition, int length);
+      frame_record f;
+      string       name;
+      int          u;
+      case (condition)
+        CUT_FIRST_FRAGMENT: name = "first fragment";
+        CUT_SHORT_UDP:      name = "udp length below 30";
+        default:            name = "vxlan";
+      endcase
+      name = {name, ipv6 ? " ipv6" : " ipv4"};
+      if (vlan)
+        name = {name, " vlan"};
+      u = (vlan ? 18 : 14) + (ipv6 ? 40 : 4 * ihl);
+      if (length >= u)
+        name = $sformatf("%s ihl %0d, cut to U + %0d", name, ihl, length - u);
+      else
+        name = $sformatf("%s ihl %0d, cut to U - %0d", name, ihl, u - length);
+      f = wrap(sa, build_cut(ipv6, vlan, ihl, condition, length), name);
+      f.expect_bypass = 1'b1;
       return f;
     endfunction
 

@@ -420,7 +420,7 @@ module mse_tx_tb;
     s_axis_tdata  <= data;
     s_axis_tkeep  <= keep;
     s_axis_tlast  <= (beat == f.beats() - 1);
-    s_axis_tuser  <= f.sa;
+    s_axis_tuser  <= (beat > 0 && f.tuser_noise) ? random_byte() : f.sa;
   endtask
 
   task automatic source_step();
@@ -1417,7 +1417,80 @@ module mse_tx_tb;
     check_pn(8'h02);
     if (model.pn[8'h80] != PN_LAST)
       fail("sa 80 did not reach the last packet number");
+
+    // cut frames back to back, with the MAC ready
+    source_gap_percent = 0;
+    sink_random        = 1'b0;
+    send_cut_sweep(1'b0, 1'b0, 5, 1'b0);
+    send_cut_sweep(1'b0, 1'b1, 7, 1'b0);
+    send_cut_sweep(1'b0, 1'b0, 15, 1'b0);
+    send_cut_sweep(1'b1, 1'b0, 5, 1'b0);
+    send_cut_sweep(1'b1, 1'b1, 5, 1'b0);
+
+    // again with gaps, pauses in the headers and back-pressure
+    source_gap_percent    = 20;
+    source_gap_longest    = 9;
+    sink_random           = 1'b1;
+    sink_single_percent   = 12;
+    sink_long_permille    = 4;
+    sink_icv_percent      = 35;
+    sink_boundary_percent = 40;
+    for (int i = 0; i < 5; i++)
+      send_cut_sweep(i >= 3, random_chance(50), i < 3 ? random_range(5, 15) : 5, 1'b1);
+    wait_idle(400000);
+
+    check_counters();
+    check_pn(8'h01);
+    check_pn(8'h7E);
   endtask
+
+  // Every end before U + 8 under each condition. Each cut frame stands
+  // between two frames of other kinds, mostly encrypted on its own SA, so
+  // that state left by a neighbour or a packet number taken would show.
+  // The SA index is read on the first beat alone, so these frames carry
+  // random tuser values on their later beats.
+  task automatic send_cut_sweep(bit ipv6, bit vlan, int ihl, bit pauses);
+    frame_record f;
+    bit [7:0]    valid_sa;
+    bit [7:0]    sa;
+    int          udp_start;
+
+    udp_start = (vlan ? 18 : 14) + (ipv6 ? 40 : 4 * ihl);
+    for (int condition = CUT_PLAIN; condition <= CUT_SHORT_UDP; condition++) begin
+      if (ipv6 && condition == CUT_FIRST_FRAGMENT)
+        continue;
+      for (int length = 1; length < udp_start + 8; length++) begin
+        valid_sa = (length % 2 == 0) ? 8'h01 : 8'h7E;
+        sa = (length % 5 == 0) ? ((length % 3 == 0) ? 8'h02 : 8'h99) : valid_sa;
+        f = frames.cut(sa, ipv6, vlan, ihl, condition, length);
+        if (pauses && f.beats() > 1 && random_chance(30)) begin
+          f.pause_after_beats = random_range(1, f.beats() - 1);
+          f.pause_cycles      = random_range(1, 40);
+        end
+        f.tuser_noise = 1'b1;
+        send(f);
+        f = cut_neighbour(length, valid_sa);
+        f.tuser_noise = 1'b1;
+        send(f);
+      end
+
+      // counters after each group, so that a miscount is placed
+      if (!pauses) begin
+        wait_idle(400000);
+        check_counters();
+      end
+    end
+  endtask
+
+  function automatic frame_record cut_neighbour(int index, bit [7:0] valid_sa);
+    case (index % 8)
+      0, 1, 2, 3: return frames.vxlan(valid_sa, random_range(64, 120), 0);
+      4:          return frames.vxlan(index % 3 == 0 ? 8'h02 : 8'h99, random_range(64, 120), 0);
+      5:          return frames.other(valid_sa, random_chance(50) ? 3 : 5, random_range(64, 120));
+      6:          return frames.other(valid_sa, frames.bypass_variant(), random_range(64, 120));
+      default:    return frames.raw(valid_sa, random_range(1, 4));
+    endcase
+  endfunction
 
   // --------------------------------------------------------------------------
   // Case file

@@ -487,6 +487,87 @@ def test_classification_limits():
 
 
 # ============================================================================
+# Frames that end before U + 8
+# ============================================================================
+
+CUT_CONDITIONS = [
+    ("plain", 40, dict()),
+    ("first_fragment", 40, dict(flags_fragment=0x2000)),
+    ("udp_length_29", 1, dict()),
+]
+
+
+def cut_cases():
+    cases = []
+    for options, shape in zip(OUTER_CASES, OUTER_IDS):
+        for condition, secure_length, extra in CUT_CONDITIONS:
+            if extra and options.get("ip", 4) == 6:
+                continue
+            cases.append(("%s_%s" % (shape, condition), secure_length, dict(options, **extra)))
+    return cases
+
+
+@pytest.mark.parametrize("name,secure_length,options", cut_cases(), ids=[c[0] for c in cut_cases()])
+def test_frames_cut_before_udp_header_end_pass(name, secure_length, options):
+    # every end from the first byte to U + 7, each between two encrypted frames
+    engine = new_engine()
+    full = frame(secure_length, seed=len(name), **options)
+    normal = frame(40, seed=7)
+    end = udp_offset_of(options) + 8
+    for length in range(1, end):
+        before = engine.process(normal, 3)
+        assert before.error == 0
+        pn = engine.associations[3].pn
+
+        cut = full[:length]
+        result = engine.process(cut, 3)
+        assert (result.data, result.error) == (cut, 0)
+        assert engine.associations[3].pn == pn
+        assert (engine.encrypted, engine.bypassed, engine.discarded) == (2 * length - 1, length, 0)
+
+        after = engine.process(normal, 3)
+        assert after.data[62:66] == bytes([0x88, 0xE5, 0x0C, 40])
+        assert int.from_bytes(after.data[66:70], "big") == pn
+    assert engine.associations[3].pn == 2 * end - 1
+
+
+@pytest.mark.parametrize("attr", [0x01, 0x00])
+@pytest.mark.parametrize("condition,secure_length,extra", CUT_CONDITIONS,
+                         ids=[c[0] for c in CUT_CONDITIONS])
+def test_frames_cut_before_udp_header_end_ignore_sa(condition, secure_length, extra, attr):
+    engine = new_engine(attr=attr, pn=model.PN_LIMIT)
+    full = frame(secure_length, seed=3, **extra)
+    for length in (13, 20, 30, 34, 37, 38, 39, 40, 41):
+        result = engine.process(full[:length], 3)
+        assert (result.data, result.error) == (full[:length], 0)
+    assert (engine.encrypted, engine.bypassed, engine.discarded) == (0, 9, 0)
+    assert engine.associations[3].pn == model.PN_LIMIT
+
+
+@pytest.mark.parametrize("condition,secure_length,extra,outcome", [
+    ("plain", 40, dict(), "mismatch"),
+    ("first_fragment", 40, dict(flags_fragment=0x2000), "discarded"),
+    ("udp_length_29", 1, dict(), "discarded"),
+    ("ipv6_udp_length_29", 1, dict(ip=6), "discarded"),
+], ids=["plain", "first_fragment", "udp_length_29", "ipv6_udp_length_29"])
+def test_frames_of_u_plus_8_bytes(condition, secure_length, extra, outcome):
+    # one byte more than the cut frames: the whole UDP header is seen
+    engine = new_engine()
+    full = frame(secure_length, seed=4, **extra)
+    length = udp_offset_of(extra) + 8
+    assert engine.process(full[:length - 1], 3).data == full[:length - 1]
+    result = engine.process(full[:length], 3)
+    if outcome == "discarded":
+        assert result is None
+        assert (engine.encrypted, engine.bypassed, engine.discarded) == (0, 1, 1)
+        assert engine.associations[3].pn == 1
+    else:
+        assert (result.error, len(result.data)) == (1, length)
+        assert (engine.encrypted, engine.bypassed, engine.discarded) == (1, 1, 0)
+        assert engine.associations[3].pn == 2
+
+
+# ============================================================================
 # SecTAG and transform
 # ============================================================================
 
@@ -753,7 +834,7 @@ def test_case_file_is_current():
 
 def test_case_file_replays():
     engine, checked = replay(CASE_FILE)
-    assert 40 <= len(checked) <= 60
+    assert 60 <= len(checked) <= 90
 
     shapes = set()
     sizes = set()
