@@ -128,3 +128,17 @@ model:
 
 clean:
 	rm -rf build/*
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+# GDS, LEF, Liberty, netlist, SPEF and SDC of every level, written from the
+# signed-off databases into build/handoff with a manifest, then read back in
+# fresh sessions. The run starts from an empty folder each time.
+.PHONY: handoff handoff-check
+
+handoff:
+	scripts/handoff/handoff.sh all
+
+handoff-check:
+	scripts/handoff/handoff.sh check
