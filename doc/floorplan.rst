@@ -683,6 +683,66 @@ is therefore optimistic on partition inputs by about 20 ps and more where
 the top's wire is slow; flat timing (section 13) reads the netlists and
 SPEF of every level and covers them.
 
+11.3 Repeatability
+------------------
+
+OpenROAD's results follow its heap layout, and that layout follows every
+string that the process holds, the environment and the resolved paths of
+the sourced scripts among them. In run R41 the detailed placer's mirroring
+gave three placements of one lane under three environments, and three
+trees of the frame partition in three runs of one stage. The flow
+therefore runs each OpenROAD session with the makefiles' exports alone,
+from ``/``, with the scripts and constraints copied under a link in
+``/tmp`` whose path has one length for every checkout, and places without
+mirroring (1.3% more wire at placement). Synthesis drops the source
+attributes, which hold the checkout's path. Every partition stage through
+global route, and the lane's detailed route, then wrote identical
+databases twice in one folder and once from a second checkout. A trial
+folder with a suffix has a longer path, so it gives results of its own.
+
+11.4 Estimates and margins
+--------------------------
+
+The stages from the tree on estimate wires with ``layer_rc.tcl``. Its
+capacitance on M2 to M6 (0.180, 0.176, 0.201, 0.199 and 0.190 fF/um) is a
+least-squares fit to the extraction of 26,566 routed signal nets of both
+partitions of run R40, coupling included, 4 to 16% above the platform's
+figures on M3 to M6. The frame partition's denser routing carries 7 to 15%
+more per um on M4 to M6 than the lane's. The resistance stays the
+platform's (46.2 and 36.3 ohm/um on M2 and M3, against 29.7 and 31.3 in
+the extraction rules), because the routes take more vias than the global
+routes, and vias carry 39 to 47% of a routed signal net's resistance. On
+the frame partition's 200 worst routed setup endpoints, the routed slack
+fell below the global route's estimate by 7.1 ps on average with these
+figures, against 27.4 ps with the platform's, with a spread of 11.1 ps and
+117 of the 200 among the estimate's worst 200, against 68 (run R42). On
+the lane the fitted figures make the estimate 6.8 ps pessimistic on
+average.
+
+The margins that each stage keeps in hand are below. The runs of one
+stage repeat, so they cover what the next stage changes, not a spread
+between runs.
+
+.. table:: Margins by stage (ps)
+
+   ============================ ========== ========== ==========================================
+   Stage                        Setup      Hold       Covers
+   ============================ ========== ========== ==========================================
+   Placement repair             25 (frame) none       Tree insertion and global routing
+   Tree repair                  20         4 (15 top) Global route estimate, 25 to 50 ps (R16 to R22)
+   Global route repair          0          4 (15 top) Routed against estimated, mean 7.1, spread 11.1 (R42)
+   ECO round                    8 (lane)   4 (15 top) Routing every net again, worst endpoint 4.5 setup, 1.5 hold (R40)
+   ECO round, frame partition   20         4          As above, on the long select paths
+   Third top round, FF alone    none       4          Sign-off's one-corner port budgets
+   ============================ ========== ========== ==========================================
+
+The ECO round's margin is the one that sign-off sees, less what routing
+every net again takes from it: in run R40 the lane's round kept 8.6 ps
+and ended at +4.1 ps of setup, the frame partition's last kept 14.5 ps and
+ended at +13.2 ps, and hold ended at +3.0 and +3.5 ps from 4 ps. A level
+is closed to these figures when sign-off reads at least the round's
+margin less 4.5 ps of setup and 1.5 ps of hold.
+
 12 Physical Targets Outside Sign-Off
 ====================================
 

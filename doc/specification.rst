@@ -452,7 +452,11 @@ simulation, a four-state simulation after reset, flat timing across the
 levels, SLVT share, utilization, channel widths, latency on the routed
 netlist and clock slew where the SDC limits it.
 
-The RTL is frozen at commit 1f2ce9a. Every level was signed off on that
-RTL (the lane in run R23, the frame partition in run R29, the top in run
-R32), and coverage runs in CI from then on. A later change to the RTL is
-made as an ECO on the routed databases.
+The RTL was first frozen at commit 1f2ce9a, on which every level was signed
+off (the lane in run R23, the frame partition in run R29, the top in run
+R32, all three together in run R40), and coverage runs in CI from then on.
+It is frozen again at commit 901dd1f, which changes only the frame
+partition's ingress (section 2), with run R40's flat timing as the reason.
+Its function and cycle timing are unchanged, and the testbench, coverage
+and mutants were run on it again. A later change to the RTL is made as an
+ECO on the routed databases.

@@ -328,4 +328,14 @@ Each run that decided something has a short record.
          checkout of commit cb346bb: every level signed off with the
          locked limits compared and recorded, own checks and flat timing
          passed (flat setup +1.4 ps); the present signed-off set
+   R41   Each partition stage run again from R40's inputs, twice in one
+         folder and once in another checkout: the detailed placer's
+         mirroring followed the heap layout; with a fixed stage
+         environment and no mirroring every stage tested repeats
+   R42   Global-route estimates against R40's extraction on both
+         partitions; layer capacitance fitted, and a tree-to-route trial
+         of both partitions with it
+   R43   Hand-off views of every level from R40's databases (make
+         handoff), read back at sign-off's slack; fails on the frame
+         output pins that reach 0.042 um into the notch
    ===== =====================================================================

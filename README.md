@@ -19,28 +19,23 @@ logic green, buffers orange, partitions and SRAMs blue.
 
 ## Status
 
-Every level has been taken from synthesis to GDS and signed off by the
-sign-off command with every check (SIGNOFF PASS). The present set is run
-R40: one uninterrupted `make -j3 signoff` in a fresh clone of commit
-cb346bb (RTL frozen at commit 1f2ce9a) with an empty build folder, which
-built every level to GDS, signed off each level with the specification's
-locked limits compared and its figures recorded in `runs/signoff.csv`,
-and passed every own check, flat timing included, in 4 h 43 min on 15
-cores. Lane setup +4.1 ps at SS and hold +3.0 ps at FF, frame partition
-+13.2 ps and +3.5 ps, top +23.0 ps and +5.5 ps; flat timing across the
-three levels +1.4 ps of setup at SS (`s_axis` into the frame partition)
-and +3.0 ps of hold at FF. Records in `runs/r40_clean_checkout.rst`.
+The signed-off set is run R40: one uninterrupted `make -j3 signoff` in a
+fresh clone of commit cb346bb (RTL frozen at commit 1f2ce9a) with an empty
+build folder, which built every level to GDS, signed off each level with
+every check (SIGNOFF PASS) and the specification's locked limits compared,
+recorded its figures in `runs/signoff.csv`, and passed every own check,
+flat timing included, in 4 h 43 min on 15 cores. Records in
+`runs/r40_clean_checkout.rst`.
 
-The runs before it: run R38 (commit 4679075, the first flow that reads
-the SDC again on each stage's parasitics) signed off every level and met
-flat timing in a clone, but was resumed once after the kernel's
-out-of-memory killer stopped the frame partition's routing, and its own
-checks ran before the top's sign-off had written its report
-(`runs/r38_clean_checkout.rst`). Runs R33 and R36 failed at the frame
-partition and the top (`runs/r33_clean_checkout.rst`,
-`runs/r36_clean_checkout.rst`). The set signed off before R40, the lane
-of run R33 with the frame partition and top of run R35 (a resumed build),
-missed flat setup by 3.2 ps on `s_axis_tlast`.
+The present commit is not yet built or signed off. Since R40 the frame
+partition's ingress was changed so that every frame input pin reaches its
+registers through one gate (RTL frozen again at commit 901dd1f; function
+and cycle timing unchanged, testbench, coverage and mutants run again),
+and the flow was changed so that its stages repeat across checkouts and
+environments (run R41), estimate wires with the layer capacitance fitted
+to R40's extraction (run R42), and keep the frame output pins out of the
+notch (run R43). The figures below are R40's. A clean `make -j3 signoff`
+of the present commit is the next run.
 
 - The lane (run R40): setup +4.1 ps at SS, hold +3.0 ps at FF, after one
   ECO round.
@@ -90,44 +85,50 @@ made its figure (records in `runs/`).
 | Scan chains | every flop but synchronizer first stages | lane 2 x 2,258, frame 2,024 and 3 x 2,025, top 16 chains flushed on the final netlists | R40, `make -C sim scan` |
 | Unknown control outputs after reset | none | none in 9,886 core cycles | R40, `make -C sim xprop` (frozen RTL) |
 
-Closed: the specification, interface datasheet, protocol models, reference
-model (with the GCM-AES-256 and GCM-AES-XPN-256 frames of IEEE Std
-802.1AE-2018, Annex C), the whole RTL at full size and its freeze, the
-testbench (eleven runs, coverage and mutants over their bars at every
-level), constraints for both modes at every level, the flow from
-synthesis through clock trees, routing, ECO rounds, fill, parasitics, GDS
-and partition views at every level, the top's clock plan, the top's power
-grid joined to the SRAMs and partitions, the assembled top GDS with the
-partitions merged, the sign-off of every level (run R40; before it R23,
-R29, R32, R33 and R35), flat timing across the levels, the project's
-scan, reset, latency and physical target scripts, CI with coverage, and
-one `make -j3 signoff` from a clean checkout that passes at every level
-(R40).
+Closed: the specification, interface datasheet (including frames that end
+inside their outer headers), protocol models, reference model (with the
+GCM-AES-256 and GCM-AES-XPN-256 frames of IEEE Std 802.1AE-2018, Annex C),
+the whole RTL at full size and its freeze, the testbench (eleven runs,
+coverage and mutants over their bars at every level), constraints for both
+modes at every level, the flow from synthesis through clock trees,
+routing, ECO rounds, fill, parasitics, GDS and partition views at every
+level, the top's clock plan and power grid, the assembled top GDS, the
+sign-off of every level (run R40), flat timing across the levels, the
+project's scan, reset, latency and physical target scripts, CI with
+coverage, the repeatability of the partition stages (run R41), the
+estimate against extraction (run R42), the hand-off views with their
+read-back (`make handoff`, run R43) and the Integration Notes.
 
 Open:
 
-- Runs at a fixed thread count do not repeat exactly: R38 and R40 ran the
-  same flow, and the lane parted at its clock tree and the frame
-  partition at its global route (-69.4 ps there in R38, -29.5 ps in R40),
-  so a level's closure must hold in every such run, not in one. Two clean builds of
-  this flow have passed sign-off at every level (R38, resumed once, and
-  R40); the flat setup margin on the frame inputs was +3.5 ps and +1.4
-  ps.
-- The frame inputs are setup- and hold-critical at once: at the top's
-  sign-off the worst hold path is `s_axis_tkeep[3]` (+5.5 ps at FF),
-  while flat setup is worst on `s_axis` into the frame partition (+1.4
-  ps). The top's repair takes 65 ps of extra setup uncertainty at the
-  frame partition's clock pin, an estimate of how much better the views
-  read the frame inputs than flat timing does.
+- The present commit (new RTL freeze, flow changes of runs R41 and R42,
+  notch pins) has not been through `make -j3 signoff`. Whether the frame
+  inputs then hold without the 65 ps of extra setup uncertainty that the
+  top's repair takes at the frame partition's clock pin is measured only
+  at the partition's placement (pin endpoints +69.2 ps, from +25.3 ps).
+- Repeatability was shown for every partition stage through global route
+  and for the lane's detailed route (identical databases in one folder and
+  in a second checkout). The frame partition's detailed route, the ECO
+  rounds and the top's stages were not repeated. Trial folders with a
+  `BUILD_SUFFIX` give their own results.
+- A probe found a beat latency of 33 cycles, over the bound of 32, for a
+  short encrypted frame placed between small passed-through frames, and a
+  frame 2 cycles behind the D + j schedule in the same sequence. The RTL
+  is not fixed. The sustained workload and the eleven testbench runs stay
+  at 31 cycles.
+- The run R40 views fail the hand-off read-back on the 40 frame output
+  pins, which reach 0.042 um into the notch; the flow now places them
+  inside, to be shown by the next build.
+- A frame right behind a short length-mismatched frame leaves up to four
+  cycles late (Interface Datasheet, section 3.3).
 - In a flow session with both corners loaded the SDC picks one port
   budget reference register for both, which sign-off, one corner per
   session, need not pick.
-- The ECO rounds route every net again, which moves every path by a few
-  picoseconds; a try at keeping the untouched wires failed in the
-  detailed router (run R35). The frame partition's rounds keep 20 ps of
-  setup in hand against it.
-- A frame right behind a short length-mismatched frame leaves up to four
-  cycles late (Interface Datasheet, section 3.3).
+- The ECO rounds route every net again, which moves the worst endpoint by
+  up to 4.5 ps (R40). Routing only the changed nets made the detailed
+  router stop with a segmentation fault (run R41).
+- `signoff/pending` is empty: no locked limit was found to misstate the
+  requirements.
 
 ## Using it
 
@@ -143,6 +144,7 @@ the project's sign-off.
 | `make layout` | Every level from synthesis to GDS, the partitions first with their views |
 | `make -j3 signoff` | `make layout`, then the sign-off command on every level (recorded in `runs/signoff.csv`) and the project's own checks; with `-j3` the two partitions and the top's synthesis run side by side, and each level is signed off once its layout is done; each level's flow and sign-off take their own thread count (`THREADS_mse_lane=5`, `THREADS_mse_frame=10`, `THREADS_mse_tx=14`, for a machine of 15 cores) |
 | `make own-checks` | Scan flush, four-state reset, routed-netlist workload, physical targets and flat timing |
+| `make handoff` | The hand-off views of every level (GDS, LEF, Liberty, netlist, SPEF, SDC) from the signed-off databases into `build/handoff/`, with a manifest, read back in fresh sessions; `make handoff-check` reads them back alone |
 | `make pictures` | The layout pictures in `runs/` |
 | `make model` | The Murphi models of the register handshake and the commit pipeline (outside CI) |
 
@@ -167,5 +169,5 @@ of the simulations and physical checks, which take minutes.
 | `scripts/` | Floorplan check, layout pictures, physical target scripts, bus wiring and flat timing |
 | `sim/` | Scan flush, four-state reset simulation and the workload on the layout netlists |
 | `signoff/` | Sign-off configurations, the specification's locked limits and the pending list |
-| `doc/` | Specification, interface datasheet, floorplan notes, test plan, design review, models |
+| `doc/` | Specification, interface datasheet, floorplan notes, integration notes and their generated pin table, test plan, design review, models |
 | `runs/` | Table of runs, run records and layout pictures |
