@@ -150,8 +150,9 @@ only in the following cases.
   cycles for the SecTAG and four cycles for the ICV. The stall for a SecTAG
   may begin up to four beats after the insertion point.
 - At the classifying beat of a VXLAN frame while its commit waits for its
-  lookup and broadcast. A lookup waits for a context slot when the two
-  frames committed before it are still in the lanes.
+  lookup and broadcast, or at the first beat of the frame that follows it
+  while that lookup is still held. A lookup waits for a context slot when
+  the two frames committed before it are still in the lanes.
 - When beats already accepted, and not yet sent, would overflow the engine's
   64-beat output queue, or ciphertext in flight would overflow its return
   buffer. Neither happens while ``m_axis_tready`` is held high and the source

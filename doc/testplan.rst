@@ -233,6 +233,10 @@ passes ends with the line ``BENCH PASS``.
                             accepted or sent for 20,000 cycles, when a request
                             waits 2,000 management cycles for ``reg_ack``, or
                             when the run passes 300 us.
+   Input stalls             With no input gaps and no back-pressure,
+                            ``s_axis_tready`` is low only where datasheet
+                            section 3.2 allows it, and low for every SecTAG
+                            and ICV cycle (section 3.1 below).
    ======================== ===================================================
 
 Some outcomes of a reset depend on where it falls, and the testbench accepts
@@ -243,6 +247,57 @@ A staging write cut by a management reset must read back as its own data or
 as the value before it. The staging register is not cleared by either reset,
 so a staging write that meets a core reset must always read back with its
 own data.
+
+3.1 Input stalls
+----------------
+
+The input stall check is armed when the engine holds no frame, the source
+has no random gaps set and the sink holds ``m_axis_tready`` high. It is
+dropped at the first gap inside a frame and at the first beat held on
+``m_axis_``, and armed again at the next empty engine. An input that is idle
+because no frame is queued does not drop it, since that only drains the
+engine. While the check is armed, every cycle with ``s_axis_tvalid`` high and
+``s_axis_tready`` low must be one of the following.
+
+- One of the 2 or 4 SecTAG cycles of an encrypted frame, at the beat that
+  holds byte U + 28 (the insertion point) or at one of the four beats after
+  it, which may belong to the next frame.
+- One of the 4 ICV cycles of an encrypted frame without a length mismatch,
+  at the first beat of the next frame.
+- A lookup stall, at the classifying beat of a VXLAN frame (the beat that
+  holds byte U + 7) or at the first beat of the frame after it.
+
+Every SecTAG cycle must have been taken when the fourth beat after the
+insertion point is accepted. Every ICV cycle must have been taken when the
+next frame's first beat is accepted, if that beat was offered at once. A
+frame that follows a length mismatch is exempt from both rules, and its
+SecTAG and ICV cycles may fall up to four beats into the frame after it,
+because datasheet section 3.3 lets such a frame run late.
+
+Datasheet section 3.2 allows the lookup stall at the classifying beat of the
+VXLAN frame or at the first beat of the next frame while that lookup is
+still held, and the check accepts it in both places.
+
+Each run prints the cycles in which the check was armed, listed below for
+the bench check's runs.
+
+.. table:: Cycles judged by the input stall check
+
+   ====================================== ============ ============
+   Run                                    Armed cycles Stall cycles
+   ====================================== ============ ============
+   ``+test=workload``                     7,421        346
+   ``+test=flow +seed=1``                 0            0
+   ``+test=lengths``                      77,984       1,600
+   ``+test=mismatch``                     3,455        300
+   ``+test=mixed +seed=2``                25,520       2,734
+   ``+test=vectors``                      2,928        257
+   ``+test=registers``                    236          38
+   ``+test=collisions +seed=6``           17,538       1,121
+   ``+test=core_reset +seed=3``           577          72
+   ``+test=mgmt_reset +seed=4``           0            0
+   ``+test=both_reset +seed=5``           2,219        218
+   ====================================== ============ ============
 
 4 Figures
 =========
@@ -281,7 +336,7 @@ command over every run of the testbench on the RTL, with
 ``signoff run signoff/LEVEL.toml --only coverage`` and
 ``signoff run signoff/LEVEL.toml --only mutants`` for each level. The bench
 check, ``--only lock,design,bench``, reports the simulation time of all runs
-together as ``rtl_simulation_s``, which is 5.8 s at the top level against a
+together as ``rtl_simulation_s``, which is 7.2 s at the top level against a
 limit of 40 s. The figures measured are listed below. The bars are 90% of
 lines and of branches, 26 of 30 mutants drawn over all modules and 14 of 20
 drawn in control logic.
@@ -293,7 +348,7 @@ drawn in control logic.
    ========= ================= ================= ============ ============
    mse_lane  96.5% (518/537)   99.2% (370/373)   26 of 30     15 of 20
    mse_frame 100% (1007/1007)  99.8% (505/506)   28 of 30     17 of 20
-   mse_tx    98.9% (1726/1745) 99.6% (971/975)   28 of 30     19 of 20
+   mse_tx    98.9% (1720/1739) 99.6% (973/977)   28 of 30     19 of 20
    ========= ================= ================= ============ ============
 
 No code is excluded from coverage. The branches that no run reaches are the
@@ -581,7 +636,18 @@ with the results below.
            value of 0 (``setundef -init -zero``)             unknown
    latency ``final.v`` missing                               make stops on the missing netlist
    latency Latency limit lowered to 30                       Fails with latency_max_cycles 31
+   bench   Frame ingress RTL, ``hold_armed`` stuck at 1 in   ``mixed`` seed 2 and ``vectors`` fail on
+           ``frame_hold``, so that the next frame's first    the input stall check ("s_axis_tready low
+           beat is held after every frame while a lookup is  at beat 1 of frame 404"). Without the
+           held                                              check, all eleven runs pass
+   bench   Frame ingress RTL, ICV stall loaded with 3        8 of the 11 runs fail on the input stall
+           cycles instead of 4 (``stall_value``)             check ("accepted with 1 of 4 ICV stall
+                                                             cycles of frame 0 not taken"). ``flow``,
+                                                             ``mismatch`` and ``mgmt_reset`` pass
    ======= ================================================= ==========================================
+
+The last two faults were built with the bench check's own Verilator command
+on a copy of the checkout under ``build/tb6``.
 
 7 What Is Not Checked
 =====================
@@ -599,17 +665,64 @@ same reason. PN reads use the high, low, high order of section 5.4 but are
 made while the SA is idle.
 
 Outside the workload and lengths runs, gaps and back-pressure change the
-timing of every beat, and only the order and content of the output are
-checked there. Scan is held off, and the shift mode is covered by the scan
-simulation of the sign-off scripts.
+timing of every beat. Only the order and content of the output are checked
+there, and the input stalls where the input stall check is armed. The
+``flow`` and ``mgmt_reset`` runs never arm it, and a stall for a full output
+queue is checked only by the last part of the ``flow`` run. Scan is held
+off, and the shift mode is covered by the scan simulation of the sign-off
+scripts.
 
 The cut frames of the ``mixed`` run are sent without gaps and with the MAC
-ready, but their timing is not judged, because the neighbouring traffic
-breaks the schedule of datasheet section 3.3 whether or not a frame is cut.
-Short encrypted frames placed between short passed-through frames, cut or
-whole, leave their ICV up to two cycles behind the D + j schedule. With
-passed-through frames of 56 to 61 bytes between them, an input beat reaches
-a latency of 33 cycles, one above the specification's limit.
+ready, but their timing is not judged there. Short encrypted frames placed
+between short passed-through frames, cut or whole, leave their ICV two
+cycles behind the D + j schedule, and the frames behind them keep that
+delay while the input does not pause. The ``latency`` run holds one such
+sequence to the schedule and to the 32-cycle bound. It fails on the present
+RTL, so it is a listed miss and stays out of the bench check's runs.
+
+The run sends three rounds of six pairs back to back, with
+``m_axis_tready`` high. Each pair is a passed-through frame of 56 to 61
+bytes (cut inside the UDP header in the first round, random bytes in the
+second, UDP port 4790 in the third) and an encrypted IPv4 frame of 19, 21,
+49, 43, 46 or 40 secure bytes, alternately on SA 01 (8-byte SecTAG) and SA
+7E (16-byte SecTAG). Each miss is printed on a ``TIMING MISS`` line, and
+the run then fails. Its results are listed below.
+
+.. table:: Results of the latency run
+
+   ============================ ===============================================
+   Figure                       Result
+   ============================ ===============================================
+   Frames checked               36
+   First schedule miss          Frame 5 (49 secure bytes, SA 01), output beat
+                                29 at 58 cycles, expected 56
+   Frames off the schedule      31 (frames 5 to 35), all 2 cycles late
+   Beat latency above 32 cycles Frames 7, 11, 15, 19, 23, 27, 31 and 35 (SA
+                                7E, 43, 40 or 21 secure bytes), 33 cycles
+   Input stall check            No failure
+   ============================ ===============================================
+
+The run uses the simulator build of the bench check. From the project root
+the check is run into a folder of its own, and the run is then started with
+the check's own arguments.
+
+.. code-block:: sh
+
+   signoff run signoff/mse_tx.toml --only lock,design,bench -j 4 --out build/latency
+   prlimit --fsize=50000000 --core=0 --stack=1000000000 \
+     build/latency/bench/obj/bench +verilator+seed+1 \
+     +test=latency +period_ns=0.853333
+
+The first failure lines are these.
+
+.. code-block:: text
+
+   TIMING MISS frame 5 (vxlan ipv4 ihl 5 secure 49, sa 01, 111 bytes) output
+     beat 29 left 58 cycles after the first beat was accepted, expected 56
+   TIMING MISS frame 7 (vxlan ipv4 ihl 5 secure 43, sa 7e, 105 bytes) beat
+     latency 33 cycles, bound 32
+   latency: 36 frames checked, worst beat latency 33 cycles, 39 timing misses
+   BENCH FAIL 39 timing misses, the first: frame 5 (...)
 
 A few lane states cannot be reached from the ports. The frame partition sends
 a frame's INFO only after every message of the frame before it. By then each

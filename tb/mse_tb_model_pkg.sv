@@ -139,6 +139,9 @@ package mse_tb_model_pkg;
     int          byte_source[$];
     bit [63:0]   pn;
     int          inserted_beats;
+    int          udp_start;
+    int          tag_stall;
+    int          icv_stall;
 
     // expected result from a case file
     bit          file_given;
@@ -153,6 +156,11 @@ package mse_tb_model_pkg;
     bit          tuser_noise;
     int          pause_after_beats;
     int          pause_cycles;
+    bit          back_to_back;
+    bit          after_mismatch;
+    int          tag_left;
+    int          icv_left;
+    bit          schedule_missed;
 
     function new(int id, bit [7:0] sa, byte_q_t data, string label);
       this.id                = id;
@@ -287,6 +295,9 @@ package mse_tb_model_pkg;
       record.byte_source    = {};
       record.expected_error = 1'b0;
       record.inserted_beats = 0;
+      record.udp_start      = -1;
+      record.tag_stall      = 0;
+      record.icv_stall      = 0;
 
       class_code = classify(frame, e, u, ipv4);
       if (class_code == 0) begin
@@ -297,6 +308,7 @@ package mse_tb_model_pkg;
         bypassed++;
         return;
       end
+      record.udp_start = u;
 
       if (class_code == 2 || !attr[s][0] || pn[s] == PN_LAST || record.force_discard) begin
         record.kind = FRAME_DISCARD;
@@ -340,6 +352,7 @@ package mse_tb_model_pkg;
       end
 
       // SecTAG
+      record.tag_stall = attr[s][3] ? 4 : 2;
       sectag.push_back(8'h88);
       sectag.push_back(8'hE5);
       sectag.push_back({1'b0, attr[s][4], attr[s][3], attr[s][5], 1'b1, 1'b1, attr[s][2:1]});
@@ -374,6 +387,7 @@ package mse_tb_model_pkg;
       end
 
       if (present == secure_length) begin
+        record.icv_stall = 4;
         tag = gcm_tag(key[s], hpow[s][127:0], iv, aad, cipher);
         for (int i = 15; i >= 0; i--) begin
           record.expected.push_back(tag[8 * i +: 8]);

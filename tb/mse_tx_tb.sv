@@ -157,6 +157,16 @@ module mse_tx_tb;
   bit          exact_timing;
   int          worst_frame_latency;
 
+  // input stall check
+  bit          stall_armed;
+  frame_record previous_frame;
+  longint      armed_cycles;
+  longint      armed_stalls;
+
+  // timing misses listed rather than stopping the run
+  bit          list_timing;
+  int          timing_misses;
+
   // workload figures
   bit          measuring;
   longint      first_departure;
@@ -192,7 +202,12 @@ module mse_tx_tb;
 
   // The workload reports its first timing failure after its figures.
   function automatic void timing_failure(string reason);
-    if (!measuring)
+    if (list_timing) begin
+      $display("TIMING MISS %s (test %s, cycle %0d)", reason, test_name, cycle);
+      timing_misses++;
+      if (deferred_failure == "")
+        deferred_failure = reason;
+    end else if (!measuring)
       fail(reason);
     else if (deferred_failure == "")
       deferred_failure = reason;
@@ -224,6 +239,7 @@ module mse_tx_tb;
         monitor_output();
     end
 
+    input_stall_check();
     source_step();
     sink_step();
     progress_check();
@@ -253,10 +269,12 @@ module mse_tx_tb;
     foreach (expect_queue[i])
       note_in_flight(expect_queue[i]);
 
-    expect_queue = {};
-    out_frame    = null;
-    source_frame = null;
-    out_held     = 1'b0;
+    expect_queue   = {};
+    out_frame      = null;
+    source_frame   = null;
+    previous_frame = null;
+    stall_armed    = 1'b0;
+    out_held       = 1'b0;
     model.core_reset();
   endtask
 
@@ -342,10 +360,12 @@ module mse_tx_tb;
                        i, source));
       f.last_departure[source / 4] = cycle;
     end
-    if (exact_timing && cycle != f.accept_cycle[0] + BEAT_DELAY + out_beat)
+    if (exact_timing && !f.schedule_missed && cycle != f.accept_cycle[0] + BEAT_DELAY + out_beat) begin
+      f.schedule_missed = 1'b1;
       timing_failure($sformatf("%s output beat %0d left %0d cycles after %s, expected %0d", frame_name(f),
                                out_beat, cycle - f.accept_cycle[0], "the first beat was accepted",
                                BEAT_DELAY + out_beat));
+    end
     if (measuring) begin
       if (output_beats == 0)
         first_departure = cycle;
@@ -373,6 +393,147 @@ module mse_tx_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Input stall check
+  // --------------------------------------------------------------------------
+
+  // beat that holds the insertion point, byte U + 28
+  function automatic int insertion_beat(frame_record f);
+    return (f.udp_start + 28) / 4;
+  endfunction
+
+  // beat that holds the last UDP header byte
+  function automatic int classifying_beat(frame_record f);
+    return (f.udp_start + 7) / 4;
+  endfunction
+
+  // Beat positions count from the first beat of f, so the first beat of
+  // the next frame is at f.beats().
+  function automatic bit take_tag_stall(frame_record f, int position);
+    if (f == null)
+      return 1'b0;
+    if (f.tag_left == 0)
+      return 1'b0;
+    if (position < insertion_beat(f) || position > insertion_beat(f) + 4)
+      return 1'b0;
+    f.tag_left--;
+    return 1'b1;
+  endfunction
+
+  function automatic bit take_icv_stall(frame_record f);
+    if (f == null)
+      return 1'b0;
+    if (f.icv_left == 0)
+      return 1'b0;
+    f.icv_left--;
+    return 1'b1;
+  endfunction
+
+  // lookup held at the classifying beat or at the next frame's first beat
+  function automatic bit lookup_stall(frame_record f, int position);
+    if (f == null)
+      return 1'b0;
+    if (f.udp_start < 0)
+      return 1'b0;
+    return position == classifying_beat(f) || position == f.beats();
+  endfunction
+
+  // The previous frame's inserted beats reach the next frame only while
+  // they can still be running.
+  function automatic bit previous_in_reach(frame_record f, frame_record p);
+    if (p == null)
+      return 1'b0;
+    if (f.back_to_back)
+      return 1'b1;
+    return cycle - p.accept_cycle[p.accept_cycle.size() - 1] <= p.tag_stall + p.icv_stall + 1;
+  endfunction
+
+  // A frame behind a length mismatch can run late, and its inserted beats
+  // may stall the input up to four beats into the next frame.
+  function automatic bit take_late_stall(frame_record f, int beat);
+    if (f == null)
+      return 1'b0;
+    if (!f.after_mismatch || beat > 4)
+      return 1'b0;
+    if (f.tag_left > 0)
+      f.tag_left--;
+    else if (f.icv_left > 0)
+      f.icv_left--;
+    else
+      return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void missing_stalls(frame_record f, int position, string what);
+    if (f == null)
+      return;
+    if (f.after_mismatch)
+      return;
+    if (f.tag_left > 0 && position >= insertion_beat(f) + 4)
+      fail($sformatf("%s accepted with %0d of %0d SecTAG stall cycles of %s not taken", what, f.tag_left,
+                     f.tag_stall, frame_name(f)));
+    if (f.icv_left > 0 && position >= f.beats())
+      fail($sformatf("%s accepted with %0d of %0d ICV stall cycles of %s not taken", what, f.icv_left,
+                     f.icv_stall, frame_name(f)));
+  endfunction
+
+  // The output queue and return buffer may stall the input only under
+  // back-pressure or input gaps, so the check is armed on an empty engine
+  // and dropped at the first gap or back-pressure cycle. An input that is
+  // idle because nothing is queued counts as no gap, since it only drains
+  // the engine.
+  task automatic input_stall_check();
+    frame_record f;
+    frame_record p;
+    bit          near;
+    string       after;
+
+    if (!rst_n || !checks_on || source_gap_percent > 0 || source_gap > 0 || sink_random || sink_stall > 0 ||
+        (m_axis_tvalid && !m_axis_tready))
+      stall_armed = 1'b0;
+    else if (source_frame != null && !s_axis_tvalid)
+      stall_armed = 1'b0;
+    else if (source_frame == null && out_frame == null && expect_queue.size() == 0)
+      stall_armed = 1'b1;
+    if (!stall_armed || source_frame == null || !s_axis_tvalid)
+      return;
+
+    f    = source_frame;
+    p    = previous_frame;
+    near = (source_beat == 0) && previous_in_reach(f, p);
+    armed_cycles++;
+
+    // stall cycle
+    if (!s_axis_tready) begin
+      armed_stalls++;
+      if (take_tag_stall(f, source_beat))
+        return;
+      if (near) begin
+        if (take_tag_stall(p, p.beats()))
+          return;
+        if (take_icv_stall(p))
+          return;
+        if (lookup_stall(p, p.beats()))
+          return;
+      end
+      if (lookup_stall(f, source_beat))
+        return;
+      if (take_late_stall(p, source_beat))
+        return;
+      after = "";
+      if (source_beat == 0 && p != null)
+        after = $sformatf(" after %s", frame_name(p));
+      fail($sformatf("s_axis_tready low at beat %0d of %s%s, with no inserted beat or lookup due",
+                     source_beat, frame_name(f), after));
+      return;
+    end
+
+    // accepted beat
+    missing_stalls(f, source_beat, $sformatf("beat %0d", source_beat));
+    if (source_beat == 0 && f.back_to_back && p != null)
+      missing_stalls(p, p.beats(), $sformatf("first beat of %s", frame_name(f)));
+  endtask
+
+  // --------------------------------------------------------------------------
   // AXI4-Stream source
   // --------------------------------------------------------------------------
 
@@ -397,6 +558,8 @@ module mse_tx_tb;
       f.last_departure.push_back(0);
     if (f.file_given)
       compare_with_case(f);
+    f.tag_left = f.tag_stall;
+    f.icv_left = f.icv_stall;
     if (f.kind != FRAME_DISCARD)
       expect_queue.push_back(f);
     else
@@ -443,10 +606,12 @@ module mse_tx_tb;
         last_activity = cycle;
         source_frame.accept_cycle.push_back(cycle);
         source_beat++;
-        if (source_beat == source_frame.beats())
-          source_frame = null;
-        else if (source_beat == source_frame.pause_after_beats)
+        if (source_beat == source_frame.beats()) begin
+          previous_frame = source_frame;
+          source_frame   = null;
+        end else if (source_beat == source_frame.pause_after_beats) begin
           source_gap = source_frame.pause_cycles;
+        end
       end
       if (source_gap == 0 && random_chance(source_gap_percent))
         source_gap = random_range(1, source_gap_longest);
@@ -466,6 +631,9 @@ module mse_tx_tb;
       end
       source_frame = send_queue.pop_front();
       source_beat  = 0;
+      source_frame.back_to_back = accepted;
+      if (previous_frame != null)
+        source_frame.after_mismatch = previous_frame.kind == FRAME_ENCRYPT && previous_frame.expected_error;
       start_frame(source_frame);
     end
     if (source_frame.hold_after_beats >= 0 && source_beat >= source_frame.hold_after_beats) begin
@@ -1260,6 +1428,48 @@ module mse_tx_tb;
     check_counters();
     check_pn(8'h21);
     check_pn(8'h42);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Short encrypted frames between passed-through frames
+  // --------------------------------------------------------------------------
+
+  // Passed-through frames of 56 to 61 bytes (cut, random, UDP port 4790)
+  // alternate with short encrypted frames, back to back with the MAC ready.
+  task automatic run_latency();
+    frame_record f;
+    int          secure[6] = '{19, 21, 49, 43, 46, 40};
+    bit [7:0]    sa;
+
+    setup_sa(8'h01, make_attr(0, 0, 0, 2'd0, 1));
+    setup_sa(8'h7E, make_attr(1, 0, 1, 2'd3, 1));
+    wait_cycles(50);
+    latency_check = 1'b1;
+    exact_timing  = 1'b1;
+    list_timing   = 1'b1;
+
+    for (int round = 0; round < 3; round++)
+      for (int i = 0; i < 6; i++) begin
+        sa = (i % 2) ? 8'h7E : 8'h01;
+        case (round)
+          0:       f = frames.cut(sa, 1'b1, 1'b1, 5, CUT_SHORT_UDP, 56 + i);
+          1:       f = frames.raw(sa, 56 + i);
+          default: f = frames.other(sa, 0, 56 + i);
+        endcase
+        send(f);
+        f = frames.shaped(sa, 1'b0, 1'b0, 5, secure[i], 0);
+        send(f);
+      end
+    wait_idle(100000);
+
+    check_counters();
+    check_pn(8'h01);
+    check_pn(8'h7E);
+
+    $display("latency: %0d frames checked, worst beat latency %0d cycles, %0d timing misses", frames_checked,
+             worst_frame_latency, timing_misses);
+    if (timing_misses > 0)
+      fail($sformatf("%0d timing misses, the first: %s", timing_misses, deferred_failure));
   endtask
 
   // --------------------------------------------------------------------------
@@ -2259,6 +2469,7 @@ module mse_tx_tb;
       "workload":   run_workload();
       "flow":       run_flow();
       "lengths":    run_lengths();
+      "latency":    run_latency();
       "mismatch":   run_mismatch();
       "mixed":      run_mixed();
       "vectors":    run_vectors();
@@ -2272,6 +2483,8 @@ module mse_tx_tb;
 
     wait_idle(100000);
     wait_cycles(200);
+    $display("input stall check: %0d cycles with the check armed, %0d stall cycles", armed_cycles,
+             armed_stalls);
     if (deferred_failure != "")
       fail(deferred_failure);
     $display("%s: %0d frames checked, %0d cycles", test_name, frames_checked, cycle);
