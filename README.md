@@ -111,11 +111,12 @@ Open:
   in a second checkout). The frame partition's detailed route, the ECO
   rounds and the top's stages were not repeated. Trial folders with a
   `BUILD_SUFFIX` give their own results.
-- A probe found a beat latency of 33 cycles, over the bound of 32, for a
-  short encrypted frame placed between small passed-through frames, and a
-  frame 2 cycles behind the D + j schedule in the same sequence. The RTL
-  is not fixed. The sustained workload and the eleven testbench runs stay
-  at 31 cycles.
+- The testbench's latency run (outside the CI list, Test Plan section 7)
+  finds a beat latency of 33 cycles, over the bound of 32, for a short
+  encrypted frame placed between small passed-through frames, and frames
+  2 cycles behind the D + j schedule in the same sequence. The RTL is not
+  fixed, and the miss stands in `signoff/pending` (`latency_probe`). The
+  sustained workload and the eleven CI runs stay at 31 cycles.
 - The run R40 views fail the hand-off read-back on the 40 frame output
   pins, which reach 0.042 um into the notch; the flow now places them
   inside, to be shown by the next build.
@@ -127,8 +128,7 @@ Open:
 - The ECO rounds route every net again, which moves the worst endpoint by
   up to 4.5 ps (R40). Routing only the changed nets made the detailed
   router stop with a segmentation fault (run R41).
-- `signoff/pending` is empty: no locked limit was found to misstate the
-  requirements.
+- No locked limit was found to misstate the requirements.
 
 ## Using it
 
