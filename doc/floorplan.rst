@@ -717,7 +717,9 @@ fell below the global route's estimate by 7.1 ps on average with these
 figures, against 27.4 ps with the platform's, with a spread of 11.1 ps and
 117 of the 200 among the estimate's worst 200, against 68 (run R42). On
 the lane the fitted figures make the estimate 6.8 ps pessimistic on
-average.
+average. A trial from R40's placement to detailed routing with the fitted
+figures read -2.8 ps routed on the lane (R40 -11.5 ps) and -62.8 ps on the
+frame partition (R40 -84.2 ps), 1.5 and 22.1 ps below their global routes.
 
 The margins that each stage keeps in hand are below. The runs of one
 stage repeat, so they cover what the next stage changes, not a spread

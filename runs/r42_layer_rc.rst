@@ -215,17 +215,42 @@ values: the layer mix of guides and routes, the vias that the routes add,
 and the coupling that a per-layer value averages. Hold correlates no
 better with either set, and its error stays near 1 ps.
 
-6 Open
+6 Trial with the Fitted Capacitance
+===================================
+
+``layer_rc.tcl`` was then sourced by ``load_corners.tcl`` in place of the
+platform's figures, and both partitions were taken from R40's placement
+through the tree, global routing and detailed routing in trial folders,
+at 10 threads (frame partition) and 5 (lane). The routed slack before the
+first ECO round, on the trial's own extraction, against R40's is below::
+
+   level      stage    R40 WNS / TNS / hold (ps)    trial WNS / TNS / hold (ps)
+   mse_lane   tree     +10.4 / 0 / +2.7            -25.0 / -814.3 / +3.4
+   mse_lane   global    -0.3 / -0.3 / +3.0          -1.3 / -1.3 / +3.9
+   mse_lane   routed   -11.5 / -55.8 / +0.8         -2.8 / -2.8 / -4.2
+   mse_frame  tree     +17.4 / 0 / +3.0            +15.8 / 0 / +3.5
+   mse_frame  global   -29.5 / -281.6 / +2.3       -40.7 / -917.9 / +1.5
+   mse_frame  routed   -84.2 / -2,344.5 / +0.7     -62.8 / -2,398.5 / -1.4
+
+The gap from global route to routed fell from 11.2 to 1.5 ps on the lane
+and from 54.7 to 22.1 ps on the frame partition, whose global route
+repairs hold only (setup repair there made it worse in run R16). The
+lane's tree stage, which repairs on placement estimates with the fitted
+``set_wire_rc`` figures, now ends at -25.0 ps, and the repair on global
+route parasitics then takes it to -1.3 ps. Both routes ended with no
+violation and global routing with no overflow. Routed hold is lower
+(-4.2 and -1.4 ps), which the ECO round repairs. The flow keeps the
+fitted figures.
+
+7 Open
 ======
 
-- ``layer_rc.tcl`` is not sourced by the flow. No stage was run with it,
-  so its effect on the repair after the tree and on global route
-  parasitics is untried. Its ``set_wire_rc`` values change the placement
-  estimates and the clock tree's, and ``load_corners.tcl`` sets the clock
-  wires to M5's figures after it.
+- The ECO rounds were not run on the trial, so the figures after them,
+  and at sign-off, are not known yet.
 - The top was not compared, so M7 keeps the platform's capacitance.
 - The clock nets' estimate stays 10 to 26% over the extraction with every
-  set, for a reason not yet measured.
+  set, for a reason not yet measured. ``load_corners.tcl`` still sets the
+  clock wires to M5's figures.
 - A resistance set fitted to the guides' lengths, which would take in the
   routes' extra vias directly, was not tried, nor a set for each
   partition.

@@ -33,7 +33,10 @@ on those parasitics, as sign-off does; R38's lane and frame partition
 rows after the tree come from a resumed build (see the R38 record). Run
 R40 is one uninterrupted clean-checkout build of the same flow; its
 last partition rows equal their sign-off, and its top's last row comes
-from sign-off, its rows before it carrying the frame pin's 65 ps.
+from sign-off, its rows before it carrying the frame pin's 65 ps. R41's row is
+the frame partition's tree without mirroring, from R40's placement. R42's
+rows are a trial of both partitions from R40's placement with the fitted
+layer capacitance, to detailed routing, in trial folders.
 
 .. table:: Runs
 
@@ -243,6 +246,13 @@ from sign-off, its rows before it carrying the frame pin's 65 ps.
    R40   mse_tx     ECO        +3.0       0           +6.5      0         0         n/a    n/a
    R40   mse_tx     ECO 2      +4.5       0           +5.5      0         0         n/a    n/a
    R40   mse_tx     sign-off   +23.0      0           +5.5      0         0         n/a    n/a
+   R41   mse_frame  tree       +17.7      0           +4.0      not run   not run   n/a    n/a
+   R42   mse_lane   tree       -25.0      -814.3      +3.4      not run   not run   n/a    n/a
+   R42   mse_lane   global     -1.3       -1.3        +3.9      0         not run   n/a    n/a
+   R42   mse_lane   routed     -2.8       -2.8        -4.2      0         0         n/a    n/a
+   R42   mse_frame  tree       +15.8      0           +3.5      not run   not run   n/a    n/a
+   R42   mse_frame  global     -40.7      -917.9      +1.5      0         not run   n/a    n/a
+   R42   mse_frame  routed     -62.8      -2,398.5    -1.4      0         0         n/a    n/a
    ===== ========== ========== ========== =========== ========= ========= ========= ====== =============
 
 2 Records
