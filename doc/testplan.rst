@@ -741,3 +741,157 @@ such cycle, a keystream check fired at 3 ns from the second random start in
 every gate-level run on the frame partition's synthesized netlist, around
 which the lanes run as RTL (run R22). With the wait of eight cycles in the
 lane modules too, those runs pass from every start (run R23).
+
+8 Frame Path Faults
+===================
+
+Four runs hold the frame path to rules that it breaks on the present RTL.
+Like the ``latency`` run, they are listed misses and stay out of the bench
+check's runs. Each run judges every output frame against the model and lists
+its misses instead of stopping at the first. A miss is printed on a line
+that starts with ``TIMING MISS``, ``STALL MISS``, ``FRAME MISS`` or
+``REGISTER MISS``, and the run fails at its end with the number of misses
+and the first one. The input stall check gives one line for each run of
+unexpected stall cycles at one beat.
+
+Except in ``valid_change``, frames are sent in streams without gaps and with
+``m_axis_tready`` held high. Each stream starts on an idle engine and ends
+with a 128-byte passed-through frame, so that its last ICV stall falls
+inside it. The rules below hold for every stream.
+
+- Output beat j of a frame departs D + j cycles after the frame's first beat
+  was accepted, with D = 27. A frame behind an encrypted length mismatch,
+  and every frame behind it until the input pauses, may depart up to 4
+  cycles later (datasheet section 3.3).
+- Every beat latency is at most 32 cycles, late frames included.
+- The input stalls only where datasheet section 3.2 allows it, and no more often than
+  the SecTAG and ICV cycles of the stream's encrypted frames, as for
+  extra_stall_cycles of the workload.
+
+For each stream the run prints how far it fell behind D + j, its worst beat
+latency and its stall cycles beyond the inserted beats. The runs are listed
+below.
+
+.. list-table:: Frame path runs
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Arguments
+     - What is checked
+   * - ``+test=valid_change``
+     - Frames of 81, 73 and 1,357 bytes (IPv4, IHL 5, no tag) go back to
+       back on SA B0 with an 8-byte SecTAG. The MAC stops 0 to 39 cycles
+       after the first beat is accepted, so the third frame's lookup waits
+       for a context slot long after its classifying beat was accepted.
+       From cycle 250 VALID of B0 is cleared, and in three of the five cases
+       set again, and the MAC then runs. The third frame must leave
+       encrypted with the PN that follows the second frame's, and the
+       counters and PN of B0 must agree with the model (ENCRYPTED 3 for
+       each case). If the classifying beat is held while the MAC is
+       stopped, which datasheet section 3.2 allows, the MAC is released
+       first and the write follows that beat.
+   * - ``+test=short_stream``
+     - 100 frames of 64 bytes (IPv4, IHL 5, 2 secure bytes, 16 beats in and
+       22 out) on SA 21, then 100 alternately on SA 21 and 22, both with an
+       8-byte SecTAG. Then 180 frames of 2 to 31 secure bytes in six header
+       forms (IPv4 with IHL 5 and with 6 to 15, IPv6, each with and without
+       a VLAN tag) over SA 21, 22 and 42 (16-byte SecTAG), 60 short frames
+       each followed by a one-beat frame, and 16 groups of a frame of 600
+       to 1,518 bytes and two short frames.
+   * - ``+test=short_end``
+     - VXLAN frames with UDP length 88, cut to end at byte U + 7 to U + 15,
+       each followed at once by a 68-byte frame that is not VXLAN (UDP port
+       4790 or random bytes). Four header shapes (IPv4 IHL 5 with and
+       without a VLAN tag, IHL 7, IPv6), on SA 5C (valid, so an encrypted
+       short mismatch without a SecTAG) and on SA 5D (invalid, discarded).
+       Nothing is inserted, so no input stall is allowed.
+   * - ``+test=mismatch_row``
+     - n = 1 to 5 frames of 112 to 123 bytes with UDP length FFF0 (IPv4,
+       IHL 5), alternately on SA 33 (8-byte SecTAG) and SA 34 (16-byte),
+       which end after their insertion point and long before their UDP
+       length. Then four VXLAN frames of 100 to 160 bytes. Three rounds for
+       each n.
+
+The runs are started like the ``latency`` run, with the run's name in
+``+test``. Their results on the present RTL are listed below, with the
+wall-clock time of each run.
+
+.. table:: Results of the frame path runs
+
+   ============ ====== ====== =============================================== =====
+   Run          Frames Misses Result                                          Time
+   ============ ====== ====== =============================================== =====
+   valid_change 10     20     The third frame is lost in all five cases and   0.3 s
+                              counted as DISCARDED. ENCRYPTED rises by 2 in
+                              each case, and PN of B0 by 2.
+   short_stream 553    1,178  64-byte frames: 141 stall cycles beyond the     0.5 s
+                              600 inserted beats in each stream of 100,
+                              mostly 6 cycles at beat 3, up to 15 cycles
+                              behind D + j, worst beat latency 39. Other
+                              streams: up to 2 cycles behind, latency 33.
+   short_end    116    92     1 or 2 stall cycles at beat 3 of the second     0.2 s
+                              frame when the first ends at U + 7 to U + 13,
+                              10 cycles in each of the 8 streams. Behind a
+                              discarded frame the second frame leaves up to 2
+                              cycles behind D + j.
+   mismatch_row 120    131    The lag grows with n (table below). Worst beat  0.2 s
+                              latency 51, and 3 stall cycles beyond the
+                              inserted beats for n = 5.
+   ============ ====== ====== =============================================== =====
+
+The lag behind D + j and the worst beat latency of each round of
+``mismatch_row`` are listed below.
+
+.. table:: Rounds of the mismatch_row run
+
+   = ============================ ====================================
+   n Cycles behind D + j, rounds  Worst beat latency, rounds (cycles)
+   = ============================ ====================================
+   1 0, 0, 2                      31, 31, 33
+   2 2, 6, 8                      33, 37, 39
+   3 9, 11, 8                     40, 42, 39
+   4 15, 14, 15                   46, 45, 46
+   5 22, 13, 12                   51, 44, 43
+   = ============================ ====================================
+
+The first failure lines of each run are these.
+
+.. code-block:: text
+
+   FRAME MISS MAC stopped at cycle 5, VALID cleared and set again: frame 2
+     (vxlan ipv4 ihl 5 secure 1295, sa b0, 1357 bytes) never left m_axis_,
+     expected encrypted with PN 00000003fffffffe after 00000003fffffffd
+   REGISTER MISS MAC stopped at cycle 5, VALID cleared and set again:
+     ENCRYPTED reads 2, expected 3
+   REGISTER MISS (...): DISCARDED reads 1, expected 0
+   REGISTER MISS (...): PN of sa b0 is 00000003fffffffe, expected
+     00000003ffffffff
+
+   TIMING MISS frame 2 (vxlan ipv4 ihl 5 secure 2, sa 21, 64 bytes) output
+     beat 18 left 48 cycles after the first beat was accepted, expected 45
+   STALL MISS first beat of frame 5 (...) accepted with 4 of 4 ICV stall
+     cycles of frame 4 (...) not taken
+   STALL MISS s_axis_tready low for 6 cycles at beat 3 of frame 5 (vxlan
+     ipv4 ihl 5 secure 2, sa 21, 64 bytes), with no inserted beat or lookup
+     due
+   STALL MISS 100 frames of 64 bytes on sa 21: input refused 141 cycles
+     beyond the 600 inserted beats
+
+   STALL MISS s_axis_tready low for 2 cycles at beat 3 of frame 1 (other
+     variant 0, sa 5c, 68 bytes), with no inserted beat or lookup due
+   STALL MISS ipv4 ihl 5 on sa 5c, ends at U + 7 to U + 15: input refused
+     10 cycles beyond the 0 inserted beats
+   TIMING MISS frame 20 (other variant 0, sa 5d, 68 bytes) output beat 3
+     left 32 cycles after the first beat was accepted, expected 30
+
+   TIMING MISS frame 15 (vxlan ipv6 ihl 5 secure 71, sa 34, 153 bytes) beat
+     latency 33 cycles, bound 32
+   TIMING MISS frame 27 (vxlan ipv4 ihl 5 secure 77, sa 34, 139 bytes)
+     output beat 38 left 71 cycles after the first beat was accepted,
+     expected 65 to 69
+
+Note that a frame with a 16-byte SecTAG already reaches 31 cycles on time
+(Design Specification, section 7.1), so behind a mismatch it meets the
+32-cycle bound only while it is at most 1 cycle late. The 4 cycles that
+datasheet section 3.3 allows are therefore not enough on their own for
+``mismatch_row`` to pass.

@@ -158,6 +158,7 @@ package mse_tb_model_pkg;
     int          pause_cycles;
     bit          back_to_back;
     bit          after_mismatch;
+    int          late_allowed;
     int          tag_left;
     int          icv_left;
     bit          schedule_missed;
@@ -344,6 +345,7 @@ package mse_tb_model_pkg;
       // A frame that ends at or before the insertion point carries no SecTAG,
       // since its output ends with its own last byte.
       if (present <= 0) begin
+        record.inserted_beats = 0;
         record.expected       = frame;
         record.expected_error = 1'b1;
         foreach (frame[i])

@@ -18,6 +18,7 @@ module mse_tx_tb;
   localparam int    QUEUE_BEATS       = 64;
   localparam int    QUEUE_SLACK       = 4;
   localparam int    GIANT_BEATS       = 65600;
+  localparam int    MISMATCH_LATE     = 4;
   localparam string CASE_FILE         = "tests/cases/frames.txt";
 
   // ==========================================================================
@@ -166,6 +167,15 @@ module mse_tx_tb;
   // timing misses listed rather than stopping the run
   bit          list_timing;
   int          timing_misses;
+  longint      lag_max;
+  longint      lookup_stalls;
+  longint      stream_stalls;
+  longint      stream_allowed;
+  longint      stream_lookups;
+  frame_record stall_miss_frame;
+  int          stall_miss_beat;
+  int          stall_miss_cycles;
+  string       stall_miss_after;
 
   // workload figures
   bit          measuring;
@@ -200,17 +210,43 @@ module mse_tx_tb;
     $error("%s", reason);
   endfunction
 
+  function automatic void listed_miss(string kind, string reason);
+    $display("%s MISS %s (test %s, cycle %0d)", kind, reason, test_name, cycle);
+    timing_misses++;
+    if (deferred_failure == "")
+      deferred_failure = reason;
+  endfunction
+
   // The workload reports its first timing failure after its figures.
   function automatic void timing_failure(string reason);
-    if (list_timing) begin
-      $display("TIMING MISS %s (test %s, cycle %0d)", reason, test_name, cycle);
-      timing_misses++;
-      if (deferred_failure == "")
-        deferred_failure = reason;
-    end else if (!measuring)
+    if (list_timing)
+      listed_miss("TIMING", reason);
+    else if (!measuring)
       fail(reason);
     else if (deferred_failure == "")
       deferred_failure = reason;
+  endfunction
+
+  function automatic void stall_failure(string reason);
+    if (list_timing)
+      listed_miss("STALL", reason);
+    else
+      fail(reason);
+  endfunction
+
+  // A listed run gives one line for each run of stall cycles at one beat.
+  function automatic void flush_stall_miss();
+    string span;
+    if (stall_miss_cycles == 0)
+      return;
+    span = "1 cycle";
+    if (stall_miss_cycles > 1)
+      span = $sformatf("%0d cycles", stall_miss_cycles);
+    listed_miss("STALL", $sformatf("s_axis_tready low for %s at beat %0d of %s%s, %s", span, stall_miss_beat,
+                                   frame_name(stall_miss_frame), stall_miss_after,
+                                   "with no inserted beat or lookup due"));
+    stall_miss_cycles = 0;
+    stall_miss_frame  = null;
   endfunction
 
   function automatic string frame_name(frame_record f);
@@ -317,6 +353,8 @@ module mse_tx_tb;
     bit [3:0]    keep;
     int          source;
     int          latency;
+    longint      lag;
+    string       expected_time;
 
     last_activity = cycle;
     if (out_frame == null) begin
@@ -360,11 +398,19 @@ module mse_tx_tb;
                        i, source));
       f.last_departure[source / 4] = cycle;
     end
-    if (exact_timing && !f.schedule_missed && cycle != f.accept_cycle[0] + BEAT_DELAY + out_beat) begin
-      f.schedule_missed = 1'b1;
-      timing_failure($sformatf("%s output beat %0d left %0d cycles after %s, expected %0d", frame_name(f),
-                               out_beat, cycle - f.accept_cycle[0], "the first beat was accepted",
-                               BEAT_DELAY + out_beat));
+    if (exact_timing) begin
+      lag = cycle - (f.accept_cycle[0] + BEAT_DELAY + out_beat);
+      if (lag > lag_max)
+        lag_max = lag;
+      if (!f.schedule_missed && (lag < 0 || lag > f.late_allowed)) begin
+        f.schedule_missed = 1'b1;
+        expected_time = $sformatf("%0d", BEAT_DELAY + out_beat);
+        if (f.late_allowed > 0)
+          expected_time = $sformatf("%s to %0d", expected_time, BEAT_DELAY + out_beat + f.late_allowed);
+        timing_failure($sformatf("%s output beat %0d left %0d cycles after %s, expected %s", frame_name(f),
+                                 out_beat, cycle - f.accept_cycle[0], "the first beat was accepted",
+                                 expected_time));
+      end
     end
     if (measuring) begin
       if (output_beats == 0)
@@ -468,12 +514,16 @@ module mse_tx_tb;
       return;
     if (f.after_mismatch)
       return;
-    if (f.tag_left > 0 && position >= insertion_beat(f) + 4)
-      fail($sformatf("%s accepted with %0d of %0d SecTAG stall cycles of %s not taken", what, f.tag_left,
-                     f.tag_stall, frame_name(f)));
-    if (f.icv_left > 0 && position >= f.beats())
-      fail($sformatf("%s accepted with %0d of %0d ICV stall cycles of %s not taken", what, f.icv_left,
-                     f.icv_stall, frame_name(f)));
+    if (f.tag_left > 0 && position >= insertion_beat(f) + 4) begin
+      stall_failure($sformatf("%s accepted with %0d of %0d SecTAG stall cycles of %s not taken", what,
+                              f.tag_left, f.tag_stall, frame_name(f)));
+      f.tag_left = 0;
+    end
+    if (f.icv_left > 0 && position >= f.beats()) begin
+      stall_failure($sformatf("%s accepted with %0d of %0d ICV stall cycles of %s not taken", what,
+                              f.icv_left, f.icv_stall, frame_name(f)));
+      f.icv_left = 0;
+    end
   endfunction
 
   // The output queue and return buffer may stall the input only under
@@ -494,6 +544,8 @@ module mse_tx_tb;
       stall_armed = 1'b0;
     else if (source_frame == null && out_frame == null && expect_queue.size() == 0)
       stall_armed = 1'b1;
+    if (stall_miss_cycles > 0 && (s_axis_tready || !stall_armed))
+      flush_stall_miss();
     if (!stall_armed || source_frame == null || !s_axis_tvalid)
       return;
 
@@ -512,16 +564,30 @@ module mse_tx_tb;
           return;
         if (take_icv_stall(p))
           return;
-        if (lookup_stall(p, p.beats()))
+        if (lookup_stall(p, p.beats())) begin
+          lookup_stalls++;
           return;
+        end
       end
-      if (lookup_stall(f, source_beat))
+      if (lookup_stall(f, source_beat)) begin
+        lookup_stalls++;
         return;
+      end
       if (take_late_stall(p, source_beat))
         return;
       after = "";
       if (source_beat == 0 && p != null)
         after = $sformatf(" after %s", frame_name(p));
+      if (list_timing) begin
+        if (stall_miss_frame != f || stall_miss_beat != source_beat) begin
+          flush_stall_miss();
+          stall_miss_frame = f;
+          stall_miss_beat  = source_beat;
+          stall_miss_after = after;
+        end
+        stall_miss_cycles++;
+        return;
+      end
       fail($sformatf("s_axis_tready low at beat %0d of %s%s, with no inserted beat or lookup due",
                      source_beat, frame_name(f), after));
       return;
@@ -634,6 +700,12 @@ module mse_tx_tb;
       source_frame.back_to_back = accepted;
       if (previous_frame != null)
         source_frame.after_mismatch = previous_frame.kind == FRAME_ENCRYPT && previous_frame.expected_error;
+
+      // A frame behind a length mismatch may run late, and so may every
+      // frame behind it until the input pauses.
+      if (previous_frame != null && accepted)
+        if (source_frame.after_mismatch || previous_frame.late_allowed > 0)
+          source_frame.late_allowed = MISMATCH_LATE;
       start_frame(source_frame);
     end
     if (source_frame.hold_after_beats >= 0 && source_beat >= source_frame.hold_after_beats) begin
@@ -1470,6 +1542,338 @@ module mse_tx_tb;
              worst_frame_latency, timing_misses);
     if (timing_misses > 0)
       fail($sformatf("%0d timing misses, the first: %s", timing_misses, deferred_failure));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Runs that list their misses
+  // --------------------------------------------------------------------------
+
+  task automatic start_listed_run();
+    wait_cycles(50);
+    latency_check = 1'b1;
+    exact_timing  = 1'b1;
+    list_timing   = 1'b1;
+    measuring     = 1'b1;
+  endtask
+
+  task automatic close_listed_run();
+    flush_stall_miss();
+    if (latency_check)
+      $display("%s: %0d frames checked, worst beat latency %0d cycles, %0d misses", test_name, frames_checked,
+               worst_frame_latency, timing_misses);
+    else
+      $display("%s: %0d frames checked, %0d misses", test_name, frames_checked, timing_misses);
+    if (timing_misses > 0)
+      fail($sformatf("%0d misses, the first: %s", timing_misses, deferred_failure));
+  endtask
+
+  // A stream starts on an idle engine, and its stalls are counted against
+  // the SecTAG and ICV beats of its own frames. It ends with a frame that
+  // is passed through, so that the last ICV stall falls inside it.
+  task automatic stream_begin();
+    wait_idle(100000);
+    stream_stalls  = stall_cycles;
+    stream_allowed = allowed_stall;
+    stream_lookups = lookup_stalls;
+    lag_max        = 0;
+    latency_max    = 0;
+  endtask
+
+  task automatic stream_end(string label);
+    longint extra;
+    longint allowed;
+    send(frames.other(8'h00, 0, 128));
+    wait_idle(100000);
+    flush_stall_miss();
+    allowed = allowed_stall - stream_allowed;
+    extra   = stall_cycles - stream_stalls - allowed;
+    $display("%s: %s: up to %0d cycles behind D + j, worst beat latency %0d cycles, %0d stall cycles %s (%0d %s)",
+             test_name, label, lag_max, latency_max, extra, "beyond the inserted beats",
+             lookup_stalls - stream_lookups, "at lookups");
+    if (extra > 0)
+      listed_miss("STALL", $sformatf("%s: input refused %0d cycles beyond the %0d inserted beats", label, extra,
+                                     allowed));
+  endtask
+
+  // A difference is listed, and the model then takes the design's value so
+  // that the next case is judged on its own.
+  task automatic counters_listed(string label);
+    bit [15:0] address[3] = '{ADDR_ENCRYPTED, ADDR_BYPASSED, ADDR_DISCARDED};
+    string     name[3]    = '{"ENCRYPTED", "BYPASSED", "DISCARDED"};
+    bit [31:0] value;
+    bit [31:0] expected;
+    for (int k = 0; k < 3; k++) begin
+      read_register(address[k], value);
+      expected = model.read_register(address[k]);
+      if (value != expected)
+        listed_miss("REGISTER", $sformatf("%s: %s reads %0d, expected %0d", label, name[k], value, expected));
+      case (k)
+        0:       model.encrypted = value;
+        1:       model.bypassed  = value;
+        default: model.discarded = value;
+      endcase
+    end
+  endtask
+
+  task automatic pn_listed(bit [7:0] s, string label);
+    bit [63:0] value;
+    read_pn(s, value);
+    if (value != model.pn[s])
+      listed_miss("REGISTER", $sformatf("%s: PN of sa %02h is %h, expected %h", label, s, value, model.pn[s]));
+    model.pn[s] = value;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // VALID written after classification
+  // --------------------------------------------------------------------------
+
+  task automatic run_valid_change();
+    bit [5:0] attr;
+
+    attr = make_attr(0, 0, 0, 2'd2, 1);
+    setup_sa(8'hB0, attr);
+    wait_cycles(50);
+    list_timing = 1'b1;
+
+    valid_change_case(attr, 5, 1'b1);
+    valid_change_case(attr, 5, 1'b0);
+    valid_change_case(attr, 39, 1'b1);
+    valid_change_case(attr, 0, 1'b0);
+    valid_change_case(attr, 20, 1'b1);
+    close_listed_run();
+  endtask
+
+  // Frames of 81, 73 and 1,357 bytes on SA B0 go back to back and the MAC
+  // stops early, so the third frame waits for its lookup long after its
+  // classification. VALID of B0 is then cleared, and set again if asked.
+  task automatic valid_change_case(bit [5:0] attr, int stop_at, bit restore);
+    frame_record group[3];
+    int          secure[3] = '{19, 11, 1295};
+    frame_record late;
+    int          classifying;
+    longint      start;
+    longint      classified;
+    string       label;
+
+    foreach (group[i]) begin
+      group[i] = frames.shaped(8'hB0, 1'b0, 1'b0, 5, secure[i], 0);
+      send(group[i]);
+    end
+    late        = group[2];
+    classifying = classifying_beat(late);
+    label = $sformatf("MAC stopped at cycle %0d, VALID cleared", stop_at);
+    if (restore)
+      label = {label, " and set again"};
+
+    while (group[0].accept_cycle.size() == 0)
+      @(posedge clk);
+    start = group[0].accept_cycle[0];
+    while (cycle < start + stop_at)
+      @(posedge clk);
+    sink_stall = PROGRESS_TIMEOUT;
+
+    // A write before the classifying beat would rightly discard the frame.
+    // Should that beat be held while the MAC is stopped, the MAC is
+    // released first and the write follows the beat.
+    while (late.accept_cycle.size() <= classifying && cycle < start + 250)
+      @(posedge clk);
+    if (late.accept_cycle.size() <= classifying) begin
+      $display("valid_change: classifying beat of %s held with the MAC stopped, MAC released first",
+               frame_name(late));
+      sink_stall = 0;
+      while (late.accept_cycle.size() <= classifying)
+        @(posedge clk);
+    end
+    classified = late.accept_cycle[classifying] - start;
+    while (cycle < start + 250)
+      @(posedge clk);
+
+    write_register(ADDR_ATTR + 16'hB0, 32'(attr & 6'h3E));
+    if (restore)
+      write_register(ADDR_ATTR + 16'hB0, 32'(attr));
+    $display("valid_change: %s, %s classified at cycle %0d, VALID written by cycle %0d", label,
+             frame_name(late), classified, cycle - start);
+    sink_stall = 0;
+
+    // A lost frame leaves nothing, so the wait ends on silence.
+    while (frames_pending() && cycle - last_activity < 2000)
+      @(posedge clk);
+    if (out_frame == null && source_frame == null && send_queue.size() == 0 && expect_queue.size() == 1 &&
+        expect_queue[0] == late) begin
+      listed_miss("FRAME", $sformatf("%s: %s never left m_axis_, expected encrypted with PN %h after %h",
+                                     label, frame_name(late), late.pn, group[1].pn));
+      expect_queue = {};
+    end
+    wait_idle(100000);
+
+    counters_listed(label);
+    pn_listed(8'hB0, label);
+    if (!restore)
+      enable_sa(8'hB0, attr);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Short encrypted frames back to back
+  // --------------------------------------------------------------------------
+
+  task automatic run_short_stream();
+    bit [7:0] pool[3];
+    int       index;
+
+    pool = '{8'h21, 8'h22, 8'h42};
+    setup_sa(8'h21, make_attr(0, 0, 0, 2'd0, 1));
+    setup_sa(8'h22, make_attr(0, 1, 0, 2'd3, 1));
+    setup_sa(8'h42, make_attr(1, 0, 1, 2'd1, 1));
+    start_listed_run();
+
+    // 64-byte frames with 2 secure bytes and an 8-byte SecTAG
+    stream_begin();
+    repeat (100)
+      send(frames.shaped(8'h21, 1'b0, 1'b0, 5, 2, 0));
+    stream_end("100 frames of 64 bytes on sa 21");
+
+    stream_begin();
+    for (int i = 0; i < 100; i++)
+      send(frames.shaped(pool[i % 2], 1'b0, 1'b0, 5, 2, 0));
+    stream_end("100 frames of 64 bytes on sa 21 and 22");
+
+    // every header form, both SecTAG sizes
+    stream_begin();
+    index = 0;
+    for (int form = 0; form < 6; form++)
+      for (int secure_length = 2; secure_length <= 31; secure_length++) begin
+        send(short_form(pool[index % 3], form, secure_length));
+        index++;
+      end
+    stream_end("180 frames of 2 to 31 secure bytes in six header forms");
+
+    stream_begin();
+    for (int i = 0; i < 60; i++) begin
+      send(frames.shaped(pool[i % 3], 1'b0, 1'b0, 5, 2 + i % 30, 0));
+      send(frames.raw(pool[i % 3], 1 + i % 4));
+    end
+    stream_end("60 short frames, each followed by a one-beat frame");
+
+    stream_begin();
+    for (int i = 0; i < 16; i++) begin
+      send(frames.vxlan(pool[i % 3], random_range(600, 1518), 0));
+      send(frames.shaped(pool[(i + 1) % 3], 1'b0, 1'b0, 5, random_range(2, 31), 0));
+      send(frames.shaped(pool[(i + 2) % 3], 1'b0, 1'b0, 5, random_range(2, 31), 0));
+    end
+    stream_end("16 pairs of short frames between long frames");
+
+    check_counters();
+    foreach (pool[i])
+      check_pn(pool[i]);
+    close_listed_run();
+  endtask
+
+  function automatic frame_record short_form(bit [7:0] sa, int form, int secure_length);
+    case (form)
+      0:       return frames.shaped(sa, 1'b0, 1'b0, 5, secure_length, 0);
+      1:       return frames.shaped(sa, 1'b0, 1'b0, 6 + secure_length % 10, secure_length, 0);
+      2:       return frames.shaped(sa, 1'b0, 1'b1, 5, secure_length, 0);
+      3:       return frames.shaped(sa, 1'b0, 1'b1, 6 + secure_length % 10, secure_length, 0);
+      4:       return frames.shaped(sa, 1'b1, 1'b0, 5, secure_length, 0);
+      default: return frames.shaped(sa, 1'b1, 1'b1, 5, secure_length, 0);
+    endcase
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // VXLAN frames that end in the UDP or VXLAN header
+  // --------------------------------------------------------------------------
+
+  // Each frame ends at U + 7 to U + 15, so it is classified at or just
+  // before its last beat, and a 68-byte frame that is not VXLAN follows.
+  task automatic run_short_end();
+    bit [7:0] pool[2];
+    bit       ipv6;
+    bit       vlan;
+    int       ihl;
+    string    label;
+    string    shape;
+
+    pool = '{8'h5C, 8'h5D};
+    setup_sa(8'h5C, make_attr(0, 0, 0, 2'd1, 1));
+    setup_sa(8'h5D, make_attr(0, 0, 0, 2'd2, 0));
+    start_listed_run();
+
+    for (int form = 0; form < 4; form++)
+      foreach (pool[p]) begin
+        ipv6  = (form == 3);
+        vlan  = (form == 1);
+        ihl   = (form == 2) ? 7 : 5;
+        shape = header_shape(ipv6, vlan, ihl);
+        label = $sformatf("%s on sa %02h, ends at U + 7 to U + 15", shape, pool[p]);
+        stream_begin();
+        for (int end_offset = 7; end_offset <= 15; end_offset++) begin
+          send(header_end_frame(pool[p], ipv6, vlan, ihl, end_offset));
+          if (end_offset % 2)
+            send(frames.other(pool[p], 0, 68));
+          else
+            send(frames.raw(pool[p], 68));
+          wait_idle(100000);
+        end
+        stream_end(label);
+      end
+
+    check_counters();
+    check_pn(8'h5C);
+    check_pn(8'h5D);
+    close_listed_run();
+  endtask
+
+  // UDP length 88, cut so that the last byte is U + end_offset
+  function automatic frame_record header_end_frame(bit [7:0] sa, bit ipv6, bit vlan, int ihl, int end_offset);
+    frame_record f;
+    int          udp_start;
+    udp_start = (vlan ? 18 : 14) + (ipv6 ? 40 : 4 * ihl);
+    f = frames.shaped(sa, ipv6, vlan, ihl, 60, -72);
+    while (f.data.size() > udp_start + end_offset + 1)
+      void'(f.data.pop_back());
+    f.label = $sformatf("vxlan %s udp length 88, ends at U + %0d", header_shape(ipv6, vlan, ihl), end_offset);
+    return f;
+  endfunction
+
+  function automatic string header_shape(bit ipv6, bit vlan, int ihl);
+    string shape;
+    shape = ipv6 ? "ipv6" : "ipv4";
+    if (vlan)
+      shape = {shape, " vlan"};
+    return $sformatf("%s ihl %0d", shape, ihl);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Short length mismatches in a row
+  // --------------------------------------------------------------------------
+
+  // One to five frames of 112 to 123 bytes with UDP length FFF0, on two
+  // SAs in turn, then four normal frames, each group on an idle engine.
+  task automatic run_mismatch_row();
+    bit [7:0] pool[2];
+    int       secure_length;
+
+    pool = '{8'h33, 8'h34};
+    setup_sa(8'h33, make_attr(0, 0, 0, 2'd3, 1));
+    setup_sa(8'h34, make_attr(1, 0, 0, 2'd1, 1));
+    start_listed_run();
+    secure_length = 16'hFFF0 - 28;
+
+    for (int count = 1; count <= 5; count++)
+      for (int round = 0; round < 3; round++) begin
+        stream_begin();
+        for (int k = 0; k < count; k++)
+          send(frames.shaped(pool[(round + k) % 2], 1'b0, 1'b0, 5, secure_length,
+                             random_range(112, 123) - vxlan_frame_length(1'b0, 1'b0, 5, secure_length)));
+        for (int k = 0; k < 4; k++)
+          send(frames.vxlan(pool[(round + count + k) % 2], random_range(100, 160), 0));
+        stream_end($sformatf("n = %0d, round %0d", count, round));
+      end
+
+    check_counters();
+    check_pn(8'h33);
+    check_pn(8'h34);
+    close_listed_run();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2466,19 +2870,23 @@ module mse_tx_tb;
 
     initial_reset();
     case (test_name)
-      "workload":   run_workload();
-      "flow":       run_flow();
-      "lengths":    run_lengths();
-      "latency":    run_latency();
-      "mismatch":   run_mismatch();
-      "mixed":      run_mixed();
-      "vectors":    run_vectors();
-      "registers":  run_registers();
-      "collisions": run_collisions();
-      "core_reset": run_core_reset();
-      "mgmt_reset": run_mgmt_reset();
-      "both_reset": run_both_reset();
-      default:      fail({"unknown test ", test_name});
+      "workload":     run_workload();
+      "flow":         run_flow();
+      "lengths":      run_lengths();
+      "latency":      run_latency();
+      "mismatch":     run_mismatch();
+      "mixed":        run_mixed();
+      "vectors":      run_vectors();
+      "registers":    run_registers();
+      "collisions":   run_collisions();
+      "core_reset":   run_core_reset();
+      "mgmt_reset":   run_mgmt_reset();
+      "both_reset":   run_both_reset();
+      "valid_change": run_valid_change();
+      "short_stream": run_short_stream();
+      "short_end":    run_short_end();
+      "mismatch_row": run_mismatch_row();
+      default:        fail({"unknown test ", test_name});
     endcase
 
     wait_idle(100000);
