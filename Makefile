@@ -6,6 +6,7 @@ LEVELS  := mse_lane mse_frame mse_tx
 THREADS ?= 8
 PYTHON  ?= /usr/bin/python3
 SIGNOFF ?= signoff
+PYTHON_EXE ?= /opt/eda/bin/python3
 FLOW    := $(MAKE) -C flow THREADS=$(THREADS)
 # Threads of each level's layout and sign-off under make -j3: the lane
 # runs beside the frame partition, whose layout is the longer (3.3 h at 8
@@ -138,7 +139,7 @@ clean:
 .PHONY: handoff handoff-check
 
 handoff:
-	scripts/handoff/handoff.sh all
+	PYTHON_EXE=$(PYTHON_EXE) scripts/handoff/handoff.sh all
 
 handoff-check:
-	scripts/handoff/handoff.sh check
+	PYTHON_EXE=$(PYTHON_EXE) scripts/handoff/handoff.sh check

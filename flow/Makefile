@@ -13,6 +13,9 @@ MSE_ROOT := /tmp/mse-tx-$(shell printf '%s' '$(CHECKOUT)' | md5sum | cut -c1-12)
 $(if $(shell [ "$$(readlink $(MSE_ROOT))" = "$(CHECKOUT)" ] || ln -sfn $(CHECKOUT) $(MSE_ROOT) || echo failed),$(error cannot link $(MSE_ROOT) to $(CHECKOUT)))
 FLOW_DIR := $(MSE_ROOT)/flow
 ORFS_DIR ?= /opt/orfs/flow
+# The GDS step's KLayout technology script needs a Python with the klayout
+# module, which an empty environment does not name.
+PYTHON_EXE ?= /opt/eda/bin/python3
 THREADS  ?= 8
 LEVEL    ?= mse_lane
 LEVELS   := mse_lane mse_frame mse_tx
