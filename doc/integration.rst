@@ -271,17 +271,25 @@ below come from the Interface Datasheet, section 2.2.
    Pin         Domain    Minimum length  Clears
    =========== ========= =============== ===================================================
    rst_n       clk       16 clk cycles   Frame path, partitions, table control, counters,
-                                         SA attributes, core side of the register crossing
+                                         SA attributes, STATUS, core side of the register
+                                         crossing
    mgmt_rst_n  mgmt_clk  4 mgmt_clk      Management side of the register crossing
                          cycles
    =========== ========= =============== ===================================================
+
+Each minimum length counts cycles of the pin's own clock while that clock
+runs, since a synchronous reset does nothing while its clock is stopped.
+The chip's reset controller must therefore keep ``clk`` running through
+``rst_n`` (``mgmt_clk`` through ``mgmt_rst_n``), or assert the reset again
+once the clock runs. A power-on sequence that releases ``rst_n`` as the PLL
+starts ``clk`` leaves the partitions unreset, with SA attributes at random.
 
 The Interface Datasheet sets no order between the two resets. Each may be
 asserted alone or with the other, and the effect of each alone is given in
 its section 2.2. ``s_axis_tready`` stays low until every partition has left
 reset, and after a core reset the core side takes no register request for
 32 ``clk`` cycles. SRAM contents and the staging register are not cleared, but every
-SA is invalid after a core reset.
+SA is invalid after a core reset until software sets its VALID bit.
 
 A core reset in mid-frame cuts both streams, which places two duties on the
 chip (Interface Datasheet, section 2.3):

@@ -44,7 +44,8 @@ The register crossing needs at least five ``clk`` cycles in each
 Both resets are active low and may be asserted at any time, asynchronously to
 their clocks. Each is sampled by a two-stage synchronizer in its own domain,
 so assertion and deassertion take effect two or three cycles after the pin
-changes. All state behind a reset is then cleared synchronously.
+changes. All state behind a reset is then cleared synchronously, so a reset
+does nothing while its clock is stopped.
 
 .. table:: Resets
 
@@ -52,18 +53,26 @@ changes. All state behind a reset is then cleared synchronously.
    Port        Domain    Minimum length What it clears
    =========== ========= ============== =========================================
    rst_n       clk       16 clk cycles  Frame path, partitions, tables' control,
-                                        counters, SA attributes, core side of
-                                        the register crossing
+                                        counters, SA attributes, STATUS, core
+                                        side of the register crossing
    mgmt_rst_n  mgmt_clk  4 mgmt cycles  Management side of the register crossing
    =========== ========= ============== =========================================
+
+Each minimum length counts cycles of the pin's own clock while that clock
+runs. The chip's reset controller must keep ``clk`` running through a core
+reset (``mgmt_clk`` through a management reset), or assert the reset again
+once the clock runs. A reset released as the clock starts leaves the logic
+unreset, with SA attributes at random and the frame ports in the middle of a
+handshake.
 
 The core reset reaches the partitions through two register stages after its
 synchronizer, so the 16-cycle minimum covers the synchronizer, the distribution
 and the deepest pipeline in the frame path. SRAM contents (keys, subkey powers,
 salts, packet numbers, SCIs) and the staging register STAGE0-15 are not
-cleared by either reset. After a core
-reset every SA is invalid, so stale table contents are never used until
-software has written them again.
+cleared by either reset. After a core reset every SA is invalid. Its kept
+rows and packet number are used again once software sets VALID, and no
+packet number is used twice, because a frame's packet number is written
+back at its commit.
 
 A reset of one domain alone has the following effect.
 
@@ -148,7 +157,8 @@ only in the following cases.
 - During reset (section 2.2).
 - For the inserted beats of each VXLAN frame that is encrypted: two or four
   cycles for the SecTAG and four cycles for the ICV. The stall for a SecTAG
-  may begin up to four beats after the insertion point.
+  may begin up to four input beats after the beat that holds byte I + 12,
+  which can be beats of the next frame.
 - At the classifying beat of a VXLAN frame while its commit waits for its
   lookup and broadcast, or at the first beat of the frame that follows it
   while that lookup is still held. A lookup waits for a context slot when
@@ -184,8 +194,15 @@ holds for frames that follow a frame without a length mismatch (section
 later (up to 4 seen in the testbench), and the frames behind it keep that
 delay until the input pauses.
 
+With gaps on the input, a beat leaves within the worst beat latency after
+the last input that it waits for: its own bytes, the frame's classifying
+beat, the rest of its 16-byte block and, for the ICV, the frame's last beat.
 No beat of a frame leaves before the frame is classified (section 4.1), so a
 source that pauses within the outer headers delays the whole frame.
+
+After ``m_axis_tready`` has been low, beats leave behind those already
+queued, and the schedule holds again once an input gap has let the queue
+drain.
 
 4 Frame Processing
 ==================
@@ -382,15 +399,30 @@ out the access in the core domain and raises ``reg_ack``. The master lowers
 rises only while ``reg_req`` is high, so a request that the master drops
 early is finished without an acknowledge. Such a request may or may not have
 been carried out, and the master must hold ``reg_req`` low for at least one
-``mgmt_clk`` cycle before its next request. A transfer takes
-about six ``mgmt_clk`` cycles plus a few core cycles when no frame competes
-for the same table.
+``mgmt_clk`` cycle before its next request. Because ``reg_ack`` rises at an
+edge at which ``reg_req`` is sampled high, a master that lowers ``reg_req``
+at that edge can see ``reg_ack`` high for one cycle. It ignores it and
+treats the request as dropped early. Such a request, if carried out, takes
+effect before the next one.
+
+From the ``mgmt_clk`` edge at which ``reg_req`` is first sampled high,
+``reg_ack`` rises within 5 ``mgmt_clk`` cycles plus 74 ``clk`` cycles (about
+113 ns at the functional clocks). This allows for a frame that keeps the
+frame partition from answering for up to 64 cycles (section 7.3) and for a
+lookup that delays a table write by one cycle. With no frame competing, a
+transfer takes 5 ``mgmt_clk`` cycles plus at most 12 ``clk`` cycles. A core
+reset met on the way adds its own length and 37 ``clk`` cycles after its
+release, in which the core side synchronizes the reset and takes no request
+(section 2.2), and the held request is then carried out from the start. A
+master's time-out must allow for both.
 
 5.2 Register map
 ----------------
 
 Addresses are word addresses. A read of an address not listed returns 0, and a
-write to one is acknowledged with no effect. No read has a side effect.
+write to one, or to a read-only register, is acknowledged with no effect.
+Bits not listed read 0 and are ignored on a write (STATUS, ATTR, COMMAND bits
+31:11). No read has a side effect.
 
 .. table:: Registers
 
@@ -424,7 +456,7 @@ of a key is in bits 255:248 of its field.
    2    SALT  95:0 salt, 127:96 SSCI
    3    PN    63:0 next packet number
    4    SCI   63:0 SCI
-   5-7  none  no effect
+   5-7  none  no effect; WRITE_REFUSED is not set
    ==== ===== ==================================================================
 
 5.3 Access rules
@@ -432,8 +464,8 @@ of a key is in bits 255:248 of its field.
 
 The rows of an SA can be written only while it is invalid.
 
-- A COMMAND write to an SA whose VALID bit is 1 is acknowledged with no effect
-  and sets STATUS.WRITE_REFUSED.
+- A COMMAND write of table codes 0 to 4 to an SA whose VALID bit is 1 is
+  acknowledged with no effect and sets STATUS.WRITE_REFUSED.
 - A write of ATTR[s] while VALID is 1 changes only the VALID bit. The other
   fields keep their values.
 - Key, HPOW and SALT rows cannot be read back. PN, SCI and ATTR can.
@@ -468,6 +500,12 @@ address or resource. Each has a fixed outcome.
                                             high word, the low word, then the high
                                             word again.
    Counter read while a frame is counted    The value before or after the count.
+                                            A frame is counted, and its packet
+                                            number advanced, before its first
+                                            output beat leaves. A discarded
+                                            frame is counted before the first
+                                            output beat of the next frame that
+                                            leaves.
    WRITE_REFUSED set by a refused COMMAND   The bit is set. A set and a clear in
    and cleared by a STATUS write            the same cycle cannot occur, because
                                             register accesses are serialized.

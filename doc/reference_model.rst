@@ -55,7 +55,7 @@ classification is a matter of timing. The caller marks such a frame with
 
 The model reads the datasheet as below where it leaves a case open.
 
-- A length mismatch frame that ends at or before byte I + 12, so that no
+- A length mismatch frame that ends at or before byte I + 11, so that no
   secure data byte arrives, leaves without a SecTAG. Its outer headers are
   still rewritten for the full SecTAG and ICV, and its error flag is set.
 - The outer length rewrites of every length mismatch frame add 24 or 32
