@@ -25,7 +25,8 @@
       "+test=collisions +seed=6 +mgmt_ns=4.3",
       "+test=core_reset +seed=3",
       "+test=mgmt_reset +seed=4",
-      "+test=both_reset +seed=5"
+      "+test=both_reset +seed=5",
+      "+test=frame_path"
     ]
   },
   "spec": "doc/specification.rst",

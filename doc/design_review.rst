@@ -259,6 +259,9 @@ DR-24. The findings are below, in the same form.
      - With the lookup held for a context slot, a VXLAN frame is
        classified before its PN and context exist.
      - Moderate
-     - The commit waits for the lookup and its broadcast, and the beats of
-       the frame wait with it.
-     - the commit pipeline model, ``registers``
+     - The lookup reads the PN and context before classification, and the
+       decision keeps the attribute seen at classification. A broadcast
+       held for its slot delays the commit, and the frame's beats wait at
+       its insertion point.
+     - the commit pipeline model (before the held broadcast), ``registers``,
+       ``frame_path``

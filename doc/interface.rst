@@ -159,10 +159,12 @@ only in the following cases.
   cycles for the SecTAG and four cycles for the ICV. The stall for a SecTAG
   may begin up to four input beats after the beat that holds byte I + 12,
   which can be beats of the next frame.
-- At the classifying beat of a VXLAN frame while its commit waits for its
-  lookup and broadcast, or at the first beat of the frame that follows it
-  while that lookup is still held. A lookup waits for a context slot when
-  the two frames committed before it are still in the lanes.
+- At the beat that holds byte I + 12 of a VXLAN frame while its decision
+  waits for its broadcast, or at the first beat of the frame that follows
+  it while that broadcast is still held. A broadcast waits for its context
+  slot until every lane has returned the partial hash of the frame last
+  committed to that slot. No testbench run with ``m_axis_tready`` held high
+  and a source without gaps shows this stall.
 - When beats already accepted, and not yet sent, would overflow the engine's
   64-beat output queue, or ciphertext in flight would overflow its return
   buffer. Neither happens while ``m_axis_tready`` is held high and the source
@@ -188,11 +190,9 @@ frame departs D + j cycles after the acceptance of the frame's first beat,
 with D = 27, and output beats of frames sent back to back follow each other
 without a gap. An input beat's latency is then D, plus the number of beats
 inserted ahead of its last byte, less the stall cycles taken before its
-acceptance. The worst beat latency is at most 32 cycles. This schedule
-holds for frames that follow a frame without a length mismatch (section
-4.7). A frame that follows a short mismatched frame can leave a few cycles
-later (up to 4 seen in the testbench), and the frames behind it keep that
-delay until the input pauses.
+acceptance. The worst beat latency is at most 32 cycles. The schedule
+also holds behind length mismatch frames (section 4.7), however many come
+in a row.
 
 With gaps on the input, a beat leaves within the worst beat latency after
 the last input that it waits for: its own bytes, the frame's classifying
@@ -272,7 +272,7 @@ Otherwise it is discarded.
    been read before software replaced them.
 
 An encrypted frame uses packet number ``PN[s]``, and ``PN[s]`` becomes
-``PN[s] + 1``. Frames on one SA therefore use consecutive packet numbers in
+``PN[s] + 1`` at its classification. Frames on one SA therefore use consecutive packet numbers in
 the order in which they arrive, whatever their length or spacing. A discarded
 frame leaves ``PN[s]`` unchanged. Each frame increments exactly one of the
 counters ENCRYPTED, BYPASSED or DISCARDED.
@@ -494,6 +494,10 @@ address or resource. Each has a fixed outcome.
    VALID written in the cycle of a          The frame sees VALID as it was before
    classification                           the write; the write takes effect in
                                             the next cycle.
+   VALID cleared, or a row of the SA        The frame leaves as decided at its
+   written, after a frame's classification  classification, with the key and
+   and before its last beat leaves          packet number read before it. A PN
+                                            written by software is kept.
    Register read of PN[s] while frames on   Each word is read atomically. The two
    s advance it                             words of one read pair may come from
                                             different packet numbers; read the
@@ -583,7 +587,7 @@ listed below.
    bc_iv       96    IV of the frame
    blk_valid   1     Message valid
    blk_lane    2     Target lane (ignored for INFO)
-   blk_kind    3     INFO, AAD, AAD_MASK, DATA, LEN or END
+   blk_kind    3     INFO, AAD, AAD_MASK, DATA, LEN, END or HALT
    blk_tag     1     Context slot of the frame
    blk_last    1     Last message of the frame for the target lane
    blk_power   2     k - 1, where H^k closes the lane's hash
@@ -621,10 +625,20 @@ Message kinds are handled as follows.
 - END: the frame ended early. The lane stops making keystream for the frame,
   drops what it has buffered for it, reports no further keystream block for
   it, and closes its hash.
+- HALT: the frame ended early, and ``data[15:0]`` holds the last block
+  position p sent for it. Every lane takes it. The lane makes no keystream
+  block beyond that position, cancels one already started, and keeps the
+  blocks already made until the frame's END.
 
-Every message of a frame (AAD, AAD_MASK, DATA, LEN, END) leaves the frame
-partition after that frame's INFO, on both chains. A frame that ends before
-its commit has its END sent right after its INFO.
+Every message of a frame (AAD, AAD_MASK, DATA, LEN, END, HALT) leaves the
+frame partition after that frame's INFO, on both chains, and in order except
+HALT. A frame that ends before its commit has its END sent right after
+its INFO. A frame that ends early gets at most one HALT, sent ahead of the
+frame's queued messages in a cycle in which the oldest of them waits for
+keystream, so that the lanes stop making blocks that the frame will never
+use before its END reaches them. The LEN block of a frame is sent ahead of
+its last DATA block, which can wait for keystream. The two go to different
+lanes.
 
 Lane L makes keystream blocks E(K, IV || p) in order for every p = L mod 4
 with 1 <= p <= N - 2 of each committed frame, in commit order, once the
@@ -634,7 +648,9 @@ its broadcast has written the slot, before the INFO, because the commit
 comes only at classification and the tag mask and first ciphertext of a
 short frame would otherwise be late. That block is reported only when the
 frame's INFO arrives, and is dropped unreported if the INFO gives the lane
-no block or a new broadcast rewrites the slot first. Each block made is reported on
+no block or a new broadcast rewrites the slot first. A lane whose
+speculative block is dropped by such a broadcast starts the new frame's
+block in the same cycle. Each block made is reported on
 ``ct_ks_valid[L]`` with its slot on ``ct_ks_tag[L]``, and the frame partition
 sends a DATA or AAD_MASK message to lane L only when it holds a credit from
 such a report, so a lane never lacks keystream.
@@ -644,8 +660,9 @@ block as Y = (Y xor X) x H^k with k = ``power`` + 1. It then sends Y on
 ``ph_`` once, tagged with its lane number. A lane that gets END sends its Y
 as it stands. Every lane sends exactly one partial hash per committed frame,
 and only after it has finished all work on that frame's slot, so the frame
-partition reuses a slot for a lookup only after all four partial hashes of
-the slot's previous frame have arrived. The ICV is the XOR of the tag mask and
+partition passes a broadcast to a slot on to the lanes only after all four
+partial hashes of the slot's previous frame have arrived. Until then the
+top keeps the broadcast in its broadcast register. The ICV is the XOR of the tag mask and
 the four partial hashes.
 
 A lane sends a frame's partial hash at least one cycle after its last
@@ -668,7 +685,8 @@ lookup, and both buses have one register in each lane, so every lane holds
 the context before the commit reaches it. The frame partition sends one
 for every lookup, committed or not, always to the slot of the next commit. A
 lookup that is not committed leaves the slot to be written again by the next
-lookup.
+lookup. The lookup reads the tables before the frame's classification, so a
+frame's context and packet number are never read after it.
 
 7.3 Frame partition to top
 --------------------------

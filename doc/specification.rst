@@ -26,21 +26,24 @@ design files, sign-off configurations and the specification's limits.
    Level      Module       Instances                 Planned size  Synthesized   Start utilization
    ========== ============ ========================= ============= ============= ===================
    Top        mse_tx       1                         10,000 cells  5,510 cells   Channels <= 12 um
-   Frame      mse_frame    u_frame                   19,000 cells  46,958 cells  52%
-   Lane       mse_lane     u_lane0 to u_lane3        22,000 cells  30,168 cells  58%
-   All                     With four lanes           117,000 cells 173,140 cells
+   Frame      mse_frame    u_frame                   19,000 cells  53,843 cells  52%
+   Lane       mse_lane     u_lane0 to u_lane3        22,000 cells  30,409 cells  58%
+   All                     With four lanes           117,000 cells 180,989 cells
    ========== ============ ========================= ============= ============= ===================
 
-The synthesized sizes are the standard cells of run R40's synthesis, before
-scan insertion, which swaps each flop for a scan flop and adds no cell. A
-lane is 8,168 cells over its estimate. Its AES round and key schedule use 20
+The synthesized sizes are the standard cells before scan insertion, which
+swaps each flop for a scan flop and adds no cell, from the synthesis of the
+present RTL in run R45 (the top's from run R40, whose RTL is unchanged). A
+lane is 8,409 cells over its estimate. Its AES round and key schedule use 20
 S-boxes, which take 10,946 cells (1,569 of them buffers), and 2,755 of
 its 3,053 inverters stand at a flop's input or output, because the kit's
 DFFHQNx1 has only an inverted output. Its GHASH takes 6,071 cells and its
-two context slots 1,728 flops. The frame partition is 27,958 cells over. It
-holds the SA attributes in 1,536 flops behind 256-way selects (16,181 cells
-in the lookup), a broadcast station bank of 865 flops at each chain's edge,
-the return buffer's 1,024 flops, 7,733 inverters and 5,041 buffers. The top
+two context slots 1,728 flops. The frame partition is 34,843 cells over. It
+holds the SA attributes in 1,536 flops behind 256-way selects, a broadcast
+station bank of 865 flops at each chain's edge, the return buffer's 1,024
+flops and the ICV queue's 1,024 flops. The queue, which frees a context
+slot as soon as its partial hashes are in, and the other changes of run R45
+added 6,815 cells to the RTL of commit 901dd1f. The top
 is 4,490 cells under, because its tables are SRAMs and its own logic is
 mainly the staging and broadcast registers (1,807 flops, 1,614 inverters
 and 1,848 other cells). ``GHASH_DIGIT`` is 16 in the RTL, the smallest width
@@ -223,18 +226,23 @@ drives the lanes. Its pipeline is as follows.
 2. Speculative lookup at the first beat, with no side effect: the SA
    attributes (in flops), the PN and SCI tables, and a context request to the
    top. The lookup is held until the previous frame's PN write-back and tag
-   change are visible, and until all four partial hashes of the last frame
-   that used the next context slot have returned. A short frame on the same
-   SA therefore never reads a stale PN, and a slot is never overwritten while
-   a lane still uses it.
-3. Commit at classification. A VXLAN frame whose SA is valid, whose stored PN
-   is not all ones, and whose SA's VALID bit did not change since its first
-   beat is committed: the PN is written back incremented, an INFO message with N
-   is sent to the lanes after the frame's broadcast, and the context tag
-   toggles. Any other VXLAN frame is discarded. A frame that is not VXLAN
-   passes through unchanged whatever its SA.
+   change are visible, so a short frame on the same SA never reads a stale
+   PN. Its broadcast is held in the top's broadcast register until all four
+   partial hashes of the last frame that used the next context slot have
+   returned, so a slot is never overwritten while a lane still uses it.
+3. Decision at classification. A VXLAN frame whose SA is valid, whose stored
+   PN is not all ones, and whose SA's VALID bit did not change since its
+   first beat is encrypted, and its PN is written back incremented in the
+   same cycle. The attribute seen then is kept, so a commit that waits for
+   its broadcast still follows the state at classification. The commit sends
+   an INFO message with N to the lanes after the frame's broadcast and
+   toggles the context tag. Any other VXLAN frame is discarded. A frame that
+   is not VXLAN passes through unchanged whatever its SA.
 4. SecTAG builder and insertion after the inner source address, with the
-   input stalled for the inserted beats. Four ICV beats follow the last beat
+   input stalled for the inserted beats. The inserter waits for the frame's
+   decision only from the beat that holds the insertion point on, so a frame
+   that ends before it leaves at once and its INFO and END follow the
+   decision. Four ICV beats follow the last beat
    of an encrypted frame, again with the input stalled.
 5. Output queue on the beat delay line (64 x 64 register file). It holds
    every output beat in order with its byte classes and its acceptance time.
@@ -247,13 +255,19 @@ drives the lanes. Its pipeline is as follows.
    cycle. A block that needs keystream goes to a lane only with a credit from
    that lane's keystream reports, so a lane never lacks keystream.
 7. Return buffer (eight blocks), unpacker, ICV fold and output merge, then
-   the output register that drives ``m_axis_``.
+   the output register that drives ``m_axis_``. The fold writes each frame's
+   ICV into an eight-entry queue once its last partial hash has arrived,
+   which frees the frame's context slot, and the output merge takes the ICV
+   from the queue's head at the frame's last beat.
 8. Flow control. The lanes never stall. ``s_axis_tready`` is a register,
    cleared while the accepted and unsent beats, plus those still able to
    arrive, would overflow the output queue, or the blocks in flight would
    overflow the return buffer. Input gaps and back-pressure only delay beats.
 9. A frame whose last beat disagrees with its UDP length ends at that beat
    with ``m_axis_tuser`` set, and every lane still working on it is sent END.
+   A HALT ahead of the frame's queued messages first stops the lanes' work
+   beyond the last block sent, so that keystream for the following frame is
+   not delayed.
 
 3.3 Cipher lane
 ---------------
@@ -272,7 +286,9 @@ Each lane contains the following units.
    15 cycles a block. Keystream is made ahead into a two-block buffer, frame
    by frame in commit order. The first block of a frame is started as soon
    as its broadcast arrives, before the commit, and is reported for credit
-   only once the frame's INFO confirms it.
+   only once the frame's INFO confirms it. A broadcast that rewrites the
+   slot of a dropped speculative block restarts it in the same cycle, and a
+   HALT lowers the current frame's last block.
 4. XOR of plaintext and keystream.
 5. Digit-serial GHASH with a one-cycle accumulate loop, ``GHASH_DIGIT`` bits
    a cycle, and a short input queue.
@@ -425,7 +441,10 @@ broadcast arrives, about eight cycles after the first beat, and the rest when
 the frame's INFO arrives, three cycles after classification at the far lane.
 Each block takes 15 cycles. Starting at INFO alone made the ICV of the
 shortest frames five cycles late, and a late ICV delays every later beat of
-a gap-free stream for good.
+a gap-free stream for good. A lane therefore must not still be making
+blocks for a frame that ended early when the next broadcast arrives. The
+frame's HALT stops that work ahead of the frame's END, which waits in the
+message order behind the frame's last DATA.
 
 7.3 Power and area
 ------------------
@@ -458,5 +477,8 @@ R32, all three together in run R40), and coverage runs in CI from then on.
 It is frozen again at commit 901dd1f, which changes only the frame
 partition's ingress (section 2), with run R40's flat timing as the reason.
 Its function and cycle timing are unchanged, and the testbench, coverage
-and mutants were run on it again. A later change to the RTL is made as an
-ECO on the routed databases.
+and mutants were run on it again. It is frozen a third time at the commit
+that adds the frame path repair (run R45: decision at classification, the
+ICV queue, HALT and the inserter's wait at the insertion point), with the
+frame path runs of the Test Plan (section 8) as the reason. That RTL is
+laid out by a new run of the flow.

@@ -264,19 +264,18 @@ engine. While the check is armed, every cycle with ``s_axis_tvalid`` high and
   it, which may belong to the next frame.
 - One of the 4 ICV cycles of an encrypted frame without a length mismatch,
   at the first beat of the next frame.
-- A lookup stall, at the classifying beat of a VXLAN frame (the beat that
-  holds byte U + 7) or at the first beat of the frame after it.
+- A decision stall, at the beat that holds the insertion point of a VXLAN
+  frame or at the first beat of the frame after it.
 
 Every SecTAG cycle must have been taken when the fourth beat after the
 insertion point is accepted. Every ICV cycle must have been taken when the
 next frame's first beat is accepted, if that beat was offered at once. A
 frame that follows a length mismatch is exempt from both rules, and its
-SecTAG and ICV cycles may fall up to four beats into the frame after it,
-because datasheet section 3.3 lets such a frame run late.
+SecTAG and ICV cycles may fall up to four beats into the frame after it.
 
-Datasheet section 3.2 allows the lookup stall at the classifying beat of the
-VXLAN frame or at the first beat of the next frame while that lookup is
-still held, and the check accepts it in both places.
+Datasheet section 3.2 allows the decision stall at the insertion point of
+the VXLAN frame or at the first beat of the next frame while that frame's
+broadcast is still held, and the check accepts it in both places.
 
 Each run prints the cycles in which the check was armed, listed below for
 the bench check's runs.
@@ -336,19 +335,19 @@ command over every run of the testbench on the RTL, with
 ``signoff run signoff/LEVEL.toml --only coverage`` and
 ``signoff run signoff/LEVEL.toml --only mutants`` for each level. The bench
 check, ``--only lock,design,bench``, reports the simulation time of all runs
-together as ``rtl_simulation_s``, which is 7.2 s at the top level against a
+together as ``rtl_simulation_s``, which is 8.1 s at the top level against a
 limit of 40 s. The figures measured are listed below. The bars are 90% of
 lines and of branches, 26 of 30 mutants drawn over all modules and 14 of 20
-drawn in control logic.
+drawn in control logic. They come from run R45, on the present RTL.
 
 .. table:: Coverage and mutants
 
    ========= ================= ================= ============ ============
    Level     Lines             Branches          Mutants, all Control
    ========= ================= ================= ============ ============
-   mse_lane  96.5% (518/537)   99.2% (370/373)   26 of 30     15 of 20
-   mse_frame 100% (1007/1007)  99.8% (505/506)   28 of 30     17 of 20
-   mse_tx    98.9% (1720/1739) 99.6% (973/977)   28 of 30     19 of 20
+   mse_lane  95.9%             98.7%             26 of 30     17 of 20
+   mse_frame 99.8%             99.1%             26 of 30     17 of 20
+   mse_tx    98.6%             99.0%             29 of 30     18 of 20
    ========= ================= ================= ============ ============
 
 No code is excluded from coverage. The branches that no run reaches are the
@@ -363,75 +362,47 @@ catches them, where it is known.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
-   :widths: 12 10 42 36
+   :widths: 12 10 78
 
    * - Level
      - Draw
      - Mutant
-     - Reason
    * - mse_frame
      - all
-     - Bit 1 of the index two entries ahead in the return buffer's
-       ciphertext order stuck at 0
-     - Every ciphertext block starts two bytes into an output beat, so the
-       beat after one that releases a block never needs the slot two
-       entries ahead. No output changes.
-   * - mse_frame
-     - all
-     - Bit 5 (SCB) of one group's term in the record's one-hot attribute
-       select stuck at 0
-     - No run catches it.
+     - ``tlast & last_stop`` stuck at 0 in the ready of the input take
+       stage; bit 1 of the index two entries ahead in the return buffer's
+       ciphertext order stuck at 0 (every ciphertext block starts two bytes
+       into an output beat, so that slot is never needed); slot 0's
+       hash-done register inverted (no run holds a broadcast for a slot
+       still hashing, section 7); HALT raised for a frame whose messages
+       are not queued
    * - mse_frame
      - control
-     - Load condition of the committed frame's SCI record inverted
-     - The record then follows the lookup's SCI, which changes only at the
-       next lookup, after the frame's SecTAG and AAD are built.
-   * - mse_frame
-     - control
-     - One keystream credit bit (slot 0, lane 3) stuck at 1
-     - No run catches it.
-   * - mse_frame
-     - control
-     - Block count of the lookup loaded at every classification
-     - A frame that is not VXLAN clears the lookup, and the next frame's
-       classification loads the count again before it is used.
+     - HALT cleared by any END; one keystream credit bit (slot 0, lane 3)
+       stuck at 1; block count of the lookup loaded at every
+       classification (a frame that is not VXLAN clears the lookup first)
    * - mse_lane
      - all
-     - Test enable of the AES datapath clock gate inverted
-     - The gate is then open in every cycle. No run shows a difference.
-   * - mse_lane
-     - all
-     - Reset of the block decode registers lost
-     - Their inputs come from registers that the same reset clears.
-   * - mse_lane
-     - all, control
-     - Keystream commit queue: tag compare that clears a waiting broadcast
-       inverted, and a waiting broadcast cleared in every cycle
-     - No run catches it.
-   * - mse_lane
-     - all, control
-     - Keystream commit queue: second entry valid inverted, its tag stuck
-       at 0
-     - The second entry is never used (section 6).
+     - Test enable of the AES datapath clock gate inverted (the gate is
+       then open in every cycle); speculative restart held high in the
+       pending broadcast's update; reset of the block decode registers
+       lost (their inputs come from registers that the same reset clears);
+       pending broadcast tag compare inverted
    * - mse_lane
      - control
-     - GHASH subkey power select loaded in every cycle, and the result kind
-       always taken from the lane's own result
-     - No run catches it.
+     - Own result kind always taken; second commit queue entry's tag stuck
+       at 0 and its load lost (the entry is never used, section 7)
    * - mse_tx
      - all
-     - Write clock of the beat delay line inverted
-     - Every beat is read at least one cycle after its write, so a write on
-       the falling edge gives the same data.
-   * - mse_tx
-     - all
-     - A message pushed into a non-empty message order sent at once
-       (``!queued`` stuck at 1 in the bypass condition)
-     - No run catches it.
+     - Write clock of the beat delay line inverted (every beat is read at
+       least one cycle after its write)
    * - mse_tx
      - control
-     - Keystream credit decrement condition inverted
-     - No run catches it.
+     - Ingress hold at the insertion point never raised; keystream credit
+       decrement condition inverted
+
+Apart from the reasons given, no run catches these mutants. Each is a
+listed weakness of the testbench.
 
 6 Sign-off Simulations
 ======================
@@ -673,65 +644,19 @@ off, and the shift mode is covered by the scan simulation of the sign-off
 scripts.
 
 The cut frames of the ``mixed`` run are sent without gaps and with the MAC
-ready, but their timing is not judged there. Short encrypted frames placed
-between short passed-through frames, cut or whole, leave their ICV two
-cycles behind the D + j schedule, and the frames behind them keep that
-delay while the input does not pause. The ``latency`` run holds one such
-sequence to the schedule and to the 32-cycle bound. It fails on the present
-RTL, so it is a listed miss and stays out of the bench check's runs.
-
-The run sends three rounds of six pairs back to back, with
-``m_axis_tready`` high. Each pair is a passed-through frame of 56 to 61
-bytes (cut inside the UDP header in the first round, random bytes in the
-second, UDP port 4790 in the third) and an encrypted IPv4 frame of 19, 21,
-49, 43, 46 or 40 secure bytes, alternately on SA 01 (8-byte SecTAG) and SA
-7E (16-byte SecTAG). Each miss is printed on a ``TIMING MISS`` line, and
-the run then fails. Its results are listed below.
-
-.. table:: Results of the latency run
-
-   ============================ ===============================================
-   Figure                       Result
-   ============================ ===============================================
-   Frames checked               36
-   First schedule miss          Frame 5 (49 secure bytes, SA 01), output beat
-                                29 at 58 cycles, expected 56
-   Frames off the schedule      31 (frames 5 to 35), all 2 cycles late
-   Beat latency above 32 cycles Frames 7, 11, 15, 19, 23, 27, 31 and 35 (SA
-                                7E, 43, 40 or 21 secure bytes), 33 cycles
-   Input stall check            No failure
-   ============================ ===============================================
-
-The run uses the simulator build of the bench check. From the project root
-the check is run into a folder of its own, and the run is then started with
-the check's own arguments.
-
-.. code-block:: sh
-
-   signoff run signoff/mse_tx.toml --only lock,design,bench -j 4 --out build/latency
-   prlimit --fsize=50000000 --core=0 --stack=1000000000 \
-     build/latency/bench/obj/bench +verilator+seed+1 \
-     +test=latency +period_ns=0.853333
-
-The first failure lines are these.
-
-.. code-block:: text
-
-   TIMING MISS frame 5 (vxlan ipv4 ihl 5 secure 49, sa 01, 111 bytes) output
-     beat 29 left 58 cycles after the first beat was accepted, expected 56
-   TIMING MISS frame 7 (vxlan ipv4 ihl 5 secure 43, sa 7e, 105 bytes) beat
-     latency 33 cycles, bound 32
-   latency: 36 frames checked, worst beat latency 33 cycles, 39 timing misses
-   BENCH FAIL 39 timing misses, the first: frame 5 (...)
+ready, but their timing is not judged there. The ``latency`` run of section
+8 judges such a sequence.
 
 A few lane states cannot be reached from the ports. The frame partition sends
 a frame's INFO only after every message of the frame before it. By then each
 lane has started every keystream block of that frame, because its last DATA
-message needs a credit, or has dropped them at the frame's END. A commit
+message needs a credit, or has dropped them at the frame's HALT or END. A commit
 therefore never finds a frame still being served, and the second entry of a
 lane's commit queue stays unused. Lane 0 takes the AAD block and every fourth
 block after it, and no run brings it two hash blocks of a frame that carries
-an ICV within one 8-cycle multiply.
+an ICV within one 8-cycle multiply. No run holds a broadcast because its
+context slot is still hashing (datasheet section 3.2), so that hold was
+reached only by forcing it in a probe outside the testbench (run R45).
 
 Every module's RTL checks wait for a reset of eight cycles
 (``mse_check_enable``). In gate-level runs every register starts at random,
@@ -742,31 +667,29 @@ every gate-level run on the frame partition's synthesized netlist, around
 which the lanes run as RTL (run R22). With the wait of eight cycles in the
 lane modules too, those runs pass from every start (run R23).
 
-8 Frame Path Faults
-===================
+8 Frame Path Runs
+=================
 
-Four runs hold the frame path to rules that it breaks on the present RTL.
-Like the ``latency`` run, they are listed misses and stay out of the bench
-check's runs. Each run judges every output frame against the model and lists
-its misses instead of stopping at the first. A miss is printed on a line
-that starts with ``TIMING MISS``, ``STALL MISS``, ``FRAME MISS`` or
-``REGISTER MISS``, and the run fails at its end with the number of misses
-and the first one. The input stall check gives one line for each run of
-unexpected stall cycles at one beat.
+Six runs hold the frame path to the schedule and the stall cases with short
+and cut VXLAN frames, and to the decision at classification. Each judges
+every output frame against the model and lists its misses instead of
+stopping at the first. A miss is printed on a line that starts with
+``TIMING MISS``, ``STALL MISS``, ``FRAME MISS`` or ``REGISTER MISS``, and the
+run fails at its end with the number of misses and the first one. The input
+stall check gives one line for each run of unexpected stall cycles at one
+beat. All six are in the bench check's runs.
 
-Except in ``valid_change``, frames are sent in streams without gaps and with
-``m_axis_tready`` held high. Each stream starts on an idle engine and ends
-with a 128-byte passed-through frame, so that its last ICV stall falls
-inside it. The rules below hold for every stream.
+Except in ``valid_change`` and ``attributes``, frames are sent in streams
+without gaps and with ``m_axis_tready`` held high. Each stream starts on an
+idle engine and ends with a 128-byte passed-through frame, so that its last
+ICV stall falls inside it. The rules below hold for every stream.
 
 - Output beat j of a frame departs D + j cycles after the frame's first beat
-  was accepted, with D = 27. A frame behind an encrypted length mismatch,
-  and every frame behind it until the input pauses, may depart up to 4
-  cycles later (datasheet section 3.3).
-- Every beat latency is at most 32 cycles, late frames included.
-- The input stalls only where datasheet section 3.2 allows it, and no more often than
-  the SecTAG and ICV cycles of the stream's encrypted frames, as for
-  extra_stall_cycles of the workload.
+  was accepted, with D = 27, also behind length mismatch frames.
+- Every beat latency is at most 32 cycles.
+- The input stalls only where datasheet section 3.2 allows it, and no more
+  often than the SecTAG and ICV cycles of the stream's encrypted frames, as
+  for extra_stall_cycles of the workload.
 
 For each stream the run prints how far it fell behind D + j, its worst beat
 latency and its stall cycles beyond the inserted beats. The runs are listed
@@ -778,18 +701,22 @@ below.
 
    * - Arguments
      - What is checked
+   * - ``+test=latency``
+     - Three rounds of six pairs back to back. Each pair is a passed-through
+       frame of 56 to 61 bytes (cut inside the UDP header in the first
+       round, random bytes in the second, UDP port 4790 in the third) and an
+       encrypted IPv4 frame of 19, 21, 49, 43, 46 or 40 secure bytes,
+       alternately on SA 01 (8-byte SecTAG) and SA 7E (16-byte SecTAG).
    * - ``+test=valid_change``
      - Frames of 81, 73 and 1,357 bytes (IPv4, IHL 5, no tag) go back to
        back on SA B0 with an 8-byte SecTAG. The MAC stops 0 to 39 cycles
-       after the first beat is accepted, so the third frame's lookup waits
-       for a context slot long after its classifying beat was accepted.
-       From cycle 250 VALID of B0 is cleared, and in three of the five cases
-       set again, and the MAC then runs. The third frame must leave
-       encrypted with the PN that follows the second frame's, and the
-       counters and PN of B0 must agree with the model (ENCRYPTED 3 for
-       each case). If the classifying beat is held while the MAC is
-       stopped, which datasheet section 3.2 allows, the MAC is released
-       first and the write follows that beat.
+       after the first beat is accepted. From cycle 250 VALID of B0 is
+       cleared, and in three of the five cases set again, and the MAC then
+       runs. The third frame must leave encrypted with the PN that follows
+       the second frame's, and the counters and PN of B0 must agree with the
+       model (ENCRYPTED 3 for each case). If the classifying beat is held
+       while the MAC is stopped, the MAC is released first and the write
+       follows that beat.
    * - ``+test=short_stream``
      - 100 frames of 64 bytes (IPv4, IHL 5, 2 secure bytes, 16 beats in and
        22 out) on SA 21, then 100 alternately on SA 21 and 22, both with an
@@ -811,87 +738,28 @@ below.
        which end after their insertion point and long before their UDP
        length. Then four VXLAN frames of 100 to 160 bytes. Three rounds for
        each n.
+   * - ``+test=attributes``
+     - Two SAs in each group of 16 SA indices, both with SCB set, one with
+       SC set and one without (entries 0 and 8 of the group), each AN value, and two VXLAN frames of 64 to
+       200 bytes on each. The output SecTAGs are judged against the model,
+       so every group's path of each TCI flag is seen set.
 
-The runs are started like the ``latency`` run, with the run's name in
-``+test``. Their results on the present RTL are listed below, with the
-wall-clock time of each run.
+Each run can also be started alone with its own name in ``+test``
+(``latency``, ``valid_change``, ``short_stream``, ``short_end``,
+``mismatch_row``, ``attributes``). Their results on the present RTL (run
+R45) are listed below. Their results on the RTL before the repair are in
+the run record.
 
 .. table:: Results of the frame path runs
 
-   ============ ====== ====== =============================================== =====
-   Run          Frames Misses Result                                          Time
-   ============ ====== ====== =============================================== =====
-   valid_change 10     20     The third frame is lost in all five cases and   0.3 s
-                              counted as DISCARDED. ENCRYPTED rises by 2 in
-                              each case, and PN of B0 by 2.
-   short_stream 553    1,178  64-byte frames: 141 stall cycles beyond the     0.5 s
-                              600 inserted beats in each stream of 100,
-                              mostly 6 cycles at beat 3, up to 15 cycles
-                              behind D + j, worst beat latency 39. Other
-                              streams: up to 2 cycles behind, latency 33.
-   short_end    116    92     1 or 2 stall cycles at beat 3 of the second     0.2 s
-                              frame when the first ends at U + 7 to U + 13,
-                              10 cycles in each of the 8 streams. Behind a
-                              discarded frame the second frame leaves up to 2
-                              cycles behind D + j.
-   mismatch_row 120    131    The lag grows with n (table below). Worst beat  0.2 s
-                              latency 51, and 3 stall cycles beyond the
-                              inserted beats for n = 5.
-   ============ ====== ====== =============================================== =====
-
-The lag behind D + j and the worst beat latency of each round of
-``mismatch_row`` are listed below.
-
-.. table:: Rounds of the mismatch_row run
-
-   = ============================ ====================================
-   n Cycles behind D + j, rounds  Worst beat latency, rounds (cycles)
-   = ============================ ====================================
-   1 0, 0, 2                      31, 31, 33
-   2 2, 6, 8                      33, 37, 39
-   3 9, 11, 8                     40, 42, 39
-   4 15, 14, 15                   46, 45, 46
-   5 22, 13, 12                   51, 44, 43
-   = ============================ ====================================
-
-The first failure lines of each run are these.
-
-.. code-block:: text
-
-   FRAME MISS MAC stopped at cycle 5, VALID cleared and set again: frame 2
-     (vxlan ipv4 ihl 5 secure 1295, sa b0, 1357 bytes) never left m_axis_,
-     expected encrypted with PN 00000003fffffffe after 00000003fffffffd
-   REGISTER MISS MAC stopped at cycle 5, VALID cleared and set again:
-     ENCRYPTED reads 2, expected 3
-   REGISTER MISS (...): DISCARDED reads 1, expected 0
-   REGISTER MISS (...): PN of sa b0 is 00000003fffffffe, expected
-     00000003ffffffff
-
-   TIMING MISS frame 2 (vxlan ipv4 ihl 5 secure 2, sa 21, 64 bytes) output
-     beat 18 left 48 cycles after the first beat was accepted, expected 45
-   STALL MISS first beat of frame 5 (...) accepted with 4 of 4 ICV stall
-     cycles of frame 4 (...) not taken
-   STALL MISS s_axis_tready low for 6 cycles at beat 3 of frame 5 (vxlan
-     ipv4 ihl 5 secure 2, sa 21, 64 bytes), with no inserted beat or lookup
-     due
-   STALL MISS 100 frames of 64 bytes on sa 21: input refused 141 cycles
-     beyond the 600 inserted beats
-
-   STALL MISS s_axis_tready low for 2 cycles at beat 3 of frame 1 (other
-     variant 0, sa 5c, 68 bytes), with no inserted beat or lookup due
-   STALL MISS ipv4 ihl 5 on sa 5c, ends at U + 7 to U + 15: input refused
-     10 cycles beyond the 0 inserted beats
-   TIMING MISS frame 20 (other variant 0, sa 5d, 68 bytes) output beat 3
-     left 32 cycles after the first beat was accepted, expected 30
-
-   TIMING MISS frame 15 (vxlan ipv6 ihl 5 secure 71, sa 34, 153 bytes) beat
-     latency 33 cycles, bound 32
-   TIMING MISS frame 27 (vxlan ipv4 ihl 5 secure 77, sa 34, 139 bytes)
-     output beat 38 left 71 cycles after the first beat was accepted,
-     expected 65 to 69
-
-Note that a frame with a 16-byte SecTAG already reaches 31 cycles on time
-(Design Specification, section 7.1), so behind a mismatch it meets the
-32-cycle bound only while it is at most 1 cycle late. The 4 cycles that
-datasheet section 3.3 allows are therefore not enough on their own for
-``mismatch_row`` to pass.
+   ============ ===============================================================
+   Run          Result
+   ============ ===============================================================
+   latency      0 misses, worst beat latency 31
+   valid_change The third frame leaves encrypted in all five cases
+   short_stream 0 cycles behind D + j, worst beat latency 31, 0 stall cycles
+                beyond the inserted beats
+   short_end    0 stall cycles, worst beat latency 27
+   mismatch_row 0 cycles behind D + j for n = 1 to 5, worst beat latency 31
+   attributes   64 frames on 32 SAs, 0 misses
+   ============ ===============================================================

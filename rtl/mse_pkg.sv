@@ -30,6 +30,7 @@ package mse_pkg;
   localparam logic [2:0] KIND_DATA     = 3'd3;
   localparam logic [2:0] KIND_LEN      = 3'd4;
   localparam logic [2:0] KIND_END      = 3'd5;
+  localparam logic [2:0] KIND_HALT     = 3'd6;
 
   // return kinds
   localparam logic CT_KIND_DATA = 1'b0;

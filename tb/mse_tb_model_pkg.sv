@@ -158,7 +158,6 @@ package mse_tb_model_pkg;
     int          pause_cycles;
     bit          back_to_back;
     bit          after_mismatch;
-    int          late_allowed;
     int          tag_left;
     int          icv_left;
     bit          schedule_missed;

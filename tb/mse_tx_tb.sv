@@ -18,7 +18,6 @@ module mse_tx_tb;
   localparam int    QUEUE_BEATS       = 64;
   localparam int    QUEUE_SLACK       = 4;
   localparam int    GIANT_BEATS       = 65600;
-  localparam int    MISMATCH_LATE     = 4;
   localparam string CASE_FILE         = "tests/cases/frames.txt";
 
   // ==========================================================================
@@ -402,11 +401,9 @@ module mse_tx_tb;
       lag = cycle - (f.accept_cycle[0] + BEAT_DELAY + out_beat);
       if (lag > lag_max)
         lag_max = lag;
-      if (!f.schedule_missed && (lag < 0 || lag > f.late_allowed)) begin
+      if (!f.schedule_missed && lag != 0) begin
         f.schedule_missed = 1'b1;
         expected_time = $sformatf("%0d", BEAT_DELAY + out_beat);
-        if (f.late_allowed > 0)
-          expected_time = $sformatf("%s to %0d", expected_time, BEAT_DELAY + out_beat + f.late_allowed);
         timing_failure($sformatf("%s output beat %0d left %0d cycles after %s, expected %s", frame_name(f),
                                  out_beat, cycle - f.accept_cycle[0], "the first beat was accepted",
                                  expected_time));
@@ -474,13 +471,13 @@ module mse_tx_tb;
     return 1'b1;
   endfunction
 
-  // lookup held at the classifying beat or at the next frame's first beat
+  // decision held at the insertion point or at the next frame's first beat
   function automatic bit lookup_stall(frame_record f, int position);
     if (f == null)
       return 1'b0;
     if (f.udp_start < 0)
       return 1'b0;
-    return position == classifying_beat(f) || position == f.beats();
+    return position == insertion_beat(f) || position == f.beats();
   endfunction
 
   // The previous frame's inserted beats reach the next frame only while
@@ -700,12 +697,6 @@ module mse_tx_tb;
       source_frame.back_to_back = accepted;
       if (previous_frame != null)
         source_frame.after_mismatch = previous_frame.kind == FRAME_ENCRYPT && previous_frame.expected_error;
-
-      // A frame behind a length mismatch may run late, and so may every
-      // frame behind it until the input pauses.
-      if (previous_frame != null && accepted)
-        if (source_frame.after_mismatch || previous_frame.late_allowed > 0)
-          source_frame.late_allowed = MISMATCH_LATE;
       start_frame(source_frame);
     end
     if (source_frame.hold_after_beats >= 0 && source_beat >= source_frame.hold_after_beats) begin
@@ -1369,6 +1360,70 @@ module mse_tx_tb;
     if (throughput < 990)
       fail($sformatf("output throughput %0d beats per 1000 cycles", throughput));
 
+    check_counters();
+    foreach (pool[i])
+      check_pn(pool[i]);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Frame path runs in one simulation
+  // --------------------------------------------------------------------------
+
+  // The sign-off bench takes twelve runs at most, so the frame path runs
+  // share one. Each has SAs of its own, and the one that stops the MAC
+  // goes first, before the schedule is judged.
+  task automatic run_frame_path();
+    run_valid_change();
+    wait_idle(100000);
+
+    // The stopped MAC's latencies are not judged.
+    worst_frame_latency = 0;
+    run_latency();
+    run_short_stream();
+    run_short_end();
+    run_mismatch_row();
+    run_attributes();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // SecTAG flags of every SA group
+  // --------------------------------------------------------------------------
+
+  // Two SAs in each group of 16, both with SCB set, one with SC and one
+  // without, so every group's path of each TCI flag is seen set. The first
+  // is the group's entry 0, which passes every stage of the group's select.
+  // SA B0 may still be valid from the valid_change run, so it is cleared
+  // before its rows are written.
+  task automatic run_attributes();
+    bit [7:0]    pool[$];
+    bit [5:0]    attr;
+    bit [7:0]    sa;
+    frame_record f;
+
+    enable_sa(8'hB0, 6'd0);
+    for (int high = 0; high < 16; high++) begin
+      sa   = 8'(high * 16);
+      attr = make_attr(1, 0, 1, 2'(high), 1);
+      setup_sa(sa, attr);
+      pool.push_back(sa);
+      sa   = 8'(high * 16 + 8);
+      attr = make_attr(0, 0, 1, 2'(~high), 1);
+      setup_sa(sa, attr);
+      pool.push_back(sa);
+    end
+    wait_cycles(50);
+
+    foreach (pool[i]) begin
+      f = frames.vxlan(pool[i], random_range(64, 200), 0);
+      send(f);
+      f = frames.vxlan(pool[i], random_range(64, 200), 0);
+      send(f);
+    end
+    wait_idle(200000);
+    $display("attributes: %0d frames on %0d SAs", frames_checked, pool.size());
+
+    if (deferred_failure != "")
+      fail(deferred_failure);
     check_counters();
     foreach (pool[i])
       check_pn(pool[i]);
@@ -2886,6 +2941,8 @@ module mse_tx_tb;
       "short_stream": run_short_stream();
       "short_end":    run_short_end();
       "mismatch_row": run_mismatch_row();
+      "attributes":   run_attributes();
+      "frame_path":   run_frame_path();
       default:        fail({"unknown test ", test_name});
     endcase
 

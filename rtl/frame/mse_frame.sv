@@ -137,12 +137,22 @@ module mse_frame import mse_pkg::*; (
   // They are separate instances so that synthesis keeps both, one at each
   // edge.
   logic station_valid;
+  logic broadcast_arrived;
+  logic broadcast_held;
+  logic broadcast_release;
 
+  // A broadcast for a slot still in use stays in the top's broadcast
+  // register, which loads only at the next context request, and the banks
+  // pass it on once the slot is released.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      station_valid <= 1'b0;
+      station_valid     <= 1'b0;
+      broadcast_arrived <= 1'b0;
+      broadcast_held    <= 1'b0;
     end else begin
-      station_valid <= bc_in_valid;
+      station_valid     <= (bc_in_valid | broadcast_held) & broadcast_release;
+      broadcast_arrived <= bc_in_valid;
+      broadcast_held    <= (bc_in_valid | broadcast_held) & !broadcast_release;
     end
   end
 
@@ -257,7 +267,6 @@ module mse_frame import mse_pkg::*; (
   logic             resolve_valid;
   logic [1:0]       resolve_kind;
   logic             resolve_sc;
-  logic             resolve_tag;
   logic [1:0][7:0]  record_tci;
   logic [1:0][7:0]  record_short_length;
   logic [1:0][31:0] record_pn;
@@ -266,7 +275,6 @@ module mse_frame import mse_pkg::*; (
   logic [1:0][15:0] record_blocks;
   logic [1:0]       record_sc;
   logic [1:0]       hash_done;
-  logic [1:0]       frame_done;
 
   mse_frame_lookup u_lookup (
     .clk                 (clk),
@@ -287,7 +295,10 @@ module mse_frame import mse_pkg::*; (
     .ctx_sa              (ctx_sa),
     .ctx_pn              (ctx_pn),
     .ctx_tag             (ctx_tag),
-    .context_arrived     (station_valid),
+    .context_arrived     (broadcast_arrived),
+    .context_held        (broadcast_held),
+    .context_sent        (station_valid),
+    .context_release     (broadcast_release),
     .decision_free       (decision_free),
     .decision_valid      (decision_valid),
     .decision_encrypt    (decision_encrypt),
@@ -295,7 +306,6 @@ module mse_frame import mse_pkg::*; (
     .resolve_valid       (resolve_valid),
     .resolve_kind        (resolve_kind),
     .resolve_sc          (resolve_sc),
-    .resolve_tag         (resolve_tag),
     .record_tci          (record_tci),
     .record_short_length (record_short_length),
     .record_pn           (record_pn),
@@ -304,7 +314,6 @@ module mse_frame import mse_pkg::*; (
     .record_blocks       (record_blocks),
     .record_sc           (record_sc),
     .hash_done           (hash_done),
-    .frame_done          (frame_done),
     .cfg_valid           (cfg_valid),
     .cfg_op              (cfg_op),
     .cfg_sa              (cfg_sa),
@@ -327,6 +336,9 @@ module mse_frame import mse_pkg::*; (
   logic         push_tag;
   logic [127:0] push_data;
   logic         push_ready;
+  logic         halt_valid;
+  logic         halt_tag;
+  logic [15:0]  halt_limit;
   logic         queue_room;
   logic         write_valid;
   logic [63:0]  write_word;
@@ -370,6 +382,9 @@ module mse_frame import mse_pkg::*; (
     .push_tag            (push_tag),
     .push_data           (push_data),
     .push_ready          (push_ready),
+    .halt_valid          (halt_valid),
+    .halt_tag            (halt_tag),
+    .halt_limit          (halt_limit),
     .queue_room          (queue_room),
     .write_valid         (write_valid),
     .write_word          (write_word)
@@ -390,8 +405,9 @@ module mse_frame import mse_pkg::*; (
   logic                    result_valid;
   logic [SLOT_BITS-1:0]    result_slot;
   logic [127:0]            result_data;
-  logic [1:0]              icv_ready;
-  logic [1:0][127:0]       icv_value;
+  logic                    icv_present;
+  logic [127:0]            icv_head;
+  logic                    icv_pop;
 
   mse_frame_blocks #(
     .SLOTS (SLOTS)
@@ -407,11 +423,15 @@ module mse_frame import mse_pkg::*; (
     .push_tag         (push_tag),
     .push_data        (push_data),
     .push_ready       (push_ready),
+    .halt_valid       (halt_valid),
+    .halt_tag         (halt_tag),
+    .halt_limit       (halt_limit),
     .commit_valid     (decision_valid & decision_encrypt),
     .commit_tag       (decision_tag),
     .hash_done        (hash_done),
-    .icv_ready        (icv_ready),
-    .icv_value        (icv_value),
+    .icv_present      (icv_present),
+    .icv_head         (icv_head),
+    .icv_pop          (icv_pop),
     .head_valid       (head_valid),
     .head_slot        (head_slot),
     .next_valid       (next_valid),
@@ -479,8 +499,7 @@ module mse_frame import mse_pkg::*; (
     .resolve_valid (resolve_valid),
     .resolve_kind  (resolve_kind),
     .resolve_sc    (resolve_sc),
-    .resolve_tag   (resolve_tag),
-    .frame_done    (frame_done),
+    .icv_pop       (icv_pop),
     .head_valid    (head_valid),
     .head_slot     (head_slot),
     .next_valid    (next_valid),
@@ -493,8 +512,8 @@ module mse_frame import mse_pkg::*; (
     .result_slot   (result_slot),
     .result_data   (result_data),
     .release_count (release_count),
-    .icv_ready     (icv_ready),
-    .icv_value     (icv_value),
+    .icv_present   (icv_present),
+    .icv_head      (icv_head),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tkeep  (m_axis_tkeep),
     .m_axis_tlast  (m_axis_tlast),

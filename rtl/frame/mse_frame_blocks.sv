@@ -5,7 +5,8 @@
 module mse_frame_blocks import mse_pkg::*; #(
   parameter int SLOTS       = RETURN_BLOCKS,
   parameter int SLOT_BITS   = $clog2(SLOTS),
-  parameter int ORDER_DEPTH = 16
+  parameter int ORDER_DEPTH = 16,
+  parameter int ICV_DEPTH   = 8
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -21,14 +22,20 @@ module mse_frame_blocks import mse_pkg::*; #(
   input  logic [127:0]             push_data,
   output logic                     push_ready,
 
+  // real block count of a frame that ended early
+  input  logic                     halt_valid,
+  input  logic                     halt_tag,
+  input  logic [15:0]              halt_limit,
+
   // commit of a frame to a slot
   input  logic                     commit_valid,
   input  logic                     commit_tag,
   output logic [1:0]               hash_done,
 
-  // ICV per slot
-  output logic [1:0]               icv_ready,
-  output logic [1:0][127:0]        icv_value,
+  // ICV of the oldest frame not yet sent
+  output logic                     icv_present,
+  output logic [127:0]             icv_head,
+  input  logic                     icv_pop,
 
   // ciphertext blocks for the output
   output logic                     head_valid,
@@ -350,6 +357,38 @@ module mse_frame_blocks import mse_pkg::*; #(
   end
 
   // --------------------------------------------------------------------------
+  // HALT
+  // --------------------------------------------------------------------------
+  // A HALT waits here while its frame's first END is queued, and takes
+  // both chains in a cycle in which the order's head waits for keystream,
+  // so it passes the queued messages. The choice uses registers only.
+  logic        halt_pending;
+  logic        halt_held_tag;
+  logic [15:0] halt_held_limit;
+  logic        halt_go;
+  logic        halt_end_sent;
+
+  assign halt_go       = halt_pending & queued & !entry_credit;
+  assign halt_end_sent = send & (head_kind == KIND_END) & (head_tag == halt_held_tag);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      halt_pending <= 1'b0;
+    end else if (halt_valid) begin
+      halt_pending <= queued;
+    end else if (halt_go || halt_end_sent) begin
+      halt_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (halt_valid) begin
+      halt_held_tag   <= halt_tag;
+      halt_held_limit <= halt_limit;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Chain output registers
   // --------------------------------------------------------------------------
   logic [127:0] send_data;
@@ -364,6 +403,9 @@ module mse_frame_blocks import mse_pkg::*; #(
                                      | ({64{entry_hot[half][slot]}} & slot_data[slot][64 * half +: 64]);
       end
     end
+    if (halt_go) begin
+      queued_data[15:0] = halt_held_limit;
+    end
   end
 
   assign send_data = (head_kind == KIND_END) ? 128'd0 : (queued ? queued_data : push_data);
@@ -373,8 +415,8 @@ module mse_frame_blocks import mse_pkg::*; #(
       blk_west_valid <= 1'b0;
       blk_east_valid <= 1'b0;
     end else begin
-      blk_west_valid <= send_west;
-      blk_east_valid <= send_east;
+      blk_west_valid <= send_west | halt_go;
+      blk_east_valid <= send_east | halt_go;
     end
   end
 
@@ -386,8 +428,15 @@ module mse_frame_blocks import mse_pkg::*; #(
 
   logic [MESSAGE_BITS-1:0] message;
 
-  assign message = {head_lane, head_kind, head_tag, head_last, head_power, head_bytes,
-                    head_tag, head_entry_slot, send_data};
+  // A HALT goes only with queued entries, so its fields enter on the
+  // queued side and the packer's push keeps its path.
+  logic [2:0] message_kind;
+  logic       message_tag;
+
+  assign message_kind = queued ? (halt_go ? KIND_HALT : entry_kind) : push_kind;
+  assign message_tag  = queued ? (halt_go ? halt_held_tag : entry_tag) : push_tag;
+  assign message      = {head_lane, message_kind, message_tag, head_last, head_power, head_bytes,
+                         head_tag, head_entry_slot, send_data};
 
   mse_frame_copy #(.ENABLE(1'b0), .WIDTH(MESSAGE_BITS)) u_west_message (
     .clk  (clk),
@@ -618,55 +667,111 @@ module mse_frame_blocks import mse_pkg::*; #(
   // --------------------------------------------------------------------------
   // ICV fold
   // --------------------------------------------------------------------------
-  logic [1:0][2:0] hash_count;
-  logic [1:0]      mask_seen;
-  logic            mask_tag;
+  logic [1:0][2:0]   hash_count;
+  logic [1:0][2:0]   hash_arrivals;
+  logic              mask_tag;
+  logic [1:0]        icv_complete;
+  logic [1:0][127:0] icv_value;
+  logic [1:0][127:0] icv_fold;
 
   assign mask_tag = slot_tag[result_slot];
+
+  always_comb begin
+    for (int tag = 0; tag < 2; tag++) begin
+      hash_arrivals[tag] = 3'(hash_west_valid & (hash_west_tag == tag[0]))
+                         + 3'(hash_east_valid & (hash_east_tag == tag[0]));
+      icv_complete[tag]  = (hash_arrivals[tag] != 3'd0) & (hash_count[tag] + hash_arrivals[tag] == 3'd4);
+      icv_fold[tag]      = (commit_valid && commit_tag == tag[0]) ? 128'd0 : icv_value[tag];
+      if (hash_west_valid && hash_west_tag == tag[0]) begin
+        icv_fold[tag] = icv_fold[tag] ^ hash_west_data;
+      end
+      if (hash_east_valid && hash_east_tag == tag[0]) begin
+        icv_fold[tag] = icv_fold[tag] ^ hash_east_data;
+      end
+      if (result_valid && result_mask && mask_tag == tag[0]) begin
+        icv_fold[tag] = icv_fold[tag] ^ result_data;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hash_count <= '0;
-      mask_seen  <= 2'b00;
       hash_done  <= 2'b00;
     end else begin
       for (int tag = 0; tag < 2; tag++) begin
-        logic [2:0] arrivals;
-        arrivals = 3'(hash_west_valid & (hash_west_tag == tag[0]))
-                 + 3'(hash_east_valid & (hash_east_tag == tag[0]));
         if (commit_valid && commit_tag == tag[0]) begin
           hash_count[tag] <= 3'd0;
-          mask_seen[tag]  <= 1'b0;
-          hash_done[tag]  <= 1'b0;
         end else begin
-          hash_count[tag] <= hash_count[tag] + arrivals;
-          hash_done[tag]  <= (arrivals != 3'd0) & (hash_count[tag] + arrivals == 3'd4);
-          if (result_valid && result_mask && mask_tag == tag[0]) begin
-            mask_seen[tag] <= 1'b1;
-          end
+          hash_count[tag] <= hash_count[tag] + hash_arrivals[tag];
         end
       end
+      hash_done <= icv_complete;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int tag = 0; tag < 2; tag++) begin
-      logic [127:0] fold;
-      fold = (commit_valid && commit_tag == tag[0]) ? 128'd0 : icv_value[tag];
-      if (hash_west_valid && hash_west_tag == tag[0]) begin
-        fold = fold ^ hash_west_data;
+    icv_value <= icv_fold;
+  end
+
+  // --------------------------------------------------------------------------
+  // ICV queue
+  // --------------------------------------------------------------------------
+  // A frame's ICV is queued as its last partial hash is folded in, so that
+  // its slot can take the next broadcast while the frame waits to leave.
+  // The tag mask always came first, because lane 1 returns it four cycles
+  // after the AAD_MASK block and sends its partial hash only after a
+  // multiply on that block. Every committed frame queues one entry and the
+  // output takes one at the last beat of every encrypted frame. A frame
+  // that ends early may leave before its lanes close their hashes, so the
+  // count runs negative and the entry queued later is skipped.
+  localparam int ICV_BITS = $clog2(ICV_DEPTH);
+
+  logic [ICV_DEPTH-1:0][127:0] icv_entry;
+  logic [ICV_BITS-1:0]         icv_write;
+  logic [ICV_BITS-1:0]         icv_read;
+  logic [ICV_BITS+1:0]         icv_count;
+  logic                        icv_push;
+  logic [127:0]                icv_done;
+
+  logic [ICV_BITS+1:0]         icv_count_next;
+
+  assign icv_push       = |icv_complete;
+  assign icv_done       = icv_complete[1] ? icv_fold[1] : icv_fold[0];
+  assign icv_count_next = icv_count + (ICV_BITS + 2)'(icv_push) - (ICV_BITS + 2)'(icv_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      icv_write   <= '0;
+      icv_read    <= '0;
+      icv_count   <= '0;
+      icv_present <= 1'b0;
+    end else begin
+      if (icv_push) begin
+        icv_write <= icv_write + 1'b1;
       end
-      if (hash_east_valid && hash_east_tag == tag[0]) begin
-        fold = fold ^ hash_east_data;
+      if (icv_pop) begin
+        icv_read <= icv_read + 1'b1;
       end
-      if (result_valid && result_mask && mask_tag == tag[0]) begin
-        fold = fold ^ result_data;
-      end
-      icv_value[tag] <= fold;
+      icv_count   <= icv_count_next;
+      icv_present <= (icv_count_next != '0) & !icv_count_next[ICV_BITS+1];
     end
   end
 
-  assign icv_ready = {(hash_count[1] == 3'd4) & mask_seen[1], (hash_count[0] == 3'd4) & mask_seen[0]};
+  always_ff @(posedge clk) begin
+    if (icv_push) begin
+      icv_entry[icv_write] <= icv_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (icv_pop) begin
+      icv_head <= (icv_push && icv_count == (ICV_BITS + 2)'(1)) ? icv_done
+                                                               : icv_entry[icv_read + 1'b1];
+    end else if (icv_push && icv_count == '0) begin
+      icv_head <= icv_done;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Checks
@@ -680,10 +785,31 @@ module mse_frame_blocks import mse_pkg::*; #(
     .checks_on (checks_on)
   );
 
+  // slots between a commit and the last partial hash of its frame
+  logic [1:0] slot_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_open <= 2'b00;
+    end else begin
+      for (int tag = 0; tag < 2; tag++) begin
+        if (commit_valid && commit_tag == tag[0]) begin
+          slot_open[tag] <= 1'b1;
+        end else if (hash_done[tag]) begin
+          slot_open[tag] <= 1'b0;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n && checks_on) begin
       assert (!(west_valid && east_valid))
         else $error("two lane results in one cycle");
+      assert (!(halt_go && send))
+        else $error("HALT and a queued message sent in one cycle");
+      assert (!(halt_valid && halt_pending))
+        else $error("HALT of a frame while the previous one is held");
       assert (!(result_valid && !slot_busy[result_slot]))
         else $error("lane result for a free slot");
       assert (!(result_valid && result_mask != slot_mask_kind[result_slot]))
@@ -708,6 +834,14 @@ module mse_frame_blocks import mse_pkg::*; #(
         assert (!(hash_count[tag] > 3'd4))
           else $error("more than four partial hashes for one frame");
       end
+      assert (!(commit_valid && slot_open[commit_tag]))
+        else $error("frame committed to a slot whose partial hashes are not all back");
+      assert (icv_complete != 2'b11)
+        else $error("two frames completed their hashes in one cycle");
+      assert (!(icv_push && icv_count == (ICV_BITS + 2)'(ICV_DEPTH)))
+        else $error("ICV queue overflow");
+      assert (!(icv_present && icv_head != icv_entry[icv_read]))
+        else $error("ICV head register differs from the queue's head entry");
     end
   end
 

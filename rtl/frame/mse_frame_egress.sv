@@ -22,8 +22,6 @@ module mse_frame_egress import mse_pkg::*; #(
   input  logic                     resolve_valid,
   input  logic [1:0]               resolve_kind,
   input  logic                     resolve_sc,
-  input  logic                     resolve_tag,
-  output logic [1:0]               frame_done,
 
   // ciphertext and ICV
   input  logic                     head_valid,
@@ -38,8 +36,9 @@ module mse_frame_egress import mse_pkg::*; #(
   input  logic [SLOT_BITS-1:0]     result_slot,
   input  logic [127:0]             result_data,
   output logic [1:0]               release_count,
-  input  logic [1:0]               icv_ready,
-  input  logic [1:0][127:0]        icv_value,
+  input  logic                     icv_present,
+  input  logic [127:0]             icv_head,
+  output logic                     icv_pop,
 
   // frame output
   output logic [31:0]              m_axis_tdata,
@@ -216,19 +215,18 @@ module mse_frame_egress import mse_pkg::*; #(
   // --------------------------------------------------------------------------
   // Frame decisions
   // --------------------------------------------------------------------------
-  logic [63:0][3:0] frame_entry;
+  logic [63:0][2:0] frame_entry;
   logic [5:0] frame_write;
   logic [5:0] frame_read;
   logic [6:0] frame_count;
   logic       frame_known;
   logic [1:0] frame_kind;
   logic       frame_sc;
-  logic       frame_tag;
   logic       encrypt;
   logic       frame_pop;
-  logic [3:0] resolve_entry;
-  logic [3:0] frame_head;
-  logic [3:0] frame_after;
+  logic [2:0] resolve_entry;
+  logic [2:0] frame_head;
+  logic [2:0] frame_after;
 
   // The head decision stands in a register (frame_head), loaded a cycle
   // ahead, so that the departure logic starts from a register and not
@@ -237,11 +235,11 @@ module mse_frame_egress import mse_pkg::*; #(
   // At a pop the next head is the entry after the read pointer, or the
   // decision written in this cycle when the queue holds one decision; an
   // empty queue loads the decision written in this cycle.
-  assign resolve_entry = {resolve_kind, resolve_sc, resolve_tag};
+  assign resolve_entry = {resolve_kind, resolve_sc};
   assign frame_pop     = leave & head_last;
   assign frame_after   = frame_entry[frame_read + 6'd1];
 
-  assign {frame_kind, frame_sc, frame_tag} = frame_head;
+  assign {frame_kind, frame_sc} = frame_head;
   assign frame_known = (frame_count != 7'd0);
   assign encrypt     = (frame_kind == RESOLVE_ENCRYPT);
 
@@ -316,7 +314,7 @@ module mse_frame_egress import mse_pkg::*; #(
       end
     end
   end
-  assign icv        = icv_value[frame_tag];
+  assign icv        = icv_head;
   assign growth     = frame_sc ? 16'd32 : 16'd24;
 
   always_comb begin
@@ -378,7 +376,7 @@ module mse_frame_egress import mse_pkg::*; #(
 
   assign data_ready = (!need_head | (head_valid & (slot_returned[head_slot] | head_arriving)))
                     & (!need_next | (next_valid & (slot_returned[next_slot] | next_arriving)))
-                    & (!need_icv | icv_ready[frame_tag]);
+                    & (!need_icv | icv_present);
 
   // outer header rewrite
   function automatic logic [15:0] ones_add(input logic [15:0] a, input logic [15:0] b);
@@ -452,19 +450,21 @@ module mse_frame_egress import mse_pkg::*; #(
   logic drop;
   logic send;
   logic take;
+  logic last_error;
 
-  assign drop  = (frame_kind == RESOLVE_DISCARD);
-  assign send  = head_present & frame_known & eligible & !drop & !skid_valid & data_ready;
-  assign leave = send | (head_present & frame_known & eligible & drop);
-  assign take  = m_axis_tvalid & m_axis_tready;
+  assign drop       = (frame_kind == RESOLVE_DISCARD);
+  assign send       = head_present & frame_known & eligible & !drop & !skid_valid & data_ready;
+  assign leave      = send | (head_present & frame_known & eligible & drop);
+  assign take       = m_axis_tvalid & m_axis_tready;
+  assign last_error = head_error & head_last & encrypt;
 
   assign release_count = (leave && encrypt) ? head_close : 2'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      frame_done <= 2'b00;
+      icv_pop <= 1'b0;
     end else begin
-      frame_done <= {leave & encrypt & head_last & frame_tag, leave & encrypt & head_last & !frame_tag};
+      icv_pop <= leave & encrypt & head_last;
     end
   end
 
@@ -509,13 +509,13 @@ module mse_frame_egress import mse_pkg::*; #(
       m_axis_tdata <= rewritten;
       m_axis_tkeep <= head_keep;
       m_axis_tlast <= head_last;
-      m_axis_tuser <= head_error & head_last;
+      m_axis_tuser <= last_error;
     end
     if (load_skid) begin
       skid_data <= rewritten;
       skid_keep <= head_keep;
       skid_last <= head_last;
-      skid_user <= head_error & head_last;
+      skid_user <= last_error;
     end
   end
 

@@ -50,6 +50,11 @@ module mse_frame_insert import mse_pkg::*; (
   output logic [127:0]     push_data,
   input  logic             push_ready,
 
+  // real block count of a frame that ended early
+  output logic             halt_valid,
+  output logic             halt_tag,
+  output logic [15:0]      halt_limit,
+
   // output queue
   input  logic             queue_room,
   output logic             write_valid,
@@ -71,11 +76,21 @@ module mse_frame_insert import mse_pkg::*; (
   logic usable;
   logic encrypting;
   logic need_decision;
+  logic passed;
+  logic passed_done;
+  logic leave_decided;
+  logic leave_undecided;
 
-  assign decision_free = !dec_valid;
-  assign usable        = dec_valid & (!dec_encrypt | info_sent);
-  assign need_decision = beat_vxlan & (beat_after | beat_last);
-  assign encrypting    = beat_vxlan & dec_valid & dec_encrypt;
+  // A frame that ends ahead of its SecTAG leaves without waiting for its
+  // decision, which may come up to four cycles after its last beat. Its
+  // decision is then used up on its own (passed): an encrypted frame gets
+  // its INFO and at once its END.
+  assign decision_free   = !dec_valid;
+  assign usable          = dec_valid & !passed & (!dec_encrypt | info_sent);
+  assign need_decision   = beat_vxlan & beat_after;
+  assign encrypting      = beat_vxlan & dec_valid & dec_encrypt & !passed;
+  assign leave_decided   = beat_pop & beat_vxlan & beat_last & dec_valid & !passed;
+  assign leave_undecided = beat_pop & beat_vxlan & beat_last & !(dec_valid & !passed);
 
   // SecTAG of the frame being inserted
   logic [127:0] sectag;
@@ -247,6 +262,9 @@ module mse_frame_insert import mse_pkg::*; (
   assign push_info = ((dec_valid & dec_encrypt & !info_sent) | (decision_valid & decision_encrypt))
                    & !pending_any & !current_push;
 
+  // The length block goes ahead of the last data block, which may wait
+  // for keystream. They are positions N - 1 and N - 2, so they never share
+  // a lane, and the length block's lane can close its hash meanwhile.
   always_comb begin
     push_valid    = 1'b0;
     push_kind     = KIND_DATA;
@@ -258,15 +276,15 @@ module mse_frame_insert import mse_pkg::*; (
       push_valid    = 1'b1;
       push_kind     = KIND_AAD_MASK;
       push_data     = aad_second;
-    end else if (final_pending) begin
-      push_valid    = 1'b1;
-      push_bytes    = final_bytes;
-      push_data     = assembly;
     end else if (length_pending) begin
       push_valid    = 1'b1;
       push_kind     = KIND_LEN;
       push_position = pack_blocks - 16'd1;
       push_data     = length_block;
+    end else if (final_pending) begin
+      push_valid    = 1'b1;
+      push_bytes    = final_bytes;
+      push_data     = assembly;
     end else if (end_pending) begin
       push_valid    = end_go;
       push_kind     = KIND_END;
@@ -347,7 +365,7 @@ module mse_frame_insert import mse_pkg::*; (
       end
       word_keep  = insert_icv ? 4'b1111 : beat_keep;
       word_last  = insert_icv ? 1'b0 : beat_last;
-      word_error = encrypting & beat_error;
+      word_error = beat_error;
       word_input = !insert_tag;
       if (encrypting) begin
         for (int position = 0; position < 4; position++) begin
@@ -389,12 +407,33 @@ module mse_frame_insert import mse_pkg::*; (
   // --------------------------------------------------------------------------
   logic push_taken;
 
-  assign push_taken = push_valid & push_ready;
+  assign push_taken  = push_valid & push_ready;
+  assign passed_done = passed & dec_valid & (!dec_encrypt | (end_pending & !end_go));
+
+  // The first END of a frame goes with a HALT that gives the lanes the
+  // highest block position sent, since the ENDs may wait behind a data
+  // block for keystream while the lanes make blocks past the frame's end.
+  logic halt_sent;
+
+  assign halt_valid = push_taken & (push_kind == KIND_END) & !halt_sent;
+  assign halt_tag   = pack_tag;
+  assign halt_limit = (block_position != 16'd0) ? block_position - 16'd1 : 16'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      halt_sent <= 1'b0;
+    end else if (push_taken && push_kind == KIND_INFO) begin
+      halt_sent <= 1'b0;
+    end else if (halt_valid) begin
+      halt_sent <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step           <= 4'd0;
       dec_valid      <= 1'b0;
+      passed         <= 1'b0;
       info_sent      <= 1'b0;
       aad_pending    <= 1'b0;
       final_pending  <= 1'b0;
@@ -414,8 +453,14 @@ module mse_frame_insert import mse_pkg::*; (
         dec_encrypt <= decision_encrypt;
         dec_tag     <= decision_tag;
         info_sent   <= 1'b0;
-      end else if (beat_pop && beat_vxlan && beat_last) begin
+      end else if (leave_decided || passed_done) begin
         dec_valid <= 1'b0;
+      end
+
+      if (leave_undecided) begin
+        passed <= 1'b1;
+      end else if (passed_done) begin
+        passed <= 1'b0;
       end
 
       // frame start
@@ -440,13 +485,13 @@ module mse_frame_insert import mse_pkg::*; (
         aad_pending <= 1'b1;
       end
 
-      if (push_taken && final_pending && !aad_pending) begin
+      if (push_taken && final_pending && !aad_pending && !length_pending) begin
         final_pending <= 1'b0;
       end else if (step_go && final_here) begin
         final_pending <= 1'b1;
       end
 
-      if (push_taken && length_pending && !aad_pending && !final_pending) begin
+      if (push_taken && length_pending && !aad_pending) begin
         length_pending <= 1'b0;
       end else if (step_go && data_here && beat_end && !beat_short) begin
         length_pending <= 1'b1;
@@ -455,6 +500,8 @@ module mse_frame_insert import mse_pkg::*; (
       if (end_pending && !end_go) begin
         end_pending <= 1'b0;
       end else if (step_go && encrypting && beat_short && last_of_beat) begin
+        end_pending <= 1'b1;
+      end else if (push_taken && push_kind == KIND_INFO && (passed || leave_undecided)) begin
         end_pending <= 1'b1;
       end
 
@@ -513,6 +560,10 @@ module mse_frame_insert import mse_pkg::*; (
         else $error("first data block of a frame found the assembly in use");
       assert (!(current_push && step_go && !push_taken))
         else $error("current block push lost");
+      assert (!(leave_undecided && passed))
+        else $error("second frame left ahead of its decision");
+      assert (!(leave_undecided && beat_after))
+        else $error("frame left its SecTAG point ahead of its decision");
     end
   end
 

@@ -20,12 +20,15 @@ module mse_frame_lookup import mse_pkg::*; (
   output logic             arm_frame,
   output logic             arm_sc,
 
-  // context request and broadcast arrival
+  // context request, broadcast arrival and release
   output logic             ctx_valid,
   output logic [7:0]       ctx_sa,
   output logic [63:0]      ctx_pn,
   output logic             ctx_tag,
   input  logic             context_arrived,
+  input  logic             context_held,
+  input  logic             context_sent,
+  output logic             context_release,
 
   // decision to the inserter
   input  logic             decision_free,
@@ -37,7 +40,6 @@ module mse_frame_lookup import mse_pkg::*; (
   output logic             resolve_valid,
   output logic [1:0]       resolve_kind,
   output logic             resolve_sc,
-  output logic             resolve_tag,
 
   // per slot record of the committed frame
   output logic [1:0][7:0]  record_tci,
@@ -50,7 +52,6 @@ module mse_frame_lookup import mse_pkg::*; (
 
   // slot release
   input  logic [1:0]       hash_done,
-  input  logic [1:0]       frame_done,
 
   // register operations
   input  logic             cfg_valid,
@@ -123,14 +124,15 @@ module mse_frame_lookup import mse_pkg::*; (
   logic [63:0] look_sci;
   logic        commit_tag;
   logic [2:0]  context_pending;
-  logic [1:0]  slot_hash_busy;
-  logic [1:0]  slot_frame_busy;
-  logic        slot_free;
+  logic [1:0]  slot_busy;
+  logic        context_done;
+  logic        class_now;
   logic        issue_read;
   logic        issue_now;
   logic        decide;
   logic        encrypt;
   logic        commit;
+  logic        pn_advance;
   logic        cancel;
   logic [5:0]  look_attribute;
   logic [5:0]  look_attribute_table;
@@ -151,11 +153,11 @@ module mse_frame_lookup import mse_pkg::*; (
   logic [63:0] sci_write_data;
   logic [63:0] sci_read_data;
 
-  assign slot_free      = !slot_hash_busy[commit_tag] & !slot_frame_busy[commit_tag];
-  // A request that finds the record idle and its slot free reads the tables
-  // at once, which brings the broadcast one cycle earlier.
-  assign issue_now      = request_valid & !record_busy & slot_free;
-  assign issue_read     = (record_busy & (look_state == LOOK_WAIT) & slot_free) | issue_now;
+  // The tables are read at the request, never later, because the key and
+  // PN must not be read after classification, when software may already
+  // be replacing them. A request that finds the record idle reads at once.
+  assign issue_now      = request_valid & !record_busy;
+  assign issue_read     = (record_busy & (look_state == LOOK_WAIT)) | issue_now;
   // The record's SA selects its attribute through two one-hot halves, each
   // loaded with look_sa: the low half picks one entry in each group of 16,
   // the high half one group. Each select bit then drives 96 and 6 gates of
@@ -185,13 +187,23 @@ module mse_frame_lookup import mse_pkg::*; (
   assign now_frame      = look_classified ? look_frame : class_frame;
   assign now_malformed  = look_classified ? look_malformed : class_malformed;
 
+  // The broadcast counts as done once no request is in flight at the top
+  // and the held one, if any, has gone to the lanes.
+  assign context_done = (context_pending == 3'd0) & !context_held;
+  assign class_now    = class_valid & class_vxlan;
+
   assign decide = record_busy & (look_state == LOOK_DONE) & classified_now & decision_free
-                & (!encrypt | (context_pending == 3'd0));
+                & (!encrypt | context_done);
   assign commit = decide & encrypt;
+
+  // The packet number is written back at classification, even when the
+  // commit waits for its slot, so that a PN written by software after
+  // classification is kept.
+  assign pn_advance = class_now & record_busy & (look_state == LOOK_DONE) & !look_classified & encrypt;
   assign cancel = class_valid & !class_vxlan;
 
   assign lookup_clear = !record_busy
-                      | ((look_state == LOOK_DONE) & decision_free & (context_pending == 3'd0));
+                      | ((look_state == LOOK_DONE) & decision_free & context_done);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -216,10 +228,12 @@ module mse_frame_lookup import mse_pkg::*; (
         end else if (look_state == LOOK_READ) begin
           look_state <= LOOK_DONE;
         end
-        if (class_valid && class_vxlan) begin
+        if (class_now) begin
           look_classified <= 1'b1;
         end
-        if (valid_change && cfg_sa_held == look_sa) begin
+        // The watch ends at classification. A write in that cycle takes
+        // effect after it.
+        if (valid_change && cfg_sa_held == look_sa && !look_classified && !class_now) begin
           look_stale <= 1'b1;
         end
       end
@@ -244,16 +258,21 @@ module mse_frame_lookup import mse_pkg::*; (
     end
   end
 
-  // The record's attribute is a register behind the table's read. It takes
-  // the value that the table holds in the next cycle, with a write to the
-  // record's SA in this cycle forwarded, so it equals attribute[look_sa]
-  // in every cycle in which look_sa held in the cycle before. The record
-  // reads it at a decision, in LOOK_DONE, two or more cycles after look_sa
-  // was loaded; a bypassed frame's resolve_sc and arm_sc, which may be
-  // taken in the cycle after a request, are read only for encrypted frames.
+  // The record's attribute is a register behind the table's read. Until
+  // classification it takes the value that the table holds in the next
+  // cycle, with a write to the record's SA in this cycle forwarded, so it
+  // equals attribute[look_sa] in every cycle in which look_sa held in the
+  // cycle before. From classification on it keeps the value seen then, so
+  // a decision taken later still follows the state at classification. The
+  // record reads it at a decision, in LOOK_DONE, two or more cycles after
+  // look_sa was loaded; a bypassed frame's resolve_sc and arm_sc, which may
+  // be taken in the cycle after a request, are read only for encrypted
+  // frames.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       look_attribute <= 6'd0;
+    end else if (look_classified || class_now) begin
+      look_attribute <= look_attribute;
     end else if (attribute_write && cfg_sa_held == look_sa) begin
       look_attribute <= attribute_written(look_attribute_table, cfg_wdata_held[5:0]);
     end else begin
@@ -284,6 +303,25 @@ module mse_frame_lookup import mse_pkg::*; (
       ctx_valid       <= record_busy & (look_state == LOOK_READ);
       context_pending <= context_pending + {2'b00, record_busy & (look_state == LOOK_READ)}
                                          - {2'b00, context_arrived};
+    end
+  end
+
+  // A broadcast goes on to the lanes only once every lane has sent the
+  // partial hash of the frame last committed to its slot. Until then the
+  // top keeps it in its broadcast register, and the stations pass it on
+  // later. The release is registered and looks one cycle ahead, through a
+  // commit and a slot freed in this cycle.
+  logic release_after_commit;
+  logic release_kept;
+
+  assign release_after_commit = !(slot_busy[!commit_tag] & !hash_done[!commit_tag]);
+  assign release_kept         = !(slot_busy[commit_tag] & !hash_done[commit_tag]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      context_release <= 1'b1;
+    end else begin
+      context_release <= commit ? release_after_commit : release_kept;
     end
   end
 
@@ -318,8 +356,7 @@ module mse_frame_lookup import mse_pkg::*; (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       commit_tag      <= 1'b0;
-      slot_hash_busy  <= 2'b00;
-      slot_frame_busy <= 2'b00;
+      slot_busy       <= 2'b00;
       decision_valid  <= 1'b0;
       resolve_valid   <= 1'b0;
       arm_valid       <= 1'b0;
@@ -329,15 +366,9 @@ module mse_frame_lookup import mse_pkg::*; (
       end
       for (int tag = 0; tag < 2; tag++) begin
         if (commit && commit_tag == tag[0]) begin
-          slot_hash_busy[tag]  <= 1'b1;
-          slot_frame_busy[tag] <= 1'b1;
-        end else begin
-          if (hash_done[tag]) begin
-            slot_hash_busy[tag] <= 1'b0;
-          end
-          if (frame_done[tag]) begin
-            slot_frame_busy[tag] <= 1'b0;
-          end
+          slot_busy[tag] <= 1'b1;
+        end else if (hash_done[tag]) begin
+          slot_busy[tag] <= 1'b0;
         end
       end
       decision_valid <= decide;
@@ -352,7 +383,6 @@ module mse_frame_lookup import mse_pkg::*; (
       decision_tag     <= commit_tag;
       resolve_kind     <= !decide ? RESOLVE_BYPASS : (encrypt ? RESOLVE_ENCRYPT : RESOLVE_DISCARD);
       resolve_sc       <= look_attribute[3];
-      resolve_tag      <= commit_tag;
       arm_frame        <= now_frame;
       arm_sc           <= look_attribute[3];
     end
@@ -403,7 +433,7 @@ module mse_frame_lookup import mse_pkg::*; (
   assign cfg_write_op  = (cfg_op_held == CFG_WRITE_PN) | (cfg_op_held == CFG_WRITE_SCI);
 
   // frame accesses go first
-  assign frame_uses_pn  = issue_read | commit;
+  assign frame_uses_pn  = issue_read | pn_advance;
   assign frame_uses_sci = issue_read;
   assign cfg_table_go   = (cfg_state == CFG_TABLE) & (cfg_pn_op ? !frame_uses_pn : !frame_uses_sci);
 
@@ -492,8 +522,8 @@ module mse_frame_lookup import mse_pkg::*; (
     end
   end
 
-  // attribute writes take effect after the cycle of the write, so a commit in
-  // that cycle sees the old value. Each entry forms its new value from its
+  // attribute writes take effect after the cycle of the write, so a
+  // classification in that cycle sees the old value. Each entry forms its new value from its
   // own old value, which equals cfg_attribute when it is the one written, so
   // that the read multiplexer does not feed every entry.
   always_ff @(posedge clk) begin
@@ -521,7 +551,7 @@ module mse_frame_lookup import mse_pkg::*; (
     if (issue_read) begin
       pn_enable  = 1'b1;
       pn_address = issue_now ? request_sa : look_sa;
-    end else if (commit) begin
+    end else if (pn_advance) begin
       pn_enable = 1'b1;
       pn_write  = 1'b1;
     end else if (cfg_table_go && cfg_pn_op) begin
@@ -587,10 +617,29 @@ module mse_frame_lookup import mse_pkg::*; (
         else $error("VXLAN classification without a lookup");
       assert (!(context_arrived && context_pending == 3'd0))
         else $error("broadcast without a context request");
-      assert (!(decide || commit) || look_attribute == look_attribute_table)
+      assert (!(decide && !look_classified) || look_attribute == look_attribute_table)
         else $error("record attribute differs from the table at a decision");
       assert (!record_busy || look_attribute_table == attribute[look_sa])
         else $error("one-hot SA select differs from the record's SA");
+      assert (!(class_now && look_state != LOOK_DONE))
+        else $error("frame classified before its lookup read the tables");
+      assert (!(context_sent && slot_busy[commit_tag]))
+        else $error("broadcast sent to a slot that a committed frame still uses");
+      assert (!(commit && slot_busy[commit_tag]))
+        else $error("frame committed to a slot that a committed frame still uses");
+      assert (!(pn_advance && issue_read))
+        else $error("packet number write-back and a table read in one cycle");
+      assert (!(decide && look_classified) || encrypt == class_encrypt)
+        else $error("decision differs from the SA state at classification");
+    end
+  end
+
+  // SA state at classification, taken from the table itself
+  logic class_encrypt;
+
+  always_ff @(posedge clk) begin
+    if (class_now) begin
+      class_encrypt <= attribute[look_sa][0] & !look_stale & !class_malformed & (look_pn != {64{1'b1}});
     end
   end
 

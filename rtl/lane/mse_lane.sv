@@ -93,6 +93,7 @@ module mse_lane
   // The block decode is registered with the block, so that clock gate
   // enables downstream start at registers.
   logic commit;
+  logic halt;
   logic stop;
   logic keyed;
   logic hashed;
@@ -107,11 +108,13 @@ module mse_lane
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       commit <= 1'b0;
+      halt   <= 1'b0;
       stop   <= 1'b0;
       keyed  <= 1'b0;
       hashed <= 1'b0;
     end else begin
       commit <= blk_in_valid && (blk_in_kind == KIND_INFO);
+      halt   <= blk_in_valid && (blk_in_kind == KIND_HALT);
       stop   <= in_own && (blk_in_kind == KIND_END);
       keyed  <= in_own && (in_data || in_mask);
       hashed <= in_own && (in_data || in_mask || (blk_in_kind == KIND_AAD) || (blk_in_kind == KIND_LEN));
@@ -212,6 +215,9 @@ module mse_lane
     .commit        (commit),
     .commit_tag    (blk_out_tag),
     .commit_blocks (blk_out_data[15:0]),
+    .halt          (halt),
+    .halt_tag      (blk_out_tag),
+    .halt_limit    (blk_out_data[15:0]),
     .stop          (stop),
     .stop_tag      (blk_out_tag),
     .broadcast     (bc_out_valid),

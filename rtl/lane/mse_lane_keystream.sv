@@ -12,6 +12,9 @@ module mse_lane_keystream (
   input  logic         commit,
   input  logic         commit_tag,
   input  logic [15:0]  commit_blocks,
+  input  logic         halt,
+  input  logic         halt_tag,
+  input  logic [15:0]  halt_limit,
   input  logic         stop,
   input  logic         stop_tag,
 
@@ -54,6 +57,10 @@ module mse_lane_keystream (
   logic         frame_finished;
   logic         drop_head;
   logic         drop_second;
+  logic         halt_current;
+  logic         halt_finished;
+  logic         halt_cancel;
+  logic [15:0]  waiting_limit_now;
 
   // speculative head
   logic         speculative;
@@ -66,6 +73,7 @@ module mse_lane_keystream (
   logic         speculative_fresh;
   logic         speculative_commit;
   logic         speculative_rewrite;
+  logic         speculative_restart;
   logic         speculative_drop;
   logic         speculative_finished;
   logic         stop_any;
@@ -120,6 +128,10 @@ module mse_lane_keystream (
                              && (speculative_source == current_tag);
   assign speculative_fresh    = speculative_commit && !speculative_stale;
   assign speculative_rewrite  = speculative_stale && !stop && !commit;
+  // A rewrite of the slot restarts the block at once with the new context,
+  // in the same cycle as the drop, since a drop and a fresh begin cost a
+  // cycle more than a broadcast to an idle lane.
+  assign speculative_restart  = speculative_rewrite && !waiting_valid;
   assign speculative_drop     = speculative_rewrite || (speculative_commit && (!commit_work || speculative_stale));
   assign speculative_begin    = (broadcast || pending_valid) && !current_valid && !waiting_valid && !commit && !stop;
   assign speculative_finished = speculative_fresh && commit_work && (counter != first_counter) && (counter > commit_limit);
@@ -130,15 +142,25 @@ module mse_lane_keystream (
   assign next_counter   = {1'b0, counter} + 17'd4;
   assign effective_limit = speculative_fresh ? commit_limit : current_limit;
   assign frame_finished  = start && (!speculative || speculative_fresh) && (next_counter > {1'b0, effective_limit});
-  assign drop_head      = frame_finished || speculative_finished || (stop_any && current_valid && (current_tag == stop_any_tag));
+  assign drop_head      = frame_finished || speculative_finished || halt_finished
+                       || (stop_any && current_valid && (current_tag == stop_any_tag));
   assign drop_second    = stop && waiting_valid && (waiting_tag == stop_tag);
+
+  // A HALT brings the limit of a frame that ended early down to its last
+  // block sent. A block already past it is cancelled, one still needed runs
+  // on, and blocks already made stay until the frame's END.
+  assign halt_current      = halt && current_valid && !speculative && (current_tag == halt_tag);
+  assign halt_finished     = halt_current && (counter > halt_limit);
+  assign halt_cancel       = halt_current && aes_busy && (aes_tag == current_tag)
+                          && ({1'b0, counter} > {1'b0, halt_limit} + 17'd4);
+  assign waiting_limit_now = (halt && waiting_tag == halt_tag) ? halt_limit : waiting_limit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       current_valid <= 1'b0;
       waiting_valid <= 1'b0;
     end else if (drop_head) begin
-      current_valid <= (waiting_valid && !drop_second) || push_frame;
+      current_valid <= (waiting_valid && !drop_second) || push_frame || speculative_restart;
       waiting_valid <= waiting_valid && !drop_second && push_frame;
     end else begin
       current_valid <= current_valid || push_frame || speculative_begin;
@@ -151,7 +173,7 @@ module mse_lane_keystream (
       speculative      <= 1'b0;
       speculative_made <= 1'b0;
     end else if (drop_head || speculative_commit) begin
-      speculative      <= 1'b0;
+      speculative      <= speculative_restart;
       speculative_made <= 1'b0;
     end else if (speculative_begin) begin
       speculative      <= 1'b1;
@@ -168,18 +190,20 @@ module mse_lane_keystream (
       pending_valid <= 1'b0;
       pending_tag   <= 1'b0;
     end else if (broadcast) begin
-      pending_valid <= !speculative_begin && !(commit && (commit_tag == broadcast_tag));
+      pending_valid <= !speculative_begin && !speculative_restart && !(commit && (commit_tag == broadcast_tag));
       pending_tag   <= broadcast_tag;
-    end else if (speculative_begin || (commit && (commit_tag == pending_tag))) begin
+    end else if (speculative_begin || speculative_restart || (commit && (commit_tag == pending_tag))) begin
       pending_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (drop_head) begin
+    if (speculative_restart) begin
+      current_tag <= speculative_source;
+    end else if (drop_head) begin
       if (waiting_valid && !drop_second) begin
         current_tag   <= waiting_tag;
-        current_limit <= waiting_limit;
+        current_limit <= waiting_limit_now;
         waiting_tag   <= commit_tag;
         waiting_limit <= commit_limit;
       end else begin
@@ -196,6 +220,10 @@ module mse_lane_keystream (
     end else if (push_frame) begin
       waiting_tag   <= commit_tag;
       waiting_limit <= commit_limit;
+    end else if (halt_current) begin
+      current_limit <= halt_limit;
+    end else if (halt && waiting_valid && (waiting_tag == halt_tag)) begin
+      waiting_limit <= halt_limit;
     end
   end
 
@@ -215,8 +243,9 @@ module mse_lane_keystream (
   // A block started in the cycle of its frame's early end is cancelled in the
   // next cycle instead.
   assign space       = !(head_valid && second_valid);
-  assign start       = current_valid && !aes_busy && space && !speculative_stale && !(speculative && (counter != first_counter));
-  assign aes_cancel  = (stop_any && aes_busy && (aes_tag == stop_any_tag)) || cancel_late;
+  assign start       = current_valid && !aes_busy && space && !speculative_stale && !(speculative && (counter != first_counter))
+                    && !halt;
+  assign aes_cancel  = (stop_any && aes_busy && (aes_tag == stop_any_tag)) || cancel_late || halt_cancel;
   assign context_tag = current_tag;
 
   always_ff @(posedge clk) begin
