@@ -18,6 +18,11 @@ export HOLD_MARGIN  ?= 4
 # Setup repair on a routed database keeps this much in hand, in ps.
 export ECO_SETUP_MARGIN ?= 8
 
+# Hold repair on a routed database keeps this much in hand, in ps. Routing
+# every net again after the repair moved the lane's worst hold endpoint
+# from +4.0 to -0.2 ps (run R44), so the lane keeps more (its config.mk).
+export ECO_HOLD_MARGIN ?= $(HOLD_MARGIN)
+
 # Hold repair on a routed database buffers no net of more than this many
 # loads (eco.tcl).
 export HOLD_FANOUT_MAX ?= 16

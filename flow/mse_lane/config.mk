@@ -58,3 +58,11 @@ export DETAIL_PLACE_DISPLACEMENT = 27 27
 export REPAIR_MAX_UTILIZATION    = 75
 export MIN_ROUTING_LAYER         = M2
 export MAX_ROUTING_LAYER         = M6
+
+# ============================================================================
+# ECO
+# ============================================================================
+# The ECO round routes every net again after its hold repair, which moved
+# the worst hold endpoint (a scan input in the context store) by 4.2 ps and
+# left it at -0.2 ps (run R44), so the round keeps 8 ps in hand.
+export ECO_HOLD_MARGIN = 8

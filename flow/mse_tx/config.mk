@@ -159,7 +159,7 @@ export HOLD_MARGIN = 15
 # hold buffers (35.5 and 53.3 ps at SS) on s_axis_tkeep[1], whose setup
 # then missed by 0.6 ps at sign-off, while hold, read +8.1 ps by the round
 # after its routing, was +8.8 ps there (run R33).
-ECO3_ENV = STAGE_CORNERS=fast HOLD_MARGIN=4
+ECO3_ENV = STAGE_CORNERS=fast HOLD_MARGIN=4 ECO_HOLD_MARGIN=4
 
 # Repeater for the wires that cross the partition row to the south-edge
 # output buffers, in the ECO round (channel_repeaters.tcl)

@@ -123,7 +123,7 @@ if {[info exists ::env(HOLD_FANOUT_MAX)] && $::env(HOLD_FANOUT_MAX) ne ""} {
   }
   puts "hold repair: [expr {[llength $hold_protected] / 2}] nets of more than $::env(HOLD_FANOUT_MAX) loads left alone"
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(REPAIR_MAX_UTILIZATION)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(REPAIR_MAX_UTILIZATION)
 set hold_changed 0
 foreach {net loads} $hold_protected {
   $net setDoNotTouch 0
