@@ -36,7 +36,9 @@ last partition rows equal their sign-off, and its top's last row comes
 from sign-off, its rows before it carrying the frame pin's 65 ps. R41's row is
 the frame partition's tree without mirroring, from R40's placement. R42's
 rows are a trial of both partitions from R40's placement with the fitted
-layer capacitance, to detailed routing, in trial folders.
+layer capacitance, to detailed routing, in trial folders. R44's rows are
+the flow's own readings; its last partition rows equal their sign-off, and
+its top's rows carry the frame pin's 65 ps.
 
 .. table:: Runs
 
@@ -253,6 +255,23 @@ layer capacitance, to detailed routing, in trial folders.
    R42   mse_frame  tree       +15.8      0           +3.5      not run   not run   n/a    n/a
    R42   mse_frame  global     -40.7      -917.9      +1.5      0         not run   n/a    n/a
    R42   mse_frame  routed     -62.8      -2,398.5    -1.4      0         0         n/a    n/a
+   R44   mse_lane   placement  -5.3       -11.3       n/a       not run   not run   n/a    n/a
+   R44   mse_lane   tree       -30.2      -614.5      +3.7      not run   not run   n/a    n/a
+   R44   mse_lane   global     -0.5       -0.5        +4.0      0         not run   n/a    n/a
+   R44   mse_lane   routed     -4.0       -12.7       -0.9      0         0         n/a    n/a
+   R44   mse_lane   ECO        +10.0      0           -0.2      0         0         n/a    n/a
+   R44   mse_frame  placement  +24.2      0           n/a       not run   not run   n/a    n/a
+   R44   mse_frame  tree       +9.3       0           +1.7      not run   not run   n/a    n/a
+   R44   mse_frame  global     -56.2      -1,162.0    +2.7      0         not run   n/a    n/a
+   R44   mse_frame  routed     -83.8      -4,450.2    -0.5      0         0         n/a    n/a
+   R44   mse_frame  ECO        +11.0      0           +3.4      0         0         n/a    n/a
+   R44   mse_frame  ECO 2      +14.0      0           +3.0      0         0         n/a    n/a
+   R44   mse_frame  ECO 3      +18.5      0           +3.2      0         0         n/a    n/a
+   R44   mse_tx     placement  +2.3       0           n/a       not run   not run   n/a    n/a
+   R44   mse_tx     tree       -30.5      -144.0      +11.4     not run   not run   n/a    n/a
+   R44   mse_tx     global     -5.3       -9.9        +14.0     0         not run   n/a    n/a
+   R44   mse_tx     ECO        +26.8      0           +8.2      0         0         n/a    n/a
+   R44   mse_tx     ECO 2      +27.3      0           +8.1      0         0         n/a    n/a
    ===== ========== ========== ========== =========== ========= ========= ========= ====== =============
 
 2 Records
@@ -348,4 +367,10 @@ Each run that decided something has a short record.
    R43   Hand-off views of every level from R40's databases (make
          handoff), read back at sign-off's slack; fails on the frame
          output pins that reach 0.042 um into the notch
+   R44   Clean-checkout make -j3 signoff of commit 6325adb (RTL of
+         901dd1f, fitted layer capacitance, no mirroring), resumed once
+         after the GDS step found no PYTHON_EXE; the lane misses hold by
+         0.2 ps, the frame partition its die area goal
+   R45   Frame path repair of the RTL: four faults and the latency miss,
+         their testbench runs before and after, sizes, coverage, mutants
    ===== =====================================================================

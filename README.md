@@ -27,15 +27,24 @@ recorded its figures in `runs/signoff.csv`, and passed every own check,
 flat timing included, in 4 h 43 min on 15 cores. Records in
 `runs/r40_clean_checkout.rst`.
 
-The present commit is not yet built or signed off. Since R40 the frame
-partition's ingress was changed so that every frame input pin reaches its
-registers through one gate (RTL frozen again at commit 901dd1f; function
-and cycle timing unchanged, testbench, coverage and mutants run again),
-and the flow was changed so that its stages repeat across checkouts and
-environments (run R41), estimate wires with the layer capacitance fitted
-to R40's extraction (run R42), and keep the frame output pins out of the
-notch (run R43). The figures below are R40's. A clean `make -j3 signoff`
-of the present commit is the next run.
+The present commit is not laid out. Its RTL carries the frame path repair
+of run R45 (decision at classification, an ICV queue that frees a context
+slot once its partial hashes are in, HALT for frames that end early, and
+the inserter's wait moved to the insertion point), frozen again at the
+commit dadacbf. On that RTL every testbench run passes, the
+``frame_path`` run included, with a worst beat latency of 31 cycles,
+throughput 1000 permille and no input stall beyond the inserted beats.
+The frame partition grew from 47,028 to 53,843 synthesized cells.
+
+Run R44, a clean `make -j3 signoff` of commit 6325adb (the RTL of commit
+901dd1f with the flow of runs R41 and R42), is the latest layout (`runs/r44_clean_checkout.rst`). It was resumed once,
+after its GDS step found no `PYTHON_EXE` in the empty environment. The lane
+met setup (+10.0 ps) and missed hold by 0.2 ps at one endpoint after its
+ECO round. The frame partition met timing (+18.6 ps setup, +3.2 ps hold)
+and missed the specification's die area goal (16,098 against 16,023.6
+um2). The top passed every check of its own (setup +50.7 ps, hold +7.5 ps
+on the partitions' views) and failed only on the two partitions' verdicts.
+The figures below are still R40's, the last set signed off.
 
 - The lane (run R40): setup +4.1 ps at SS, hold +3.0 ps at FF, after one
   ECO round.
@@ -66,13 +75,13 @@ made its figure (records in `runs/`).
 | Worst beat latency | at most 32 cycles | 31 on the RTL; 31 on the routed netlists | testbench, `make -C sim latency` (R40) |
 | Setup at SS, routed, lane | no negative slack | +4.1 ps | R40, sign-off |
 | Hold at FF, routed, lane | no negative slack | +3.0 ps func and shift | R40, sign-off |
-| Setup at SS, routed, frame partition | no negative slack | +13.2 ps | R40, sign-off |
-| Hold at FF, routed, frame partition | no negative slack | +3.5 ps func and shift | R40, sign-off |
-| Setup at SS, routed, top | no negative slack | +23.0 ps | R40, sign-off |
-| Hold at FF, routed, top | no negative slack | +5.5 ps func and shift | R40, sign-off |
-| Flat timing, routed | no negative slack | setup +1.4 ps SS, +137.3 ps FF in func; hold +18.5 ps SS, +3.0 ps FF; shift setup +427.6 ps SS | R40, `scripts/flat_timing.sh` |
+| Setup at SS, routed, frame partition | no negative slack | +13.2 ps, estimate (SRAMs' typical-only Liberty with a 10% derate) | R40, sign-off |
+| Hold at FF, routed, frame partition | no negative slack | +3.5 ps func and shift, estimate (SRAMs' typical-only Liberty with a 10% derate) | R40, sign-off |
+| Setup at SS, routed, top | no negative slack | +23.0 ps, estimate (SRAMs' typical-only Liberty with a 10% derate, partitions as their timing views) | R40, sign-off |
+| Hold at FF, routed, top | no negative slack | +5.5 ps func and shift, estimate (SRAMs' typical-only Liberty with a 10% derate, partitions as their timing views) | R40, sign-off |
+| Flat timing, routed | no negative slack | setup +1.4 ps SS, +137.3 ps FF in func; hold +18.5 ps SS, +3.0 ps FF; shift setup +427.6 ps SS; the measured figure for the interfaces between levels | R40, `scripts/flat_timing.sh` |
 | Shift mode, routed | no negative slack | setup +2.19 ns (lane), +2.10 ns (frame), +427.6 ps (top) | R40, sign-off |
-| Static IR drop per rail | 1% per partition, 2% top, 3% in all | lane 0.366% VDD and 0.347% VSS, frame 0.573% and 0.576%, top 1.032% and 1.089%; summed 1.605% VDD, 1.665% VSS | R40, sign-off `ir`, `make -f scripts/Makefile.phys ir-drop` |
+| Static IR drop per rail | 1% per partition, 2% top, 3% in all | lane 0.366% VDD and 0.347% VSS, frame 0.573% and 0.576%, top 1.032% and 1.089%; summed 1.605% VDD, 1.665% VSS; estimate (SRAMs' typical power) | R40, sign-off `ir`, `make -f scripts/Makefile.phys ir-drop` |
 | DRC, LVS, routing | clean | lane, frame and top clean (0 DRC markers, 0 shorts, 0 opens, router 0 violations) | R40, sign-off |
 | Clock slew at typical | at most 60 ps | lane 36.8 ps, frame 16.8 ps, top 24.8 ps | R40, sign-off `clocks` |
 | Port register skew | 5% of the period (42.7 ps) | lane 21.0 ps, frame 17.5 ps, top 30.4 ps on `clk` (4.2 ps on `mgmt_clk`, limit 500 ps) | R40, sign-off `clocks` |
@@ -88,46 +97,56 @@ made its figure (records in `runs/`).
 Closed: the specification, interface datasheet (including frames that end
 inside their outer headers), protocol models, reference model (with the
 GCM-AES-256 and GCM-AES-XPN-256 frames of IEEE Std 802.1AE-2018, Annex C),
-the whole RTL at full size and its freeze, the testbench (eleven runs,
-coverage and mutants over their bars at every level), constraints for both
-modes at every level, the flow from synthesis through clock trees,
-routing, ECO rounds, fill, parasitics, GDS and partition views at every
-level, the top's clock plan and power grid, the assembled top GDS, the
-sign-off of every level (run R40), flat timing across the levels, the
-project's scan, reset, latency and physical target scripts, CI with
-coverage, the repeatability of the partition stages (run R41), the
-estimate against extraction (run R42), the hand-off views with their
-read-back (`make handoff`, run R43) and the Integration Notes.
+the whole RTL at full size and its freeze, the frame path repair (run R45:
+no frame lost to a VALID change after classification, the D + j schedule
+and no extra input stall with short, cut and mismatched VXLAN frames), the
+testbench (twelve runs, coverage and mutants over their bars at every
+level), constraints for both modes at every level, the flow from synthesis
+through clock trees, routing, ECO rounds, fill, parasitics, GDS and
+partition views at every level, the top's clock plan and power grid, the
+assembled top GDS, the sign-off of every level (run R40), flat timing
+across the levels, the project's scan, reset, latency and physical target
+scripts, CI with coverage, the repeatability of the partition stages (run
+R41), the estimate against extraction (run R42), the hand-off views with
+their read-back (`make handoff`, run R43) and the Integration Notes.
 
 Open:
 
-- The present commit (new RTL freeze, flow changes of runs R41 and R42,
-  notch pins) has not been through `make -j3 signoff`. Whether the frame
-  inputs then hold without the 65 ps of extra setup uncertainty that the
-  top's repair takes at the frame partition's clock pin is measured only
-  at the partition's placement (pin endpoints +69.2 ps, from +25.3 ps).
+- The repaired RTL has not been laid out or signed off. Its frame
+  partition has 14.5% more cells, so at the required starting utilization
+  of 52% its outline would exceed the specification's die area goal of
+  16,023.6 um2, and inside that outline it would start at about 59% (by cell count). Run
+  R44 already misses the goal by 74 um2 on the RTL of commit 901dd1f,
+  because the flow sizes the partition from its cells. The area of the
+  repair (mostly the ICV queue of eight 128-bit entries) must come down,
+  or area be found elsewhere in the partition, before the next build.
+- Run R44 signed off no level: the lane missed hold by 0.2 ps and the
+  frame partition its die area goal, and so the top failed on their
+  verdicts alone. Of its own checks, the scan flush of every level and
+  the four-state reset passed; the routed-netlist workload, the physical
+  targets and flat timing had not finished when this commit was made.
+- The lane's ECO round now keeps 8 ps of hold in hand (run R44 missed by
+  0.2 ps after the round's routing moved its worst endpoint by 4.2 ps).
+  This has not been run.
+- Whether the frame inputs hold without the 65 ps of extra setup
+  uncertainty that the top's repair takes at the frame partition's clock
+  pin is not yet decided (`PIN_UNCERTAINTY`).
 - Repeatability was shown for every partition stage through global route
   and for the lane's detailed route (identical databases in one folder and
   in a second checkout). The frame partition's detailed route, the ECO
   rounds and the top's stages were not repeated. Trial folders with a
   `BUILD_SUFFIX` give their own results.
-- The testbench's latency run (outside the CI list, Test Plan section 7)
-  finds a beat latency of 33 cycles, over the bound of 32, for a short
-  encrypted frame placed between small passed-through frames, and frames
-  2 cycles behind the D + j schedule in the same sequence. The RTL is not
-  fixed, and the miss stands in `signoff/pending` (`latency_probe`). The
-  sustained workload and the eleven CI runs stay at 31 cycles.
-- The run R40 views fail the hand-off read-back on the 40 frame output
-  pins, which reach 0.042 um into the notch; the flow now places them
-  inside, to be shown by the next build.
-- A frame right behind a short length-mismatched frame leaves up to four
-  cycles late (Interface Datasheet, section 3.3).
+- No testbench run holds a broadcast for a context slot that is still
+  hashing. That hold was reached only by forcing it in a probe (run R45),
+  and a mutant that inverts one slot's hash-done register survives.
+- The protocol models of the commit pipeline still model the lookup that
+  waits for a slot, not the held broadcast.
 - In a flow session with both corners loaded the SDC picks one port
   budget reference register for both, which sign-off, one corner per
   session, need not pick.
 - The ECO rounds route every net again, which moves the worst endpoint by
-  up to 4.5 ps (R40). Routing only the changed nets made the detailed
-  router stop with a segmentation fault (run R41).
+  up to 4.5 ps (R40) and 4.2 ps (R44). Routing only the changed nets made
+  the detailed router stop with a segmentation fault (run R41).
 - No locked limit was found to misstate the requirements.
 
 ## Using it
