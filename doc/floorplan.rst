@@ -67,29 +67,35 @@ cells of its last paths, which takes its SLVT share to about 1% (run R08).
 
 A partition is a rectangle whose height is the row height and whose width
 follows from the area of its scan netlist, macros included, at the starting
-utilization. Scan insertion replaces each DFFHQNx1 (0.2916 um2) by an SDFHx1
+utilization. The buffers that ABC inserts for fanout are removed first,
+because they are placed without wire lengths, and placement repair buffers
+the placed wires again. Scan insertion replaces each DFFHQNx1 (0.2916 um2) by an SDFHx1
 (0.3645 um2), which adds 0.0729 um2 a flop. The core is inset by 1.08 um from
 the die on every side, and the die width is rounded up to 0.432 um, the
 common multiple of the site width and the M3 and M5 track pitches.
+
+The outlines of the present RTL (run R47) follow from the figures below.
 
 .. table:: Partition outlines
 
    ===================== ============= ============= ===========
    Quantity              Lane          Frame         Unit
    ===================== ============= ============= ===========
-   Scan netlist area     4,359.7       6,211.9       um2
+   Scan netlist area     4,060.0       6,076.0       um2
    Macro area            0             1,638.6       um2
    Starting utilization  58            52            %
-   Core area needed      7,516.7       15,097.1      um2
+   Core area needed      7,000.0       14,835.8      um2
    Core height           169.56        169.56        um
-   Core width            44.442        89.424        um
-   Die                   46.656 x      91.584 x      um
+   Core width            41.418        87.696        um
+   Die                   43.632 x      89.856 x      um
                          171.72        171.72
-   Utilization at start  57.9          51.8          %
+   Utilization at start  57.8          51.9          %
    ===================== ============= ============= ===========
 
 The utilization at the start lies up to 0.3 points below the target because
-the width is rounded up. Taps add about 0.6 points.
+the width is rounded up. Taps add about 0.6 points. Removing the synthesis
+buffers takes 248 um2 from the lane's scan netlist and 420 um2 from the
+frame partition's (run R46).
 
 3.2 Row height and S
 --------------------

@@ -162,9 +162,12 @@ only in the following cases.
 - At the beat that holds byte I + 12 of a VXLAN frame while its decision
   waits for its broadcast, or at the first beat of the frame that follows
   it while that broadcast is still held. A broadcast waits for its context
-  slot until every lane has returned the partial hash of the frame last
-  committed to that slot. No testbench run with ``m_axis_tready`` held high
-  and a source without gaps shows this stall.
+  slot until the frame last committed to that slot has every lane's partial
+  hash and has moved its ICV into the engine's ICV register. The register
+  holds one ICV until that frame's last beat is sent, so back-pressure on
+  ``m_axis_tready`` can keep a second complete ICV in its slot. No testbench
+  run with ``m_axis_tready`` held high and a source without gaps shows this
+  stall.
 - When beats already accepted, and not yet sent, would overflow the engine's
   64-beat output queue, or ciphertext in flight would overflow its return
   buffer. Neither happens while ``m_axis_tready`` is held high and the source
@@ -661,8 +664,9 @@ block as Y = (Y xor X) x H^k with k = ``power`` + 1. It then sends Y on
 as it stands. Every lane sends exactly one partial hash per committed frame,
 and only after it has finished all work on that frame's slot, so the frame
 partition passes a broadcast to a slot on to the lanes only after all four
-partial hashes of the slot's previous frame have arrived. Until then the
-top keeps the broadcast in its broadcast register. The ICV is the XOR of the tag mask and
+partial hashes of the slot's previous frame have arrived and that frame's
+ICV has left the slot (section 3.2). Until then the top keeps the broadcast
+in its broadcast register. The ICV is the XOR of the tag mask and
 the four partial hashes.
 
 A lane sends a frame's partial hash at least one cycle after its last

@@ -26,24 +26,23 @@ design files, sign-off configurations and the specification's limits.
    Level      Module       Instances                 Planned size  Synthesized   Start utilization
    ========== ============ ========================= ============= ============= ===================
    Top        mse_tx       1                         10,000 cells  5,510 cells   Channels <= 12 um
-   Frame      mse_frame    u_frame                   19,000 cells  53,843 cells  52%
+   Frame      mse_frame    u_frame                   19,000 cells  47,317 cells  52%
    Lane       mse_lane     u_lane0 to u_lane3        22,000 cells  30,409 cells  58%
-   All                     With four lanes           117,000 cells 180,989 cells
+   All                     With four lanes           117,000 cells 174,463 cells
    ========== ============ ========================= ============= ============= ===================
 
 The synthesized sizes are the standard cells before scan insertion, which
 swaps each flop for a scan flop and adds no cell, from the synthesis of the
-present RTL in run R45 (the top's from run R40, whose RTL is unchanged). A
+present RTL in run R46 (the top's from run R40, whose RTL is unchanged). A
 lane is 8,409 cells over its estimate. Its AES round and key schedule use 20
 S-boxes, which take 10,946 cells (1,569 of them buffers), and 2,755 of
 its 3,053 inverters stand at a flop's input or output, because the kit's
 DFFHQNx1 has only an inverted output. Its GHASH takes 6,071 cells and its
-two context slots 1,728 flops. The frame partition is 34,843 cells over. It
+two context slots 1,728 flops. The frame partition is 28,317 cells over. It
 holds the SA attributes in 1,536 flops behind 256-way selects, a broadcast
-station bank of 865 flops at each chain's edge, the return buffer's 1,024
-flops and the ICV queue's 1,024 flops. The queue, which frees a context
-slot as soon as its partial hashes are in, and the other changes of run R45
-added 6,815 cells to the RTL of commit 901dd1f. The top
+station bank of 865 flops at each chain's edge and the return buffer's 1,024
+flops. The frame path repair added 289 cells to the RTL of commit 901dd1f
+(run R46). The top
 is 4,490 cells under, because its tables are SRAMs and its own logic is
 mainly the staging and broadcast registers (1,807 flops, 1,614 inverters
 and 1,848 other cells). ``GHASH_DIGIT`` is 16 in the RTL, the smallest width
@@ -229,7 +228,8 @@ drives the lanes. Its pipeline is as follows.
    change are visible, so a short frame on the same SA never reads a stale
    PN. Its broadcast is held in the top's broadcast register until all four
    partial hashes of the last frame that used the next context slot have
-   returned, so a slot is never overwritten while a lane still uses it.
+   returned and that frame's ICV has left the slot (item 7), so a slot is
+   never overwritten while a lane or the ICV fold still uses it.
 3. Decision at classification. A VXLAN frame whose SA is valid, whose stored
    PN is not all ones, and whose SA's VALID bit did not change since its
    first beat is encrypted, and its PN is written back incremented in the
@@ -256,9 +256,10 @@ drives the lanes. Its pipeline is as follows.
    that lane's keystream reports, so a lane never lacks keystream.
 7. Return buffer (eight blocks), unpacker, ICV fold and output merge, then
    the output register that drives ``m_axis_``. The fold writes each frame's
-   ICV into an eight-entry queue once its last partial hash has arrived,
-   which frees the frame's context slot, and the output merge takes the ICV
-   from the queue's head at the frame's last beat.
+   ICV in its context slot. Once the last partial hash has arrived, the ICV
+   moves to the ICV register when that register is free or being read, and
+   the slot is released as it moves. The output merge takes the ICV from the
+   register at the frame's last beat.
 8. Flow control. The lanes never stall. ``s_axis_tready`` is a register,
    cleared while the accepted and unsent beats, plus those still able to
    arrive, would overflow the output queue, or the blocks in flight would
@@ -478,7 +479,7 @@ It is frozen again at commit 901dd1f, which changes only the frame
 partition's ingress (section 2), with run R40's flat timing as the reason.
 Its function and cycle timing are unchanged, and the testbench, coverage
 and mutants were run on it again. It is frozen a third time at the commit
-that adds the frame path repair (run R45: decision at classification, the
-ICV queue, HALT and the inserter's wait at the insertion point), with the
-frame path runs of the Test Plan (section 8) as the reason. That RTL is
-laid out by a new run of the flow.
+that adds the frame path repair (runs R45 and R46: decision at
+classification, the ICV register, HALT and the inserter's wait at the
+insertion point), with the frame path runs of the Test Plan (section 8) as
+the reason. That RTL is laid out by a new run of the flow.

@@ -654,9 +654,11 @@ message needs a credit, or has dropped them at the frame's HALT or END. A commit
 therefore never finds a frame still being served, and the second entry of a
 lane's commit queue stays unused. Lane 0 takes the AAD block and every fourth
 block after it, and no run brings it two hash blocks of a frame that carries
-an ICV within one 8-cycle multiply. No run holds a broadcast because its
-context slot is still hashing (datasheet section 3.2), so that hold was
-reached only by forcing it in a probe outside the testbench (run R45).
+an ICV within one 8-cycle multiply. A broadcast held for its context slot
+(datasheet section 3.2) is reached only under back-pressure: in the
+``mixed`` run a broadcast waits 102 cycles, 100 of them behind a complete
+ICV that waits in its slot for the ICV register (a probe outside the
+testbench, run R46).
 
 Every module's RTL checks wait for a reset of eight cycles
 (``mse_check_enable``). In gate-level runs every register starts at random,

@@ -10,10 +10,18 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/scan_swap.tcl
 
 # ============================================================================
+# Synthesis buffers
+# ============================================================================
+# The mapper buffers fanout without knowing wire lengths. The buffers go
+# before the outline is sized, and placement repair buffers again from the
+# placed wires.
+remove_buffers
+
+# ============================================================================
 # Outline
 # ============================================================================
 # The height is the partition row's and the width follows from the area of
-# the scan netlist, macros included, at the starting utilization.
+# the unbuffered scan netlist, macros included, at the starting utilization.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {

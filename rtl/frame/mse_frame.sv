@@ -274,7 +274,7 @@ module mse_frame import mse_pkg::*; (
   logic [1:0][15:0] record_length;
   logic [1:0][15:0] record_blocks;
   logic [1:0]       record_sc;
-  logic [1:0]       hash_done;
+  logic [1:0]       slot_release;
 
   mse_frame_lookup u_lookup (
     .clk                 (clk),
@@ -313,7 +313,7 @@ module mse_frame import mse_pkg::*; (
     .record_length       (record_length),
     .record_blocks       (record_blocks),
     .record_sc           (record_sc),
-    .hash_done           (hash_done),
+    .slot_release        (slot_release),
     .cfg_valid           (cfg_valid),
     .cfg_op              (cfg_op),
     .cfg_sa              (cfg_sa),
@@ -428,7 +428,7 @@ module mse_frame import mse_pkg::*; (
     .halt_limit       (halt_limit),
     .commit_valid     (decision_valid & decision_encrypt),
     .commit_tag       (decision_tag),
-    .hash_done        (hash_done),
+    .slot_release     (slot_release),
     .icv_present      (icv_present),
     .icv_head         (icv_head),
     .icv_pop          (icv_pop),

@@ -5,8 +5,7 @@
 module mse_frame_blocks import mse_pkg::*; #(
   parameter int SLOTS       = RETURN_BLOCKS,
   parameter int SLOT_BITS   = $clog2(SLOTS),
-  parameter int ORDER_DEPTH = 16,
-  parameter int ICV_DEPTH   = 8
+  parameter int ORDER_DEPTH = 16
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -27,10 +26,10 @@ module mse_frame_blocks import mse_pkg::*; #(
   input  logic                     halt_tag,
   input  logic [15:0]              halt_limit,
 
-  // commit of a frame to a slot
+  // commit of a frame to a slot, and its release
   input  logic                     commit_valid,
   input  logic                     commit_tag,
-  output logic [1:0]               hash_done,
+  output logic [1:0]               slot_release,
 
   // ICV of the oldest frame not yet sent
   output logic                     icv_present,
@@ -697,7 +696,6 @@ module mse_frame_blocks import mse_pkg::*; #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hash_count <= '0;
-      hash_done  <= 2'b00;
     end else begin
       for (int tag = 0; tag < 2; tag++) begin
         if (commit_valid && commit_tag == tag[0]) begin
@@ -706,7 +704,6 @@ module mse_frame_blocks import mse_pkg::*; #(
           hash_count[tag] <= hash_count[tag] + hash_arrivals[tag];
         end
       end
-      hash_done <= icv_complete;
     end
   end
 
@@ -715,61 +712,52 @@ module mse_frame_blocks import mse_pkg::*; #(
   end
 
   // --------------------------------------------------------------------------
-  // ICV queue
+  // ICV register
   // --------------------------------------------------------------------------
-  // A frame's ICV is queued as its last partial hash is folded in, so that
-  // its slot can take the next broadcast while the frame waits to leave.
-  // The tag mask always came first, because lane 1 returns it four cycles
-  // after the AAD_MASK block and sends its partial hash only after a
-  // multiply on that block. Every committed frame queues one entry and the
-  // output takes one at the last beat of every encrypted frame. A frame
-  // that ends early may leave before its lanes close their hashes, so the
-  // count runs negative and the entry queued later is skipped.
-  localparam int ICV_BITS = $clog2(ICV_DEPTH);
+  // A complete ICV moves from its slot to the ICV register when the register
+  // is free or read in that cycle, and the slot is released as it moves. An
+  // ICV that finds the register taken waits in its slot, which holds the
+  // next broadcast to that slot. Frames commit to the slots in turn and
+  // complete their hashes in commit order, so the ICVs move in turn too.
+  // The output takes one ICV at the last beat of every encrypted frame. A
+  // frame that ends early may leave before its lanes close their hashes, so
+  // the count runs negative and that frame's ICV is dropped as it moves.
+  logic              icv_turn;
+  logic [1:0]        icv_waiting;
+  logic [1:0]        icv_ready;
+  logic              icv_room;
+  logic              icv_move;
+  logic signed [2:0] icv_count;
+  logic signed [2:0] icv_count_next;
 
-  logic [ICV_DEPTH-1:0][127:0] icv_entry;
-  logic [ICV_BITS-1:0]         icv_write;
-  logic [ICV_BITS-1:0]         icv_read;
-  logic [ICV_BITS+1:0]         icv_count;
-  logic                        icv_push;
-  logic [127:0]                icv_done;
-
-  logic [ICV_BITS+1:0]         icv_count_next;
-
-  assign icv_push       = |icv_complete;
-  assign icv_done       = icv_complete[1] ? icv_fold[1] : icv_fold[0];
-  assign icv_count_next = icv_count + (ICV_BITS + 2)'(icv_push) - (ICV_BITS + 2)'(icv_pop);
+  assign icv_ready      = icv_complete | icv_waiting;
+  assign icv_room       = (icv_count != 3'sd1) | icv_pop;
+  assign icv_move       = icv_ready[icv_turn] & icv_room;
+  assign icv_count_next = icv_count + $signed({2'b00, icv_move}) - $signed({2'b00, icv_pop});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      icv_write   <= '0;
-      icv_read    <= '0;
-      icv_count   <= '0;
-      icv_present <= 1'b0;
+      icv_turn     <= 1'b0;
+      icv_waiting  <= 2'b00;
+      icv_count    <= '0;
+      icv_present  <= 1'b0;
+      slot_release <= 2'b00;
     end else begin
-      if (icv_push) begin
-        icv_write <= icv_write + 1'b1;
+      if (icv_move) begin
+        icv_turn <= !icv_turn;
       end
-      if (icv_pop) begin
-        icv_read <= icv_read + 1'b1;
+      for (int tag = 0; tag < 2; tag++) begin
+        icv_waiting[tag]  <= icv_ready[tag] & !(icv_move && icv_turn == tag[0]);
+        slot_release[tag] <= icv_move & (icv_turn == tag[0]);
       end
       icv_count   <= icv_count_next;
-      icv_present <= (icv_count_next != '0) & !icv_count_next[ICV_BITS+1];
+      icv_present <= (icv_count_next == 3'sd1);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (icv_push) begin
-      icv_entry[icv_write] <= icv_done;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (icv_pop) begin
-      icv_head <= (icv_push && icv_count == (ICV_BITS + 2)'(1)) ? icv_done
-                                                               : icv_entry[icv_read + 1'b1];
-    end else if (icv_push && icv_count == '0) begin
-      icv_head <= icv_done;
+    if (icv_move && icv_count_next == 3'sd1) begin
+      icv_head <= icv_fold[icv_turn];
     end
   end
 
@@ -795,7 +783,7 @@ module mse_frame_blocks import mse_pkg::*; #(
       for (int tag = 0; tag < 2; tag++) begin
         if (commit_valid && commit_tag == tag[0]) begin
           slot_open[tag] <= 1'b1;
-        end else if (hash_done[tag]) begin
+        end else if (icv_complete[tag]) begin
           slot_open[tag] <= 1'b0;
         end
       end
@@ -838,10 +826,12 @@ module mse_frame_blocks import mse_pkg::*; #(
         else $error("frame committed to a slot whose partial hashes are not all back");
       assert (icv_complete != 2'b11)
         else $error("two frames completed their hashes in one cycle");
-      assert (!(icv_push && icv_count == (ICV_BITS + 2)'(ICV_DEPTH)))
-        else $error("ICV queue overflow");
-      assert (!(icv_present && icv_head != icv_entry[icv_read]))
-        else $error("ICV head register differs from the queue's head entry");
+      assert (!(icv_complete[!icv_turn] && !icv_ready[icv_turn]))
+        else $error("frame completed its hashes ahead of the frame committed before it");
+      assert (!(icv_waiting[icv_turn] && icv_count != 3'sd1))
+        else $error("complete ICV waits in its slot while the ICV register is free");
+      assert (!(commit_valid && icv_ready[commit_tag]))
+        else $error("frame committed to a slot whose ICV has not moved");
     end
   end
 

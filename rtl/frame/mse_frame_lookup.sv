@@ -51,7 +51,7 @@ module mse_frame_lookup import mse_pkg::*; (
   output logic [1:0]       record_sc,
 
   // slot release
-  input  logic [1:0]       hash_done,
+  input  logic [1:0]       slot_release,
 
   // register operations
   input  logic             cfg_valid,
@@ -306,16 +306,16 @@ module mse_frame_lookup import mse_pkg::*; (
     end
   end
 
-  // A broadcast goes on to the lanes only once every lane has sent the
-  // partial hash of the frame last committed to its slot. Until then the
-  // top keeps it in its broadcast register, and the stations pass it on
-  // later. The release is registered and looks one cycle ahead, through a
+  // A broadcast goes on to the lanes only once the frame last committed to
+  // its slot has its ICV in the ICV register, which needs every lane's
+  // partial hash. Until then the top keeps it in its broadcast register,
+  // and the stations pass it on later. The release is registered and looks one cycle ahead, through a
   // commit and a slot freed in this cycle.
   logic release_after_commit;
   logic release_kept;
 
-  assign release_after_commit = !(slot_busy[!commit_tag] & !hash_done[!commit_tag]);
-  assign release_kept         = !(slot_busy[commit_tag] & !hash_done[commit_tag]);
+  assign release_after_commit = !(slot_busy[!commit_tag] & !slot_release[!commit_tag]);
+  assign release_kept         = !(slot_busy[commit_tag] & !slot_release[commit_tag]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -367,7 +367,7 @@ module mse_frame_lookup import mse_pkg::*; (
       for (int tag = 0; tag < 2; tag++) begin
         if (commit && commit_tag == tag[0]) begin
           slot_busy[tag] <= 1'b1;
-        end else if (hash_done[tag]) begin
+        end else if (slot_release[tag]) begin
           slot_busy[tag] <= 1'b0;
         end
       end

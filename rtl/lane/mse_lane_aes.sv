@@ -14,6 +14,7 @@ module mse_lane_aes (
   input  logic         cancel,
   output logic         busy,
   output logic         tag,
+  output logic         finishing,
   output logic         done,
   output logic [127:0] result
 );
@@ -30,7 +31,8 @@ module mse_lane_aes (
   // ==========================================================================
   // The round key register holds keys r - 1 and r while round r runs, and
   // its low half is the key of the round.
-  assign done = busy && (round == 4'(LAST_ROUND)) && !cancel;
+  assign finishing = busy && (round == 4'(LAST_ROUND));
+  assign done      = finishing && !cancel;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

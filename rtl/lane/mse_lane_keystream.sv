@@ -51,6 +51,7 @@ module mse_lane_keystream (
   logic [15:0]  counter;
   logic [15:0]  first_counter;
   logic [16:0]  next_counter;
+  logic [16:0]  running_block;
   logic [15:0]  commit_limit;
   logic         commit_work;
   logic         push_frame;
@@ -86,6 +87,7 @@ module mse_lane_keystream (
   logic         cancel_late;
   logic         aes_busy;
   logic         aes_tag;
+  logic         aes_finishing;
   logic         aes_done;
   logic         aes_cancel;
   logic [127:0] aes_result;
@@ -104,7 +106,7 @@ module mse_lane_keystream (
   logic         keep_second;
   logic         head_stays;
   logic         head_from_second;
-  logic         load_head;
+  logic         head_clock_on;
 
   // ==========================================================================
   // Commit queue
@@ -149,10 +151,14 @@ module mse_lane_keystream (
   // A HALT brings the limit of a frame that ended early down to its last
   // block sent. A block already past it is cancelled, one still needed runs
   // on, and blocks already made stay until the frame's END.
+  // The running block's number comes from the counter alone, so that the
+  // HALT limit meets only a comparator on its way to the AES unit's done
+  // and the head entry's clock gate.
+  assign running_block     = {1'b0, counter} - 17'd4;
   assign halt_current      = halt && current_valid && !speculative && (current_tag == halt_tag);
   assign halt_finished     = halt_current && (counter > halt_limit);
   assign halt_cancel       = halt_current && aes_busy && (aes_tag == current_tag)
-                          && ({1'b0, counter} > {1'b0, halt_limit} + 17'd4);
+                          && !running_block[16] && (running_block[15:0] > halt_limit);
   assign waiting_limit_now = (halt && waiting_tag == halt_tag) ? halt_limit : waiting_limit;
 
   always_ff @(posedge clk) begin
@@ -268,6 +274,7 @@ module mse_lane_keystream (
     .cancel      (aes_cancel),
     .busy        (aes_busy),
     .tag         (aes_tag),
+    .finishing   (aes_finishing),
     .done        (aes_done),
     .result      (aes_result)
   );
@@ -289,7 +296,13 @@ module mse_lane_keystream (
 
   // entry moves and loads
   assign head_from_second = remove_head && keep_second;
-  assign load_head        = head_from_second || (aes_done && !head_stays);
+
+  // The clock gates open for the AES unit's last round even when a cancel
+  // arrives in it, because the cancel comes from the message input too late
+  // for a clock gate's early clock. The block that a cancelled round loads
+  // lands in an entry that is empty in the next cycle. An entry is always
+  // free by then, since a block starts only with room for it.
+  assign head_clock_on    = head_from_second || (aes_finishing && !head_stays);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -303,7 +316,7 @@ module mse_lane_keystream (
 
   mse_icg u_head_icg (
     .clk         (clk),
-    .enable      (load_head),
+    .enable      (head_clock_on),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
@@ -311,11 +324,11 @@ module mse_lane_keystream (
   // The second entry takes every finished block. Where a finished block goes
   // to the head instead, the second entry is empty in the next cycle, so the
   // block it takes is never read. The gate's enable then starts at the AES
-  // unit's done and misses the buffer's removal logic, which a clock gate's
-  // check, with its early clock, could not wait for.
+  // unit's last round and misses the buffer's removal logic, which a clock
+  // gate's check, with its early clock, could not wait for.
   mse_icg u_second_icg (
     .clk         (clk),
-    .enable      (aes_done),
+    .enable      (aes_finishing),
     .test_enable (scan_en),
     .gated_clk   (second_clk)
   );
@@ -371,7 +384,7 @@ module mse_lane_keystream (
     !(consume && !head_valid));
 
   assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
-    !(aes_done && head_stays && keep_second));
+    !(aes_finishing && head_stays && keep_second));
 
   assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(commit && speculative && (commit_tag != current_tag)));
