@@ -335,10 +335,12 @@ command over every run of the testbench on the RTL, with
 ``signoff run signoff/LEVEL.toml --only coverage`` and
 ``signoff run signoff/LEVEL.toml --only mutants`` for each level. The bench
 check, ``--only lock,design,bench``, reports the simulation time of all runs
-together as ``rtl_simulation_s``, which is 8.1 s at the top level against a
-limit of 40 s. The figures measured are listed below. The bars are 90% of
+together as ``rtl_simulation_s``, which is 11.8 s at the top level (on a
+fully loaded machine) against a limit of 40 s. The figures measured are listed below. The bars are 90% of
 lines and of branches, 26 of 30 mutants drawn over all modules and 14 of 20
-drawn in control logic. They come from run R45, on the present RTL.
+drawn in control logic. They come from run R45, on the present RTL, except
+that the lane's survivors are those of the mutant check with the
+``mismatch_follow`` part of the ``frame_path`` run in place.
 
 .. table:: Coverage and mutants
 
@@ -384,10 +386,13 @@ catches them, where it is known.
    * - mse_lane
      - all
      - Test enable of the AES datapath clock gate inverted (the gate is
-       then open in every cycle); speculative restart held high in the
-       pending broadcast's update; reset of the block decode registers
-       lost (their inputs come from registers that the same reset clears);
-       pending broadcast tag compare inverted
+       then open in every cycle, and the extra edges come only while no
+       start is possible, so the registers that they load are loaded again
+       at the next start); reset of the block decode registers lost (their
+       inputs come from registers that the same reset clears); pending
+       broadcast tag compare inverted, and the waiting entry's valid
+       inverted in the current tag and limit load at a head drop (each
+       needs an INFO that meets a held broadcast or a head drop, section 7)
    * - mse_lane
      - control
      - Own result kind always taken; second commit queue entry's tag stuck
@@ -615,10 +620,18 @@ with the results below.
            cycles instead of 4 (``stall_value``)             check ("accepted with 1 of 4 ICV stall
                                                              cycles of frame 0 not taken"). ``flow``,
                                                              ``mismatch`` and ``mgmt_reset`` pass
+   bench   Lane RTL, a broadcast that meets a busy lane or   ``frame_path`` fails in its
+           an END is not held (``speculative_restart``       ``mismatch_follow`` part, 8 of 12 streams
+           stuck at 1 in the pending broadcast's update)     2 to 5 cycles behind D + j ("frame 892
+                                                             (vxlan ipv4 ihl 5 secure 2, sa 36, 64
+                                                             bytes) output beat 20 left 50 cycles
+                                                             after the first beat was accepted,
+                                                             expected 47"). The other eleven runs pass
    ======= ================================================= ==========================================
 
-The last two faults were built with the bench check's own Verilator command
-on a copy of the checkout under ``build/tb6``.
+The two frame ingress faults were built with the bench check's own Verilator
+command on a copy of the checkout under ``build/tb6``. The lane fault was run
+with the same command on the mutated lane RTL that the mutant check writes.
 
 7 What Is Not Checked
 =====================
@@ -652,9 +665,14 @@ a frame's INFO only after every message of the frame before it. By then each
 lane has started every keystream block of that frame, because its last DATA
 message needs a credit, or has dropped them at the frame's HALT or END. A commit
 therefore never finds a frame still being served, and the second entry of a
-lane's commit queue stays unused. Lane 0 takes the AAD block and every fourth
-block after it, and no run brings it two hash blocks of a frame that carries
-an ICV within one 8-cycle multiply. A broadcast held for its context slot
+lane's commit queue stays unused. Nor does an INFO reach a lane in the cycle
+in which it drops its current frame. A broadcast that reaches a busy lane, or
+comes with an END, is held and starts its block in the lane's first free
+cycle, and no run brings an INFO in that cycle either. A probe outside the
+testbench found neither case in any run, nor in about 7,000 more frames of
+mixed short, cut, discarded and passed-through streams. Lane 0 takes the AAD
+block and every fourth block after it, and no run brings it two hash blocks
+of a frame that carries an ICV within one 8-cycle multiply. A broadcast held for its context slot
 (datasheet section 3.2) is reached only under back-pressure: in the
 ``mixed`` run a broadcast waits 102 cycles, 100 of them behind a complete
 ICV that waits in its slot for the ICV register (a probe outside the
@@ -672,14 +690,14 @@ lane modules too, those runs pass from every start (run R23).
 8 Frame Path Runs
 =================
 
-Six runs hold the frame path to the schedule and the stall cases with short
+Seven runs hold the frame path to the schedule and the stall cases with short
 and cut VXLAN frames, and to the decision at classification. Each judges
 every output frame against the model and lists its misses instead of
 stopping at the first. A miss is printed on a line that starts with
 ``TIMING MISS``, ``STALL MISS``, ``FRAME MISS`` or ``REGISTER MISS``, and the
 run fails at its end with the number of misses and the first one. The input
 stall check gives one line for each run of unexpected stall cycles at one
-beat. All six are in the bench check's runs.
+beat. All seven are in the bench check's runs.
 
 Except in ``valid_change`` and ``attributes``, frames are sent in streams
 without gaps and with ``m_axis_tready`` held high. Each stream starts on an
@@ -740,6 +758,15 @@ below.
        which end after their insertion point and long before their UDP
        length. Then four VXLAN frames of 100 to 160 bytes. Three rounds for
        each n.
+   * - ``+test=mismatch_follow``
+     - Frames of 400 secure bytes (IPv4, IHL 5) cut after 16 k + c bytes,
+       alternately on SA 35 (8-byte SecTAG) and SA 36 (16-byte), each
+       followed at once by a 64-byte frame on the other SA and a frame of 2
+       to 21 secure bytes on its own. One stream for each k from 0 to 11, with
+       c from 1 to 37 in steps of 3. The 64-byte frame is classified while
+       the lanes still end the cut frame, so its ICV is on time only if its
+       first keystream block starts at its context broadcast (MSE-TX Design
+       Specification, section 7.2).
    * - ``+test=attributes``
      - Two SAs in each group of 16 SA indices, both with SCB set, one with
        SC set and one without (entries 0 and 8 of the group), each AN value, and two VXLAN frames of 64 to
@@ -748,20 +775,21 @@ below.
 
 Each run can also be started alone with its own name in ``+test``
 (``latency``, ``valid_change``, ``short_stream``, ``short_end``,
-``mismatch_row``, ``attributes``). Their results on the present RTL (run
-R45) are listed below. Their results on the RTL before the repair are in
-the run record.
+``mismatch_row``, ``mismatch_follow``, ``attributes``). Their results on the
+present RTL are listed below, from run R45 except for ``mismatch_follow``.
+Their results on the RTL before the repair are in the run record.
 
 .. table:: Results of the frame path runs
 
-   ============ ===============================================================
-   Run          Result
-   ============ ===============================================================
-   latency      0 misses, worst beat latency 31
-   valid_change The third frame leaves encrypted in all five cases
-   short_stream 0 cycles behind D + j, worst beat latency 31, 0 stall cycles
-                beyond the inserted beats
-   short_end    0 stall cycles, worst beat latency 27
-   mismatch_row 0 cycles behind D + j for n = 1 to 5, worst beat latency 31
-   attributes   64 frames on 32 SAs, 0 misses
-   ============ ===============================================================
+   =============== ============================================================
+   Run             Result
+   =============== ============================================================
+   latency         0 misses, worst beat latency 31
+   valid_change    The third frame leaves encrypted in all five cases
+   short_stream    0 cycles behind D + j, worst beat latency 31, 0 stall cycles
+                   beyond the inserted beats
+   short_end       0 stall cycles, worst beat latency 27
+   mismatch_row    0 cycles behind D + j for n = 1 to 5, worst beat latency 31
+   mismatch_follow 0 cycles behind D + j for k = 0 to 11, worst beat latency 31
+   attributes      64 frames on 32 SAs, 0 misses
+   =============== ============================================================

@@ -1382,6 +1382,7 @@ module mse_tx_tb;
     run_short_stream();
     run_short_end();
     run_mismatch_row();
+    run_mismatch_follow();
     run_attributes();
   endtask
 
@@ -1928,6 +1929,41 @@ module mse_tx_tb;
     check_counters();
     check_pn(8'h33);
     check_pn(8'h34);
+    close_listed_run();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Minimal frames behind a length mismatch
+  // --------------------------------------------------------------------------
+
+  // Frames of 400 secure bytes are cut after 16 k + c bytes, each followed
+  // at once by a 64-byte frame on the other SA and a short frame on its own.
+  // The 64-byte frame is classified while the lanes still end the cut frame.
+  task automatic run_mismatch_follow();
+    bit [7:0] pool[2];
+    int       secure_length;
+    int       carried;
+
+    pool = '{8'h35, 8'h36};
+    setup_sa(8'h35, make_attr(0, 0, 0, 2'd2, 1));
+    setup_sa(8'h36, make_attr(1, 0, 1, 2'd0, 1));
+    start_listed_run();
+    secure_length = 400;
+
+    for (int blocks = 0; blocks < 12; blocks++) begin
+      stream_begin();
+      for (int cut = 1; cut < 40; cut += 3) begin
+        carried = 16 * blocks + cut;
+        send(frames.shaped(pool[blocks % 2], 1'b0, 1'b0, 5, secure_length, carried - secure_length));
+        send(frames.shaped(pool[(blocks + 1) % 2], 1'b0, 1'b0, 5, 2, 0));
+        send(frames.shaped(pool[blocks % 2], 1'b0, 1'b0, 5, 2 + cut % 20, 0));
+      end
+      stream_end($sformatf("cut after %0d blocks and 1 to 37 bytes", blocks));
+    end
+
+    check_counters();
+    check_pn(8'h35);
+    check_pn(8'h36);
     close_listed_run();
   endtask
 
@@ -2925,25 +2961,26 @@ module mse_tx_tb;
 
     initial_reset();
     case (test_name)
-      "workload":     run_workload();
-      "flow":         run_flow();
-      "lengths":      run_lengths();
-      "latency":      run_latency();
-      "mismatch":     run_mismatch();
-      "mixed":        run_mixed();
-      "vectors":      run_vectors();
-      "registers":    run_registers();
-      "collisions":   run_collisions();
-      "core_reset":   run_core_reset();
-      "mgmt_reset":   run_mgmt_reset();
-      "both_reset":   run_both_reset();
-      "valid_change": run_valid_change();
-      "short_stream": run_short_stream();
-      "short_end":    run_short_end();
-      "mismatch_row": run_mismatch_row();
-      "attributes":   run_attributes();
-      "frame_path":   run_frame_path();
-      default:        fail({"unknown test ", test_name});
+      "workload":        run_workload();
+      "flow":            run_flow();
+      "lengths":         run_lengths();
+      "latency":         run_latency();
+      "mismatch":        run_mismatch();
+      "mixed":           run_mixed();
+      "vectors":         run_vectors();
+      "registers":       run_registers();
+      "collisions":      run_collisions();
+      "core_reset":      run_core_reset();
+      "mgmt_reset":      run_mgmt_reset();
+      "both_reset":      run_both_reset();
+      "valid_change":    run_valid_change();
+      "short_stream":    run_short_stream();
+      "short_end":       run_short_end();
+      "mismatch_row":    run_mismatch_row();
+      "mismatch_follow": run_mismatch_follow();
+      "attributes":      run_attributes();
+      "frame_path":      run_frame_path();
+      default:           fail({"unknown test ", test_name});
     endcase
 
     wait_idle(100000);
