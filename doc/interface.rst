@@ -165,9 +165,10 @@ only in the following cases.
   slot until the frame last committed to that slot has every lane's partial
   hash and has moved its ICV into the engine's ICV register. The register
   holds one ICV until that frame's last beat is sent, so back-pressure on
-  ``m_axis_tready`` can keep a second complete ICV in its slot. No testbench
-  run with ``m_axis_tready`` held high and a source without gaps shows this
-  stall.
+  ``m_axis_tready`` can keep a second complete ICV in its slot. With
+  ``m_axis_tready`` held high and a source without gaps this stall is not
+  expected. The present RTL still shows it, for 2 cycles, behind two or more
+  VXLAN frames in a row that end before their SecTAG (Test Plan, section 8).
 - When beats already accepted, and not yet sent, would overflow the engine's
   64-beat output queue, or ciphertext in flight would overflow its return
   buffer. Neither happens while ``m_axis_tready`` is held high and the source
@@ -195,7 +196,9 @@ without a gap. An input beat's latency is then D, plus the number of beats
 inserted ahead of its last byte, less the stall cycles taken before its
 acceptance. The worst beat latency is at most 32 cycles. The schedule
 also holds behind length mismatch frames (section 4.7), however many come
-in a row.
+in a row. The present RTL misses it behind VXLAN frames that end before
+their SecTAG: the frames that follow leave 1 to 3 cycles late, with beat
+latencies of up to 34 cycles (Test Plan, section 8).
 
 With gaps on the input, a beat leaves within the worst beat latency after
 the last input that it waits for: its own bytes, the frame's classifying

@@ -335,12 +335,11 @@ command over every run of the testbench on the RTL, with
 ``signoff run signoff/LEVEL.toml --only coverage`` and
 ``signoff run signoff/LEVEL.toml --only mutants`` for each level. The bench
 check, ``--only lock,design,bench``, reports the simulation time of all runs
-together as ``rtl_simulation_s``, which is 11.8 s at the top level (on a
-fully loaded machine) against a limit of 40 s. The figures measured are listed below. The bars are 90% of
-lines and of branches, 26 of 30 mutants drawn over all modules and 14 of 20
-drawn in control logic. They come from run R45, on the present RTL, except
-that the lane's survivors are those of the mutant check with the
-``mismatch_follow`` part of the ``frame_path`` run in place.
+together as ``rtl_simulation_s``, which is 10.1 s at the top level (on a
+fully loaded machine) against a limit of 40 s. The figures measured are
+listed below. The bars are 90% of lines and of branches, 26 of 30 mutants
+drawn over all modules and 14 of 20 drawn in control logic. They come from
+run R46, on the present RTL.
 
 .. table:: Coverage and mutants
 
@@ -348,7 +347,7 @@ that the lane's survivors are those of the mutant check with the
    Level     Lines             Branches          Mutants, all Control
    ========= ================= ================= ============ ============
    mse_lane  95.9%             98.7%             26 of 30     17 of 20
-   mse_frame 99.8%             99.1%             26 of 30     17 of 20
+   mse_frame 99.8%             99.1%             27 of 30     17 of 20
    mse_tx    98.6%             99.0%             29 of 30     18 of 20
    ========= ================= ================= ============ ============
 
@@ -374,10 +373,8 @@ catches them, where it is known.
      - ``tlast & last_stop`` stuck at 0 in the ready of the input take
        stage; bit 1 of the index two entries ahead in the return buffer's
        ciphertext order stuck at 0 (every ciphertext block starts two bytes
-       into an output beat, so that slot is never needed); slot 0's
-       hash-done register inverted (no run holds a broadcast for a slot
-       still hashing, section 7); HALT raised for a frame whose messages
-       are not queued
+       into an output beat, so that slot is never needed); HALT raised for
+       a frame whose messages are not queued
    * - mse_frame
      - control
      - HALT cleared by any END; one keystream credit bit (slot 0, lane 3)
@@ -403,8 +400,9 @@ catches them, where it is known.
        least one cycle after its write)
    * - mse_tx
      - control
-     - Ingress hold at the insertion point never raised; keystream credit
-       decrement condition inverted
+     - Ingress hold at the insertion point never raised; a lane's HALT
+       cancel of a running block past the limit never raised (no run shows
+       a difference at the ports)
 
 Apart from the reasons given, no run catches these mutants. Each is a
 listed weakness of the testbench.
@@ -793,3 +791,34 @@ Their results on the RTL before the repair are in the run record.
    mismatch_follow 0 cycles behind D + j for k = 0 to 11, worst beat latency 31
    attributes      64 frames on 32 SAs, 0 misses
    =============== ============================================================
+
+Two more runs fail on the present RTL and stay out of the bench check's
+runs as listed misses, with a row each in ``signoff/pending``. They are
+started alone with ``+test=short_row`` and ``+test=short_pressure``.
+
+.. list-table:: Listed misses of the frame path
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Run
+     - Stimulus
+     - Result on the present RTL (run R47)
+   * - ``short_row``
+     - A 64-byte frame (IPv4, IHL 5, 2 secure bytes), then one to three
+       frames with UDP length 88 that end at U + 7, U + 11 or U + 15 on SA 61
+       and 62 in turn, then two 64-byte frames, with and without a VLAN tag.
+       Gapless, with ``m_axis_tready`` held high.
+     - Frames behind the cut frames leave up to 3 cycles behind D + j, with
+       beat latencies of up to 34 ("frame 3 (vxlan ipv4 ihl 5 secure 2, sa
+       62, 64 bytes) beat latency 34 cycles, bound 32"). A committed frame
+       that ends before its SecTAG holds its context slot until its lanes
+       close, which holds the next broadcast to that slot.
+   * - ``short_pressure``
+     - 400 frames under random back-pressure on SA 64 to 66, half of them
+       VXLAN frames that end at U + 7 to U + 15, the rest short encrypted
+       frames, long length mismatches, one-beat and passed-through frames.
+     - With ``+seed=1`` the inserter's "second frame left ahead of its
+       decision" fires at 16.2 us, with ``+seed=3`` the lane's commit
+       assertion at 11.9 us. A frame that leaves decided while its INFO
+       waits for room in the message queue loses its INFO and END, so its
+       slot is never released.

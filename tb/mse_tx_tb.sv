@@ -1879,6 +1879,96 @@ module mse_tx_tb;
     close_listed_run();
   endtask
 
+  // --------------------------------------------------------------------------
+  // Early ends in a row
+  // --------------------------------------------------------------------------
+
+  // A 64-byte frame, then one to three frames with UDP length 88 that end
+  // at U + 7, U + 11 or U + 15 on the two SAs in turn, then two 64-byte
+  // frames. The cut frames are committed and end before their SecTAG, and
+  // the frames behind them must keep the D + j schedule.
+  task automatic run_short_row();
+    bit [7:0] pool[2];
+    bit       vlan;
+    int       end_offset;
+
+    pool = '{8'h61, 8'h62};
+    setup_sa(8'h61, make_attr(0, 0, 0, 2'd1, 1));
+    setup_sa(8'h62, make_attr(1, 0, 0, 2'd2, 1));
+    start_listed_run();
+
+    for (int form = 0; form < 2; form++)
+      for (int count = 1; count <= 3; count++)
+        for (int k = 0; k < 3; k++) begin
+          vlan       = (form == 1);
+          end_offset = 7 + 4 * k;
+          stream_begin();
+          send(frames.shaped(pool[0], 1'b0, vlan, 5, 2, 0));
+          for (int cut = 0; cut < count; cut++)
+            send(header_end_frame(pool[(cut + 1) % 2], 1'b0, vlan, 5, end_offset));
+          send(frames.shaped(pool[(count + 1) % 2], 1'b0, vlan, 5, 2, 0));
+          send(frames.shaped(pool[count % 2], 1'b0, vlan, 5, 2, 0));
+          stream_end($sformatf("%s, %0d frames ending at U + %0d", header_shape(1'b0, vlan, 5), count,
+                               end_offset));
+        end
+
+    check_counters();
+    check_pn(8'h61);
+    check_pn(8'h62);
+    close_listed_run();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Early ends under back-pressure
+  // --------------------------------------------------------------------------
+
+  // 400 frames with random back-pressure, half of them VXLAN frames that
+  // end at U + 7 to U + 15 and so leave before their SecTAG, the rest short
+  // encrypted frames, long length mismatches, one-beat and passed-through
+  // frames. Every frame is judged against the model, and nothing may hang.
+  function automatic frame_record pressure_frame(bit [7:0] sa);
+    int secure_length;
+    secure_length = 16'hFFF0 - 28;
+    case (random_range(0, 9))
+      0, 1, 2, 3, 4:
+        return header_end_frame(sa, random_chance(20), random_chance(20), 5, random_range(7, 15));
+      5, 6:
+        return frames.shaped(sa, 1'b0, random_chance(30), 5, random_range(2, 40), 0);
+      7:
+        return frames.shaped(sa, 1'b0, 1'b0, 5, secure_length,
+                             random_range(112, 123) - vxlan_frame_length(1'b0, 1'b0, 5, secure_length));
+      8:
+        return frames.raw(sa, random_range(1, 12));
+      default:
+        return frames.vxlan(sa, random_range(64, 400), 0);
+    endcase
+  endfunction
+
+  task automatic run_short_pressure();
+    bit [7:0] pool[3];
+
+    pool = '{8'h64, 8'h65, 8'h66};
+    setup_sa(8'h64, make_attr(0, 0, 0, 2'd1, 1));
+    setup_sa(8'h65, make_attr(1, 0, 0, 2'd2, 1));
+    setup_sa(8'h66, make_attr(1, 1, 1, 2'd0, 1));
+    list_timing = 1'b1;
+
+    sink_random           = 1'b1;
+    sink_single_percent   = 10;
+    sink_long_permille    = 6;
+    sink_icv_percent      = 30;
+    sink_boundary_percent = 30;
+    for (int k = 0; k < 400; k++)
+      send(pressure_frame(pool[k % 3]));
+    wait_idle(400000);
+    sink_random = 1'b0;
+
+    check_counters();
+    foreach (pool[p])
+      check_pn(pool[p]);
+    $display("%s: 400 frames under back-pressure, %0d frames checked", test_name, frames_checked);
+  endtask
+
   // UDP length 88, cut so that the last byte is U + end_offset
   function automatic frame_record header_end_frame(bit [7:0] sa, bit ipv6, bit vlan, int ihl, int end_offset);
     frame_record f;
@@ -2978,6 +3068,11 @@ module mse_tx_tb;
       "short_end":       run_short_end();
       "mismatch_row":    run_mismatch_row();
       "mismatch_follow": run_mismatch_follow();
+      "short_row":       run_short_row();
+      "short_pressure": begin
+        run_short_pressure();
+        close_listed_run();
+      end
       "attributes":      run_attributes();
       "frame_path":      run_frame_path();
       default:           fail({"unknown test ", test_name});
