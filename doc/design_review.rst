@@ -265,3 +265,52 @@ DR-24. The findings are below, in the same form.
        its insertion point.
      - the commit pipeline model (before the held broadcast), ``registers``,
        ``frame_path``
+
+3 Review of the ICV Register
+============================
+
+The ICV register and the two lane changes of run R46 were reviewed in the
+same way, with the requirements, this specification, the Interface
+Datasheet and the RTL in view, by working cases through a testbench of
+their own. The change itself held in every case worked. The findings are
+below, two of them faults of the frame path that were already present.
+
+.. list-table:: Findings on the ICV register
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-29
+     - With back-pressure holding one ICV in the ICV register and the next
+       frame's ICV complete, the specification still let the broadcast to
+       that frame's slot go on.
+     - Minor
+     - The specification (section 3.2, item 2) holds the broadcast until
+       the slot's ICV has moved.
+     - ``mixed``
+   * - DR-30
+     - A 64-byte frame, one to three VXLAN frames cut at U + 7 to U + 15,
+       then 64-byte frames, gapless with the MAC ready: the later frames
+       leave up to 3 cycles behind D + j, beat latency 34.
+     - Serious
+     - None yet. A committed frame without secure data must not hold a
+       context slot.
+     - ``short_row`` (listed miss)
+   * - DR-31
+     - Under back-pressure, a mix with frames cut at U + 7 to U + 15: a
+       frame leaves decided while its INFO waits for room, its INFO and
+       END are lost, and the engine hangs.
+     - Serious
+     - None yet. A trial repair of the inserter left two seeds failing.
+     - ``short_pressure`` (listed miss)
+   * - DR-32
+     - The comment on the keystream clock gates gives the late cancel as the
+       reason for both, while the head gate's enable still has other late
+       terms.
+     - Minor
+     - The comment is corrected with the next change of the lane RTL.
+     - none (comment)

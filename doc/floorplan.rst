@@ -136,30 +136,33 @@ arrays gave 7,566.9 um2 of cells, and its die came out 95.04 um wide. In
 run R26 its head register and ready decision gave 7,452.7 um2, and its die
 came out 94.176 um wide. In run R29 its two head registers gave
 7,404.7 um2, and its die came out 93.312 um wide; the outline stays at
-344 um.
+344 um. From run R47 on, the outlines are sized without the synthesis
+buffers (section 3.1), the lane is 43.632 um wide and the frame partition
+89.856 um, and the frame partition's east edge stands at 194.4 um, 12.0 um
+west of the notch.
 
 4 Top Outline
 =============
 
 The positions below follow from section 3. Each x is rounded up to 0.432 um.
 
-.. table:: Partition and SRAM positions at S = 344 um (runs R31 and R32)
+.. table:: Partition and SRAM positions at S = 344 um (run R47)
 
    ================== =========== =========== =============== ===========
    Object             x (um)      y (um)      Size (um)       Orientation
    ================== =========== =========== =============== ===========
-   ``u_lane0``        1.080       8.64        45.792 x 171.72 MY
-   ``u_lane1``        54.888      8.64        45.792 x 171.72 MY
-   ``u_frame``        108.864     8.64        93.312 x 171.72 R0
-   ``u_lane2``        210.384     8.64        45.792 x 171.72 R0
-   ``u_lane3``        264.384     8.64        45.792 x 171.72 R0
+   ``u_lane0``        1.080       8.64        43.632 x 171.72 MY
+   ``u_lane1``        52.704      8.64        43.632 x 171.72 MY
+   ``u_frame``        104.544     8.64        89.856 x 171.72 R0
+   ``u_lane2``        202.608     8.64        43.632 x 171.72 R0
+   ``u_lane3``        254.448     8.64        43.632 x 171.72 R0
    Salt and SSCI      11.080      258.672     16.72 x 84.0    R0
    H^3, H^4 table     37.800      258.672     33.25 x 84.0    R0
    H^1, H^2 table     81.050      258.672     33.25 x 84.0    R0
    Key table          124.300     258.672     33.25 x 84.0    R0
    ================== =========== =========== =============== ===========
 
-The channels between partitions are 8.0 to 8.2 um wide and the SRAM
+The channels between partitions are 7.992 to 8.208 um wide and the SRAM
 channels 10 um. Both, and the strip below the row, carry only wires and
 repeaters. Their placement blockages keep logic out of global placement and
 a first legalization, and are then made soft, so that port and repair

@@ -360,8 +360,8 @@ The final outline and partition sizes, as signed off, are given below.
                                 y 189.2 to 344.0 um, no cells or wires
    Core box                     x 1.08 to 319.194 um, y 1.08 to 342.9 um
                                 (108,738 um2), rows ending at the notch
-   Lane (``mse_lane``, 4x)      45.792 x 171.72 um
-   Frame partition              93.312 x 171.72 um
+   Lane (``mse_lane``, 4x)      43.632 x 171.72 um
+   Frame partition              89.856 x 171.72 um
    (``mse_frame``)
    ============================ ==========================================
 

@@ -78,14 +78,16 @@ The repaired frame partition is now 289 cells and 56.3 um2 of synthesized
 area over the RTL of commit 901dd1f. The testbench, coverage and mutants
 were run again at every level on the present RTL (Test Plan, section 5).
 
-4 Lane Clock Gate
-=================
+4 Lane Clock Gates
+==================
 
 The first lane layout of this RTL (kept outside the build) read -59.5 ps
 of setup after global route, at the enable of the keystream head entry's
 clock gate. The path ran from the HALT limit on the message input through
 an adder (limit + 4), a comparator and the AES unit's cancel to its done,
-which enables both keystream clock gates and the keystream reports.
+which enables both keystream clock gates and feeds the keystream reports.
+The gates' clock arrives 130 to 160 ps ahead of the registers', and the gate
+takes 54 to 66 ps of setup.
 
 ::
 
@@ -93,8 +95,27 @@ which enables both keystream clock gates and the keystream reports.
    Endpoint: u_keystream/u_head_icg.u_cell (rising clock gating-check end-point)
      1016.1   data arrival time
       987.9   data required time
-      -28.2   slack (VIOLATED)    (placement parasitics)
+      -28.2   slack (VIOLATED)    (placement parasitics, first layout)
 
-The running block's number is now taken from the counter alone (counter
-- 4), so the limit meets only a comparator. The function is unchanged,
-and the lane's layout was started again from synthesis.
+The running block's number was then taken from the counter alone
+(counter - 4), so that the limit meets only a comparator. The second layout
+still read -98.6 ps after the tree at the same gate, through the comparator
+and the cancel. The two gates now open on the AES unit's last round,
+cancelled or not. A cancelled round loads its block into an entry that is
+empty in the next cycle, and an entry is always free then, because a block
+starts only with room for it (a lane assertion checks this). The third
+layout is run R47.
+
+.. table:: Lane setup slack by layout (ps, flow's own readings)
+
+   ==================== ========== ========== ==========
+   Stage                First      Second     Third
+   ==================== ========== ========== ==========
+   Placement            -3.8       -2.9       -5.7
+   Clock tree           -46.2      -98.6      -10.5
+   Global route         -59.5      not run    -23.0
+   ==================== ========== ========== ==========
+
+Both changes keep the lane's function. The bench passes on each, and the
+mutant check drew a fifth survivor on the third, which a new part of the
+``frame_path`` run catches (Test Plan, section 8, ``mismatch_follow``).

@@ -38,7 +38,9 @@ the frame partition's tree without mirroring, from R40's placement. R42's
 rows are a trial of both partitions from R40's placement with the fitted
 layer capacitance, to detailed routing, in trial folders. R44's rows are
 the flow's own readings; its last partition rows equal their sign-off, and
-its top's rows carry the frame pin's 65 ps.
+its top's rows carry the frame pin's 65 ps. R46's row is the synthesis of
+the frame partition with the ICV register, and R47's rows are the flow's
+own readings, its top's with the frame pin's 65 ps.
 
 .. table:: Runs
 
@@ -272,6 +274,22 @@ its top's rows carry the frame pin's 65 ps.
    R44   mse_tx     global     -5.3       -9.9        +14.0     0         not run   n/a    n/a
    R44   mse_tx     ECO        +26.8      0           +8.2      0         0         n/a    n/a
    R44   mse_tx     ECO 2      +27.3      0           +8.1      0         0         n/a    n/a
+   R46   mse_frame  synthesis  n/a        n/a         n/a       n/a       n/a       47,317 7,471
+   R47   mse_lane   placement  -5.7       -78.3       n/a       not run   not run   n/a    n/a
+   R47   mse_lane   tree       -10.5      -10.5       +3.5      not run   not run   n/a    n/a
+   R47   mse_lane   global     -23.0      -26.0       +3.4      0         not run   n/a    n/a
+   R47   mse_lane   routed     -22.1      -110.1      -1.8      0         0         n/a    n/a
+   R47   mse_lane   ECO        +2.2       0           +5.8      0         0         n/a    n/a
+   R47   mse_frame  placement  +21.5      0           n/a       not run   not run   n/a    n/a
+   R47   mse_frame  tree       +13.1      0           -1.4      not run   not run   n/a    n/a
+   R47   mse_frame  global     -39.7      -261.0      +1.1      0         not run   n/a    n/a
+   R47   mse_frame  routed     -77.2      -930.7      -0.8      0         0         n/a    n/a
+   R47   mse_frame  ECO        +11.9      0           +6.4      0         0         n/a    n/a
+   R47   mse_frame  ECO 2      +18.1      0           +6.4      0         0         n/a    n/a
+   R47   mse_frame  ECO 3      +12.1      0           +6.1      0         0         n/a    n/a
+   R47   mse_tx     placement  +7.8       0           n/a       not run   not run   n/a    n/a
+   R47   mse_tx     tree       -11.6      -42.1       +14.6     not run   not run   n/a    n/a
+   R47   mse_tx     global     +1.1       0           +14.0     0         not run   n/a    n/a
    ===== ========== ========== ========== =========== ========= ========= ========= ====== =============
 
 2 Records
@@ -373,4 +391,10 @@ Each run that decided something has a short record.
          0.2 ps, the frame partition its die area goal
    R45   Frame path repair of the RTL: four faults and the latency miss,
          their testbench runs before and after, sizes, coverage, mutants
+   R46   Partition outlines of the repaired RTL: the ICV queue replaced by
+         one ICV register, synthesis buffers removed before sizing, and two
+         lane changes for the keystream clock gates' enables
+   R47   Layout of the repaired RTL in the kept build folder: both
+         partitions inside their die area goals and closed by the flow;
+         sign-off, the top and own checks unfinished at the record
    ===== =====================================================================

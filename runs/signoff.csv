@@ -21,18 +21,18 @@ mse_lane,bench_latency_max_cycles,31
 mse_lane,bench_throughput_permille,1000
 mse_lane,bench_workload_end_ns,15626
 mse_lane,bench_workload_start_ns,9238
-mse_lane,cell_area_um2,5057.61
-mse_lane,core_area_um2,7398.24
-mse_lane,die_area_um2,7863.4
+mse_lane,cell_area_um2,5091.9
+mse_lane,core_area_um2,7022.84
+mse_lane,die_area_um2,7492.49
 mse_lane,excepted_endpoints,0
 mse_lane,exceptions,2
-mse_lane,hold_slack_ns,0.003033
+mse_lane,hold_slack_ns,0.005771
 mse_lane,period_ns,0.853333
-mse_lane,power_mw,8.86528
-mse_lane,setup_slack_ns,0.004052
-mse_lane,synth_cells,30168
-mse_lane,timed_endpoints,20656
-mse_lane,wire_length_um,253860
+mse_lane,power_mw,8.91171
+mse_lane,setup_slack_ns,0.002241
+mse_lane,synth_cells,30455
+mse_lane,timed_endpoints,20660
+mse_lane,wire_length_um,256336
 mse_tx,bench_extra_stall_cycles,0
 mse_tx,bench_latency_max_cycles,31
 mse_tx,bench_throughput_permille,1000

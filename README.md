@@ -27,23 +27,30 @@ recorded its figures in `runs/signoff.csv`, and passed every own check,
 flat timing included, in 4 h 43 min on 15 cores. Records in
 `runs/r40_clean_checkout.rst`.
 
-The present commit is not laid out. Its RTL carries the frame path repair
-of run R45 (decision at classification, an ICV queue that frees a context
-slot once its partial hashes are in, HALT for frames that end early, and
-the inserter's wait moved to the insertion point), frozen again at the
-commit dadacbf. On that RTL every testbench run passes, the
-``frame_path`` run included, with a worst beat latency of 31 cycles,
-throughput 1000 permille and no input stall beyond the inserted beats.
-The frame partition grew from 47,028 to 53,843 synthesized cells.
+The present RTL adds the frame path repair (runs R45 and R46: decision at
+classification, one ICV register that releases a context slot once the
+slot's ICV has moved into it, HALT for frames that end early, and the
+inserter's wait moved to the insertion point) and two lane timing changes
+(run R46). On it every run of the bench check passes at every level, with
+a worst beat latency of 31 cycles, throughput 1000 permille and no input
+stall beyond the inserted beats, and coverage and mutants are over their
+bars (Test Plan, section 5). Two further testbench runs fail on it and are
+listed misses with rows in `signoff/pending`: `short_row` (frames behind
+VXLAN frames that end before their SecTAG leave up to 3 cycles behind D + j,
+beat latency 34 against 32) and `short_pressure` (under back-pressure such
+frames lose their INFO and END and the engine hangs). The RTL therefore
+does not yet meet the latency bound in every case, and the next RTL change
+will need a new layout.
 
-Run R44, a clean `make -j3 signoff` of commit 6325adb (the RTL of commit
-901dd1f with the flow of runs R41 and R42), is the latest layout (`runs/r44_clean_checkout.rst`). It was resumed once,
-after its GDS step found no `PYTHON_EXE` in the empty environment. The lane
-met setup (+10.0 ps) and missed hold by 0.2 ps at one endpoint after its
-ECO round. The frame partition met timing (+18.6 ps setup, +3.2 ps hold)
-and missed the specification's die area goal (16,098 against 16,023.6
-um2). The top passed every check of its own (setup +50.7 ps, hold +7.5 ps
-on the partitions' views) and failed only on the two partitions' verdicts.
+Run R47 lays out the present RTL in the kept build folder (the partitions
+from synthesis, `make -j3 signoff` for the sign-off and the top). With the
+synthesis buffers removed before sizing, the lane is 43.632 um wide and the
+frame partition 89.856 um, both inside the specification's die area goals.
+The lane closed at +2.2 ps setup and +5.8 ps hold after its ECO round, and
+the frame partition at +12.1 ps and +6.1 ps after three rounds (the flow's
+readings, `runs/r47_layout.rst`). The sign-off of each level and the top's
+layout were still running when this commit was made.
+
 The figures below are still R40's, the last set signed off.
 
 - The lane (run R40): setup +4.1 ps at SS, hold +3.0 ps at FF, after one
@@ -59,8 +66,9 @@ The figures below are still R40's, the last set signed off.
 
 The outline is the 344 x 344 um square with the notch of 137.6 x 154.8 um
 at the northeast (x from 206.4 um, y from 189.2 um) kept free of cells and
-wires, 118,336 um2 of die. The lane is 45.792 x 171.72 um and the frame
-partition 93.312 x 171.72 um (Floorplan and Clocking Notes, section 4).
+wires, 118,336 um2 of die. In run R47 the lane is 43.632 x 171.72 um and
+the frame partition 89.856 x 171.72 um (Floorplan and Clocking Notes,
+section 4).
 
 The figures below come from the sign-off runs of run R40, recorded in
 `runs/signoff.csv`, on the RTL of commit 1f2ce9a, the flow of commit cb346bb and the
@@ -97,11 +105,12 @@ made its figure (records in `runs/`).
 Closed: the specification, interface datasheet (including frames that end
 inside their outer headers), protocol models, reference model (with the
 GCM-AES-256 and GCM-AES-XPN-256 frames of IEEE Std 802.1AE-2018, Annex C),
-the whole RTL at full size and its freeze, the frame path repair (run R45:
-no frame lost to a VALID change after classification, the D + j schedule
-and no extra input stall with short, cut and mismatched VXLAN frames), the
-testbench (twelve runs, coverage and mutants over their bars at every
-level), constraints for both modes at every level, the flow from synthesis
+the whole RTL at full size, the frame path repair of runs R45 and R46 as
+far as it goes (no frame lost to a VALID change after classification, the
+D + j schedule and no extra input stall with short streams, early ends
+followed by other frames and mismatched VXLAN frames in a row), the frame
+partition and lanes back inside their outlines (run R46), the testbench
+(twelve runs, coverage and mutants over their bars at every level), constraints for both modes at every level, the flow from synthesis
 through clock trees, routing, ECO rounds, fill, parasitics, GDS and
 partition views at every level, the top's clock plan and power grid, the
 assembled top GDS, the sign-off of every level (run R40), flat timing
@@ -112,22 +121,18 @@ their read-back (`make handoff`, run R43) and the Integration Notes.
 
 Open:
 
-- The repaired RTL has not been laid out or signed off. Its frame
-  partition has 14.5% more cells, so at the required starting utilization
-  of 52% its outline would exceed the specification's die area goal of
-  16,023.6 um2, and inside that outline it would start at about 59% (by cell count). Run
-  R44 already misses the goal by 74 um2 on the RTL of commit 901dd1f,
-  because the flow sizes the partition from its cells. The area of the
-  repair (mostly the ICV queue of eight 128-bit entries) must come down,
-  or area be found elsewhere in the partition, before the next build.
-- Run R44 signed off no level: the lane missed hold by 0.2 ps and the
-  frame partition its die area goal, and so the top failed on their
-  verdicts alone. Of its own checks, the scan flush of every level and
-  the four-state reset passed; the routed-netlist workload, the physical
-  targets and flat timing had not finished when this commit was made.
-- The lane's ECO round now keeps 8 ps of hold in hand (run R44 missed by
-  0.2 ps after the round's routing moved its worst endpoint by 4.2 ps).
-  This has not been run.
+- Two faults of the frame path remain, each a listed miss of the
+  testbench with a row in `signoff/pending`. A committed frame that ends
+  before its SecTAG holds a context slot until its lanes close, so the
+  frames behind one to three such frames leave up to 3 cycles behind
+  D + j with beat latencies up to 34 (`short_row`). Under back-pressure a
+  frame that leaves decided while its INFO waits for room loses its INFO
+  and END, and the engine hangs (`short_pressure`). A repair of the second
+  was tried and is not in the tree: with it, two of eight seeds still end
+  on a wrong ICV byte (run R47 record).
+- Run R47's sign-off of every level, the top's layout and the own checks
+  had not finished when this commit was made, so no level of the present
+  RTL is signed off, and `runs/signoff.csv` still holds run R40's figures.
 - Whether the frame inputs hold without the 65 ps of extra setup
   uncertainty that the top's repair takes at the frame partition's clock
   pin is not yet decided (`PIN_UNCERTAINTY`).
@@ -136,11 +141,8 @@ Open:
   in a second checkout). The frame partition's detailed route, the ECO
   rounds and the top's stages were not repeated. Trial folders with a
   `BUILD_SUFFIX` give their own results.
-- No testbench run holds a broadcast for a context slot that is still
-  hashing. That hold was reached only by forcing it in a probe (run R45),
-  and a mutant that inverts one slot's hash-done register survives.
 - The protocol models of the commit pipeline still model the lookup that
-  waits for a slot, not the held broadcast.
+  waits for a slot, not the held broadcast and the ICV register.
 - In a flow session with both corners loaded the SDC picks one port
   budget reference register for both, which sign-off, one corner per
   session, need not pick.
