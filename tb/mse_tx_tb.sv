@@ -1375,6 +1375,10 @@ module mse_tx_tb;
   task automatic run_frame_path();
     run_valid_change();
     wait_idle(100000);
+    run_short_stop();
+    run_short_pressure();
+    close_listed_run();
+    wait_idle(100000);
 
     // The stopped MAC's latencies are not judged.
     worst_frame_latency = 0;
@@ -1383,6 +1387,7 @@ module mse_tx_tb;
     run_short_end();
     run_mismatch_row();
     run_mismatch_follow();
+    run_short_row();
     run_attributes();
   endtask
 
@@ -1884,32 +1889,40 @@ module mse_tx_tb;
   // --------------------------------------------------------------------------
 
   // A 64-byte frame, then one to three frames with UDP length 88 that end
-  // at U + 7, U + 11 or U + 15 on the two SAs in turn, then two 64-byte
-  // frames. The cut frames are committed and end before their SecTAG, and
-  // the frames behind them must keep the D + j schedule.
+  // at U + 7 to I + 11 (U + 27), then two 64-byte frames, on the two SAs
+  // in turn, in five header forms. The k-th cut frame of a group ends at
+  // U + 7 + (e + 15 k) mod 21, so every end is seen first, second and
+  // third, next to other ends. The cut frames are encrypted and end before
+  // their SecTAG, and the frames behind them must keep the D + j schedule
+  // without an input stall.
   task automatic run_short_row();
     bit [7:0] pool[2];
-    bit       vlan;
+    bit       ipv6[5] = '{1'b0, 1'b0, 1'b1, 1'b1, 1'b0};
+    bit       vlan[5] = '{1'b0, 1'b1, 1'b0, 1'b1, 1'b0};
+    int       ihl[5]  = '{5, 5, 5, 5, 15};
     int       end_offset;
+    string    ends;
 
     pool = '{8'h61, 8'h62};
     setup_sa(8'h61, make_attr(0, 0, 0, 2'd1, 1));
     setup_sa(8'h62, make_attr(1, 0, 0, 2'd2, 1));
     start_listed_run();
 
-    for (int form = 0; form < 2; form++)
+    for (int form = 0; form < 5; form++)
       for (int count = 1; count <= 3; count++)
-        for (int k = 0; k < 3; k++) begin
-          vlan       = (form == 1);
-          end_offset = 7 + 4 * k;
+        for (int e = 0; e < 21; e++) begin
           stream_begin();
-          send(frames.shaped(pool[0], 1'b0, vlan, 5, 2, 0));
-          for (int cut = 0; cut < count; cut++)
-            send(header_end_frame(pool[(cut + 1) % 2], 1'b0, vlan, 5, end_offset));
-          send(frames.shaped(pool[(count + 1) % 2], 1'b0, vlan, 5, 2, 0));
-          send(frames.shaped(pool[count % 2], 1'b0, vlan, 5, 2, 0));
-          stream_end($sformatf("%s, %0d frames ending at U + %0d", header_shape(1'b0, vlan, 5), count,
-                               end_offset));
+          ends = "";
+          send(frames.shaped(pool[0], ipv6[form], vlan[form], ihl[form], 2, 0));
+          for (int cut = 0; cut < count; cut++) begin
+            end_offset = 7 + (e + 15 * cut) % 21;
+            ends = {ends, $sformatf(" U + %0d", end_offset)};
+            send(header_end_frame(pool[(cut + 1) % 2], ipv6[form], vlan[form], ihl[form], end_offset));
+          end
+          send(frames.shaped(pool[(count + 1) % 2], ipv6[form], vlan[form], ihl[form], 2, 0));
+          send(frames.shaped(pool[count % 2], ipv6[form], vlan[form], ihl[form], 2, 0));
+          stream_end($sformatf("%s, %0d frames ending at%s", header_shape(ipv6[form], vlan[form], ihl[form]),
+                               count, ends));
         end
 
     check_counters();
@@ -1967,6 +1980,44 @@ module mse_tx_tb;
     foreach (pool[p])
       check_pn(pool[p]);
     $display("%s: 400 frames under back-pressure, %0d frames checked", test_name, frames_checked);
+  endtask
+
+  // The MAC stops while a frame that ends before its SecTAG waits for its
+  // decision: frame P (186 bytes, SA 64, 8-byte SecTAG), the cut frame Q
+  // (51 bytes, ends at U + 16, SA 65, 16-byte SecTAG) and frame R
+  // (110 bytes, SA 64), then frames like R on the two SAs in turn, with a
+  // source without gaps. Q's decision comes while its INFO waits behind
+  // P's messages. The MAC stops at cycle stop_at after P's first beat for
+  // 130 cycles; the case is also run with Q ending at U + 7 to U + 27.
+  task automatic run_short_stop();
+    int stop_at[4] = '{30, 20, 40, 30};
+    int q_end[4]   = '{16, 7, 27, 11};
+    frame_record first;
+
+    setup_sa(8'h64, make_attr(0, 0, 0, 2'd1, 1));
+    setup_sa(8'h65, make_attr(1, 0, 0, 2'd2, 1));
+    list_timing = 1'b1;
+
+    foreach (stop_at[c]) begin
+      wait_idle(100000);
+      first = frames.shaped(8'h64, 1'b0, 1'b0, 5, 124, 0);
+      send(first);
+      send(header_end_frame(8'h65, 1'b0, 1'b0, 5, q_end[c]));
+      for (int k = 0; k < 6; k++)
+        send(frames.shaped(k % 2 == 0 ? 8'h64 : 8'h65, 1'b0, 1'b0, 5, 48, 0));
+      while (first.accept_cycle.size() == 0)
+        @(posedge clk);
+      while (cycle < first.accept_cycle[0] + stop_at[c])
+        @(posedge clk);
+      sink_stall = 130;
+      wait_idle(100000);
+      $display("%s: MAC stopped at cycle %0d for 130 cycles, cut frame ending at U + %0d", test_name,
+               stop_at[c], q_end[c]);
+    end
+
+    check_counters();
+    check_pn(8'h64);
+    check_pn(8'h65);
   endtask
 
   // UDP length 88, cut so that the last byte is U + end_offset
@@ -3041,7 +3092,7 @@ module mse_tx_tb;
     if (known_answer != "")
       fail({"reference model fails GCM test case 16: ", known_answer});
 
-    limit_ns = 300_000;
+    limit_ns = (test_name == "frame_path") ? 800_000 : 300_000;
     fork
       begin
         #(limit_ns * 1.0);
@@ -3069,6 +3120,10 @@ module mse_tx_tb;
       "mismatch_row":    run_mismatch_row();
       "mismatch_follow": run_mismatch_follow();
       "short_row":       run_short_row();
+      "short_stop": begin
+        run_short_stop();
+        close_listed_run();
+      end
       "short_pressure": begin
         run_short_pressure();
         close_listed_run();

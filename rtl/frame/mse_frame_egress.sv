@@ -51,6 +51,7 @@ module mse_frame_egress import mse_pkg::*; #(
 
   localparam logic [1:0] RESOLVE_ENCRYPT = 2'd1;
   localparam logic [1:0] RESOLVE_DISCARD = 2'd2;
+  localparam logic [1:0] RESOLVE_BARE    = 2'd3;
 
   localparam logic [1:0] CLASS_CIPHER = 2'd1;
   localparam logic [1:0] CLASS_ICV    = 2'd2;
@@ -241,7 +242,7 @@ module mse_frame_egress import mse_pkg::*; #(
 
   assign {frame_kind, frame_sc} = frame_head;
   assign frame_known = (frame_count != 7'd0);
-  assign encrypt     = (frame_kind == RESOLVE_ENCRYPT);
+  assign encrypt     = (frame_kind == RESOLVE_ENCRYPT) | (frame_kind == RESOLVE_BARE);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -464,7 +465,7 @@ module mse_frame_egress import mse_pkg::*; #(
     if (!rst_n) begin
       icv_pop <= 1'b0;
     end else begin
-      icv_pop <= leave & encrypt & head_last;
+      icv_pop <= leave & (frame_kind == RESOLVE_ENCRYPT) & head_last;
     end
   end
 

@@ -24,6 +24,8 @@ module mse_frame_ingress import mse_pkg::*; (
   output logic        class_frame,
   output logic [15:0] class_length,
   output logic [15:0] class_blocks,
+  output logic        class_ended,
+  output logic        class_bare,
   input  logic        lookup_clear,
   input  logic        arm_valid,
   input  logic        arm_frame,
@@ -572,6 +574,41 @@ module mse_frame_ingress import mse_pkg::*; (
   assign icv_here   = at_end & in_last & (in_keep == end_keep);
   assign data_short = mark_vxlan & in_last & (before_end | (at_end & !(|(in_keep & ~end_keep)) & (in_keep != end_keep)));
   assign data_end   = at_end | data_short;
+
+  // end of the classified frame
+  // A VXLAN frame that ends ahead of its SecTAG point carries no secure
+  // data and is committed without a context slot. Ends in the two beats
+  // after the classifying beat are passed on as the beat is taken, so that
+  // the commit, which waits at most one cycle for them, knows them. Every
+  // such end lies ahead of the SecTAG point.
+  logic       class_beat;
+  logic       bare_beat;
+  logic       ended;
+  logic       bare;
+  logic [1:0] class_age;
+
+  assign class_beat  = now_open & found_vxlan;
+  assign bare_beat   = mark_vxlan & in_last & (!after_tag | (at_tag & !in_keep[2]));
+  assign class_ended = ended | (in_valid & in_last);
+  assign class_bare  = bare | (in_valid & in_last & (class_age != 2'd2));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ended     <= 1'b1;
+      bare      <= 1'b0;
+      class_age <= 2'd2;
+    end else if (in_valid) begin
+      if (class_beat) begin
+        ended     <= in_last;
+        bare      <= bare_beat;
+        class_age <= in_last ? 2'd2 : 2'd0;
+      end else begin
+        ended     <= ended | in_last;
+        bare      <= bare | bare_beat;
+        class_age <= (in_last || class_age == 2'd2) ? 2'd2 : class_age + 2'd1;
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Beat queue

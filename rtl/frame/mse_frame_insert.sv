@@ -80,17 +80,25 @@ module mse_frame_insert import mse_pkg::*; (
   logic passed_done;
   logic leave_decided;
   logic leave_undecided;
+  logic last_waits;
 
   // A frame that ends ahead of its SecTAG leaves without waiting for its
   // decision, which may come up to four cycles after its last beat. Its
   // decision is then used up on its own (passed): an encrypted frame gets
-  // its INFO and at once its END.
+  // its INFO and at once its END. Such a frame is mostly committed without
+  // a slot, and then has neither.
   assign decision_free   = !dec_valid;
   assign usable          = dec_valid & !passed & (!dec_encrypt | info_sent);
   assign need_decision   = beat_vxlan & beat_after;
   assign encrypting      = beat_vxlan & dec_valid & dec_encrypt & !passed;
   assign leave_decided   = beat_pop & beat_vxlan & beat_last & dec_valid & !passed;
   assign leave_undecided = beat_pop & beat_vxlan & beat_last & !(dec_valid & !passed);
+
+  // The last beat of a committed frame waits for the frame's INFO, which
+  // can wait for room in the message queue, because the frame's END must
+  // follow it. The next frame's last beat waits while a passed decision is
+  // pending, because the inserter holds one decision.
+  assign last_waits      = beat_vxlan & beat_last & (passed | (dec_valid & dec_encrypt & !info_sent));
 
   // SecTAG of the frame being inserted
   logic [127:0] sectag;
@@ -316,6 +324,7 @@ module mse_frame_insert import mse_pkg::*; (
 
   assign step_blocked = !beat_valid
                       | (need_decision & !usable)
+                      | last_waits
                       | !queue_room
                       | (current_push & (pending_any | !push_ready));
   assign step_go      = !step_blocked;
@@ -408,7 +417,9 @@ module mse_frame_insert import mse_pkg::*; (
   logic push_taken;
 
   assign push_taken  = push_valid & push_ready;
-  assign passed_done = passed & dec_valid & (!dec_encrypt | (end_pending & !end_go));
+  // The ENDs of an earlier frame may still drain when a passed frame's
+  // decision arrives, so the passed frame is done only after its own INFO.
+  assign passed_done = passed & dec_valid & (!dec_encrypt | (info_sent & end_pending & !end_go));
 
   // The first END of a frame goes with a HALT that gives the lanes the
   // highest block position sent, since the ENDs may wait behind a data
@@ -564,6 +575,9 @@ module mse_frame_insert import mse_pkg::*; (
         else $error("second frame left ahead of its decision");
       assert (!(leave_undecided && beat_after))
         else $error("frame left its SecTAG point ahead of its decision");
+      assert (!(dec_valid && dec_encrypt && !info_sent && !decision_valid
+                && (leave_decided || passed_done)))
+        else $error("encrypted frame's decision dropped before its INFO was sent");
     end
   end
 

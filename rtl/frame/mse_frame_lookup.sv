@@ -15,6 +15,8 @@ module mse_frame_lookup import mse_pkg::*; (
   input  logic             class_frame,
   input  logic [15:0]      class_length,
   input  logic [15:0]      class_blocks,
+  input  logic             class_ended,
+  input  logic             class_bare,
   output logic             lookup_clear,
   output logic             arm_valid,
   output logic             arm_frame,
@@ -67,6 +69,7 @@ module mse_frame_lookup import mse_pkg::*; (
   localparam logic [1:0] RESOLVE_BYPASS  = 2'd0;
   localparam logic [1:0] RESOLVE_ENCRYPT = 2'd1;
   localparam logic [1:0] RESOLVE_DISCARD = 2'd2;
+  localparam logic [1:0] RESOLVE_BARE    = 2'd3;
 
   localparam logic [1:0] LOOK_WAIT = 2'd0;
   localparam logic [1:0] LOOK_READ = 2'd1;
@@ -132,6 +135,7 @@ module mse_frame_lookup import mse_pkg::*; (
   logic        decide;
   logic        encrypt;
   logic        commit;
+  logic        settled;
   logic        pn_advance;
   logic        cancel;
   logic [5:0]  look_attribute;
@@ -192,9 +196,16 @@ module mse_frame_lookup import mse_pkg::*; (
   assign context_done = (context_pending == 3'd0) & !context_held;
   assign class_now    = class_valid & class_vxlan;
 
-  assign decide = record_busy & (look_state == LOOK_DONE) & classified_now & decision_free
-                & (!encrypt | context_done);
-  assign commit = decide & encrypt;
+  // An encrypted frame that ends within the two beats after its classifying
+  // beat has no secure data. Its decision waits one cycle for such an end,
+  // and the frame is then committed without a slot: no broadcast wait, INFO,
+  // END or ICV. A slot taken by it would move the next frame onto the slot
+  // of the frame before, whose ICV is still on its way, and hold that
+  // frame's broadcast. A later end before the SecTAG point keeps its slot.
+  assign settled = look_classified | class_ended;
+  assign decide  = record_busy & (look_state == LOOK_DONE) & classified_now & decision_free
+                 & (!encrypt | (settled & (class_bare | context_done)));
+  assign commit  = decide & encrypt & !class_bare;
 
   // The packet number is written back at classification, even when the
   // commit waits for its slot, so that a PN written by software after
@@ -379,9 +390,11 @@ module mse_frame_lookup import mse_pkg::*; (
 
   always_ff @(posedge clk) begin
     if (decide || cancel) begin
-      decision_encrypt <= encrypt;
+      decision_encrypt <= commit;
       decision_tag     <= commit_tag;
-      resolve_kind     <= !decide ? RESOLVE_BYPASS : (encrypt ? RESOLVE_ENCRYPT : RESOLVE_DISCARD);
+      resolve_kind     <= !decide ? RESOLVE_BYPASS
+                        : !encrypt ? RESOLVE_DISCARD
+                        : class_bare ? RESOLVE_BARE : RESOLVE_ENCRYPT;
       resolve_sc       <= look_attribute[3];
       arm_frame        <= now_frame;
       arm_sc           <= look_attribute[3];
@@ -413,7 +426,7 @@ module mse_frame_lookup import mse_pkg::*; (
       count_bypassed  <= 32'd0;
       count_discarded <= 32'd0;
     end else begin
-      if (commit) begin
+      if (decide && encrypt) begin
         count_encrypted <= count_encrypted + 32'd1;
       end
       if (decide && !encrypt) begin
@@ -598,6 +611,16 @@ module mse_frame_lookup import mse_pkg::*; (
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
+  // SA state at classification, taken from the table itself, for the
+  // decision's check below
+  logic class_encrypt;
+
+  always_ff @(posedge clk) begin
+    if (class_now) begin
+      class_encrypt <= attribute[look_sa][0] & !look_stale & !class_malformed & (look_pn != {64{1'b1}});
+    end
+  end
+
   // The checks start after the first full reset (mse_check_enable).
   logic checks_on;
 
@@ -631,15 +654,6 @@ module mse_frame_lookup import mse_pkg::*; (
         else $error("packet number write-back and a table read in one cycle");
       assert (!(decide && look_classified) || encrypt == class_encrypt)
         else $error("decision differs from the SA state at classification");
-    end
-  end
-
-  // SA state at classification, taken from the table itself
-  logic class_encrypt;
-
-  always_ff @(posedge clk) begin
-    if (class_now) begin
-      class_encrypt <= attribute[look_sa][0] & !look_stale & !class_malformed & (look_pn != {64{1'b1}});
     end
   end
 

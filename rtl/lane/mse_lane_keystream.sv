@@ -297,11 +297,13 @@ module mse_lane_keystream (
   // entry moves and loads
   assign head_from_second = remove_head && keep_second;
 
-  // The clock gates open for the AES unit's last round even when a cancel
-  // arrives in it, because the cancel comes from the message input too late
-  // for a clock gate's early clock. The block that a cancelled round loads
-  // lands in an entry that is empty in the next cycle. An entry is always
-  // free by then, since a block starts only with room for it.
+  // Both clock gates open for the AES unit's last round (aes_finishing),
+  // not for its done output, so the cancels of that round (the stop and
+  // HALT compares on aes_cancel) stay out of their enables, which a clock
+  // gate's early clock could not wait for. The block that a cancelled round
+  // loads lands in an entry that is empty in the next cycle. An entry is
+  // always free by then, since a block starts only with room for it. The
+  // head gate's enable still takes the buffer's removal (head_from_second).
   assign head_clock_on    = head_from_second || (aes_finishing && !head_stays);
 
   always_ff @(posedge clk) begin
