@@ -40,7 +40,9 @@ layer capacitance, to detailed routing, in trial folders. R44's rows are
 the flow's own readings; its last partition rows equal their sign-off, and
 its top's rows carry the frame pin's 65 ps. R46's row is the synthesis of
 the frame partition with the ICV register, and R47's rows are the flow's
-own readings, its top's with the frame pin's 65 ps.
+own readings, its top's with the frame pin's 65 ps (the last ECO round
+in the fast corner's session alone, so its setup reading is the fast
+corner's).
 
 .. table:: Runs
 
@@ -290,6 +292,10 @@ own readings, its top's with the frame pin's 65 ps.
    R47   mse_tx     placement  +7.8       0           n/a       not run   not run   n/a    n/a
    R47   mse_tx     tree       -11.6      -42.1       +14.6     not run   not run   n/a    n/a
    R47   mse_tx     global     +1.1       0           +14.0     0         not run   n/a    n/a
+   R47   mse_tx     routed     +18.3      0           -4.9      0         0         n/a    n/a
+   R47   mse_tx     ECO        +18.6      0           -1.8      0         0         n/a    n/a
+   R47   mse_tx     ECO 2      +15.5      0           +3.6      0         0         n/a    n/a
+   R47   mse_tx     ECO 3      +143.9     0           +7.2      0         0         n/a    n/a
    ===== ========== ========== ========== =========== ========= ========= ========= ====== =============
 
 2 Records
@@ -395,6 +401,7 @@ Each run that decided something has a short record.
          one ICV register, synthesis buffers removed before sizing, and two
          lane changes for the keystream clock gates' enables
    R47   Layout of the repaired RTL in the kept build folder: both
-         partitions inside their die area goals and closed by the flow;
-         sign-off, the top and own checks unfinished at the record
+         partitions inside their die area goals, SIGNOFF PASS at every
+         level; the own checks stopped at the four-state simulation's
+         conversion of the RTL
    ===== =====================================================================

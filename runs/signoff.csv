@@ -4,18 +4,18 @@ mse_frame,bench_latency_max_cycles,31
 mse_frame,bench_throughput_permille,1000
 mse_frame,bench_workload_end_ns,15626
 mse_frame,bench_workload_start_ns,9238
-mse_frame,cell_area_um2,7615.32
-mse_frame,core_area_um2,15455.7
-mse_frame,die_area_um2,16023.5
+mse_frame,cell_area_um2,7682.86
+mse_frame,core_area_um2,14869.7
+mse_frame,die_area_um2,15430.1
 mse_frame,excepted_endpoints,0
 mse_frame,exceptions,2
-mse_frame,hold_slack_ns,0.003505
+mse_frame,hold_slack_ns,0.006147
 mse_frame,period_ns,0.853333
-mse_frame,power_mw,40.8519
-mse_frame,setup_slack_ns,0.013177
-mse_frame,synth_cells,46958
-mse_frame,timed_endpoints,37188
-mse_frame,wire_length_um,553673
+mse_frame,power_mw,41.301
+mse_frame,setup_slack_ns,0.012115
+mse_frame,synth_cells,47314
+mse_frame,timed_endpoints,37558
+mse_frame,wire_length_um,545824
 mse_lane,bench_extra_stall_cycles,0
 mse_lane,bench_latency_max_cycles,31
 mse_lane,bench_throughput_permille,1000
@@ -38,16 +38,16 @@ mse_tx,bench_latency_max_cycles,31
 mse_tx,bench_throughput_permille,1000
 mse_tx,bench_workload_end_ns,15626
 mse_tx,bench_workload_start_ns,9238
-mse_tx,cell_area_um2,1526.93
-mse_tx,core_area_um2,108738
+mse_tx,cell_area_um2,1579.92
+mse_tx,core_area_um2,104603
 mse_tx,die_area_um2,118336
 mse_tx,excepted_endpoints,362
 mse_tx,exceptions,16
-mse_tx,hold_slack_ns,0.005515
+mse_tx,hold_slack_ns,0.007183
 mse_tx,max_delays_ns,0.853333
 mse_tx,period_ns,0.853333
-mse_tx,power_mw,102.657
-mse_tx,setup_slack_ns,0.023027
+mse_tx,power_mw,103.171
+mse_tx,setup_slack_ns,0.016183
 mse_tx,synth_cells,5510
 mse_tx,timed_endpoints,21596
-mse_tx,wire_length_um,437987
+mse_tx,wire_length_um,403568
