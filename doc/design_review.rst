@@ -297,20 +297,23 @@ below, two of them faults of the frame path that were already present.
        then 64-byte frames, gapless with the MAC ready: the later frames
        leave up to 3 cycles behind D + j, beat latency 34.
      - Serious
-     - None yet. A committed frame without secure data must not hold a
-       context slot.
-     - ``short_row`` (listed miss)
+     - A frame that ends in its classifying beat or the two beats after it
+       is committed without a context slot (specification, section 3.2,
+       item 3).
+     - ``short_row`` in ``frame_path``
    * - DR-31
      - Under back-pressure, a mix with frames cut at U + 7 to U + 15: a
        frame leaves decided while its INFO waits for room, its INFO and
        END are lost, and the engine hangs.
      - Serious
-     - None yet. A trial repair of the inserter left two seeds failing.
-     - ``short_pressure`` (listed miss)
+     - A frame's last beat waits until its INFO is sent, and the next
+       frame's last beat waits while a decision used after its frame left
+       is pending (section 3.2, item 4).
+     - ``short_stop`` and ``short_pressure`` in ``frame_path``
    * - DR-32
      - The comment on the keystream clock gates gives the late cancel as the
        reason for both, while the head gate's enable still has other late
        terms.
      - Minor
-     - The comment is corrected with the next change of the lane RTL.
+     - The comment names the cancels that the gates' enables leave out.
      - none (comment)

@@ -165,10 +165,12 @@ only in the following cases.
   slot until the frame last committed to that slot has every lane's partial
   hash and has moved its ICV into the engine's ICV register. The register
   holds one ICV until that frame's last beat is sent, so back-pressure on
-  ``m_axis_tready`` can keep a second complete ICV in its slot. With
-  ``m_axis_tready`` held high and a source without gaps this stall is not
-  expected. The present RTL still shows it, for 2 cycles, behind two or more
-  VXLAN frames in a row that end before their SecTAG (Test Plan, section 8).
+  ``m_axis_tready`` can keep a second complete ICV in its slot. A VXLAN
+  frame that ends in the beat that holds its last UDP header byte, or in
+  one of the two beats after it, carries no secure data, takes no slot and
+  waits for no broadcast. With
+  ``m_axis_tready`` held high and a source without gaps this stall does not
+  occur.
 - When beats already accepted, and not yet sent, would overflow the engine's
   64-beat output queue, or ciphertext in flight would overflow its return
   buffer. Neither happens while ``m_axis_tready`` is held high and the source
@@ -196,9 +198,7 @@ without a gap. An input beat's latency is then D, plus the number of beats
 inserted ahead of its last byte, less the stall cycles taken before its
 acceptance. The worst beat latency is at most 32 cycles. The schedule
 also holds behind length mismatch frames (section 4.7), however many come
-in a row. The present RTL misses it behind VXLAN frames that end before
-their SecTAG: the frames that follow leave 1 to 3 cycles late, with beat
-latencies of up to 34 cycles (Test Plan, section 8).
+in a row.
 
 With gaps on the input, a beat leaves within the worst beat latency after
 the last input that it waits for: its own bytes, the frame's classifying
@@ -691,8 +691,9 @@ frame's INFO only after it has passed on the broadcast of that frame's
 lookup, and both buses have one register in each lane, so every lane holds
 the context before the commit reaches it. The frame partition sends one
 for every lookup, committed or not, always to the slot of the next commit. A
-lookup that is not committed leaves the slot to be written again by the next
-lookup. The lookup reads the tables before the frame's classification, so a
+lookup that is not committed, or whose frame ends too early to take a slot
+(section 3.2), leaves the slot to be written again by the next lookup. Such
+a frame gets no INFO or END. The lookup reads the tables before the frame's classification, so a
 frame's context and packet number are never read after it.
 
 7.3 Frame partition to top

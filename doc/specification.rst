@@ -25,25 +25,25 @@ design files, sign-off configurations and the specification's limits.
    ========== ============ ========================= ============= ============= ===================
    Level      Module       Instances                 Planned size  Synthesized   Start utilization
    ========== ============ ========================= ============= ============= ===================
-   Top        mse_tx       1                         10,000 cells  5,510 cells   Channels <= 12 um
-   Frame      mse_frame    u_frame                   19,000 cells  47,317 cells  52%
-   Lane       mse_lane     u_lane0 to u_lane3        22,000 cells  30,409 cells  58%
-   All                     With four lanes           117,000 cells 174,463 cells
+   Top        mse_tx       1                         10,000 cells  5,519 cells   Channels <= 12 um
+   Frame      mse_frame    u_frame                   19,000 cells  47,542 cells  52%
+   Lane       mse_lane     u_lane0 to u_lane3        22,000 cells  30,455 cells  58%
+   All                     With four lanes           117,000 cells 174,881 cells
    ========== ============ ========================= ============= ============= ===================
 
 The synthesized sizes are the standard cells before scan insertion, which
 swaps each flop for a scan flop and adds no cell, from the synthesis of the
-present RTL in run R46 (the top's from run R40, whose RTL is unchanged). A
-lane is 8,409 cells over its estimate. Its AES round and key schedule use 20
+present RTL in run R48, and the breakdowns below from runs R46 (partitions)
+and R40 (top). A lane is 8,455 cells over its estimate. Its AES round and key schedule use 20
 S-boxes, which take 10,946 cells (1,569 of them buffers), and 2,755 of
 its 3,053 inverters stand at a flop's input or output, because the kit's
 DFFHQNx1 has only an inverted output. Its GHASH takes 6,071 cells and its
-two context slots 1,728 flops. The frame partition is 28,317 cells over. It
+two context slots 1,728 flops. The frame partition is 28,542 cells over. It
 holds the SA attributes in 1,536 flops behind 256-way selects, a broadcast
 station bank of 865 flops at each chain's edge and the return buffer's 1,024
 flops. The frame path repair added 289 cells to the RTL of commit 901dd1f
-(run R46). The top
-is 4,490 cells under, because its tables are SRAMs and its own logic is
+(run R46), and the commit without a slot 225 more (run R48). The top
+is 4,481 cells under, because its tables are SRAMs and its own logic is
 mainly the staging and broadcast registers (1,807 flops, 1,614 inverters
 and 1,848 other cells). ``GHASH_DIGIT`` is 16 in the RTL, the smallest width
 that keeps the ICV tail within the latency bound (section 7), since 8 would
@@ -236,13 +236,22 @@ drives the lanes. Its pipeline is as follows.
    same cycle. The attribute seen then is kept, so a commit that waits for
    its broadcast still follows the state at classification. The commit sends
    an INFO message with N to the lanes after the frame's broadcast and
-   toggles the context tag. Any other VXLAN frame is discarded. A frame that
-   is not VXLAN passes through unchanged whatever its SA.
+   toggles the context tag. An encrypted decision waits one cycle after
+   classification for the frame's end. A frame that ends in its classifying
+   beat or in the two beats after it ends ahead of its SecTAG and carries no
+   secure data, so it is committed without a context slot. It waits for no
+   broadcast, sends no INFO or END and leaves the tag alone, while its PN is
+   still used and written back. A slot taken by such a frame would hold the
+   broadcast of the frame after it. Any other VXLAN frame is discarded. A
+   frame that is not VXLAN passes through unchanged whatever its SA.
 4. SecTAG builder and insertion after the inner source address, with the
    input stalled for the inserted beats. The inserter waits for the frame's
    decision only from the beat that holds the insertion point on, so a frame
    that ends before it leaves at once and its INFO and END follow the
-   decision. Four ICV beats follow the last beat
+   decision. The inserter holds one such decision. The last beat of a frame
+   whose decision has come waits until its INFO is sent, since its END must
+   follow the INFO, and the next frame's last beat waits while an earlier
+   frame's decision is still to be used. Four ICV beats follow the last beat
    of an encrypted frame, again with the input stalled.
 5. Output queue on the beat delay line (64 x 64 register file). It holds
    every output beat in order with its byte classes and its acceptance time.
@@ -482,4 +491,9 @@ and mutants were run on it again. It is frozen a third time at the commit
 that adds the frame path repair (runs R45 and R46: decision at
 classification, the ICV register, HALT and the inserter's wait at the
 insertion point), with the frame path runs of the Test Plan (section 8) as
-the reason. That RTL is laid out by a new run of the flow.
+the reason. It is frozen a fourth time at commit 21d20da, which commits a
+frame that ends within two beats of its classifying beat without a context
+slot and holds a frame's last beat until its INFO is sent (section 3.2,
+items 3 and 4), with the ``short_row``, ``short_stop`` and
+``short_pressure`` runs as the reason. That RTL is laid out by a new run of
+the flow (run R48).

@@ -688,16 +688,18 @@ lane modules too, those runs pass from every start (run R23).
 8 Frame Path Runs
 =================
 
-Seven runs hold the frame path to the schedule and the stall cases with short
-and cut VXLAN frames, and to the decision at classification. Each judges
+Ten runs hold the frame path to the schedule and the stall cases with short
+and cut VXLAN frames, to the decision at classification, and to progress
+under back-pressure. Each judges
 every output frame against the model and lists its misses instead of
 stopping at the first. A miss is printed on a line that starts with
 ``TIMING MISS``, ``STALL MISS``, ``FRAME MISS`` or ``REGISTER MISS``, and the
 run fails at its end with the number of misses and the first one. The input
 stall check gives one line for each run of unexpected stall cycles at one
-beat. All seven are in the bench check's runs.
+beat. All ten are in the bench check's runs.
 
-Except in ``valid_change`` and ``attributes``, frames are sent in streams
+Except in ``valid_change``, ``short_stop``, ``short_pressure`` and
+``attributes``, frames are sent in streams
 without gaps and with ``m_axis_tready`` held high. Each stream starts on an
 idle engine and ends with a 128-byte passed-through frame, so that its last
 ICV stall falls inside it. The rules below hold for every stream.
@@ -765,6 +767,31 @@ below.
        the lanes still end the cut frame, so its ICV is on time only if its
        first keystream block starts at its context broadcast (MSE-TX Design
        Specification, section 7.2).
+   * - ``+test=short_stop``
+     - Frame P of 186 bytes (IPv4, IHL 5, 124 secure bytes) on SA 64
+       (8-byte SecTAG), the cut frame Q of 51 bytes with UDP length 88,
+       which ends at U + 16, on SA 65 (16-byte SecTAG), and frame R of 110
+       bytes on SA 64, then five frames like R on SA 65 and 64 in turn, all
+       without gaps. The MAC stops 30 cycles after P's first beat is
+       accepted and stays stopped for 130 cycles, so that Q's decision
+       comes while its INFO waits behind P's messages. Also with the MAC
+       stopped at cycle 20 and 40 and with Q ending at U + 7, U + 11 and
+       U + 27. Every frame must leave as the model says, and the counters
+       and PNs must agree.
+   * - ``+test=short_pressure``
+     - 400 frames under random back-pressure on SA 64, 65 and 66 (16-byte
+       SecTAG with ES and SCB), half of them VXLAN frames with UDP length 88
+       that end at U + 7 to U + 15, the rest short encrypted frames, long
+       length mismatches, one-beat and passed-through frames. Every frame
+       is judged against the model, and the run must not hang.
+   * - ``+test=short_row``
+     - A frame of 2 or 124 secure bytes, then one to three frames with UDP
+       length 88 that end at U + 7 to I + 11 (U + 27), then two frames of 2
+       secure bytes, on SA 61 (8-byte SecTAG) and 62 (16-byte) in turn. The
+       k-th cut frame of a stream ends at U + 7 + (e + 15 k) mod 21 for
+       e = 0 to 20, so every end comes first, second and third. Five header
+       forms (IPv4 IHL 5 with and without a VLAN tag, IPv6 with and without,
+       IPv4 IHL 15).
    * - ``+test=attributes``
      - Two SAs in each group of 16 SA indices, both with SCB set, one with
        SC set and one without (entries 0 and 8 of the group), each AN value, and two VXLAN frames of 64 to
@@ -772,10 +799,11 @@ below.
        so every group's path of each TCI flag is seen set.
 
 Each run can also be started alone with its own name in ``+test``
-(``latency``, ``valid_change``, ``short_stream``, ``short_end``,
-``mismatch_row``, ``mismatch_follow``, ``attributes``). Their results on the
-present RTL are listed below, from run R45 except for ``mismatch_follow``.
-Their results on the RTL before the repair are in the run record.
+(``latency``, ``valid_change``, ``short_stop``, ``short_pressure``,
+``short_stream``, ``short_end``, ``mismatch_row``, ``mismatch_follow``,
+``short_row``, ``attributes``). Their results on the present RTL, each run
+started alone, are listed below (run R48). Their results on the RTL before
+each repair are in the run records.
 
 .. table:: Results of the frame path runs
 
@@ -785,40 +813,13 @@ Their results on the RTL before the repair are in the run record.
    latency         0 misses, worst beat latency 31
    valid_change    The third frame leaves encrypted in all five cases
    short_stream    0 cycles behind D + j, worst beat latency 31, 0 stall cycles
-                   beyond the inserted beats
+                   beyond the inserted beats in each of the five streams
    short_end       0 stall cycles, worst beat latency 27
    mismatch_row    0 cycles behind D + j for n = 1 to 5, worst beat latency 31
    mismatch_follow 0 cycles behind D + j for k = 0 to 11, worst beat latency 31
    attributes      64 frames on 32 SAs, 0 misses
+   short_stop      32 frames in four cases, 0 misses
+   short_pressure  400 frames, 0 misses, no hang (seeds 1 and 2)
+   short_row       0 cycles behind D + j, worst beat latency 31, 0 stall cycles
+                   beyond the inserted beats in each of the 630 streams
    =============== ============================================================
-
-Two more runs fail on the present RTL and stay out of the bench check's
-runs as listed misses, with a row each in ``signoff/pending``. They are
-started alone with ``+test=short_row`` and ``+test=short_pressure``.
-
-.. list-table:: Listed misses of the frame path
-   :header-rows: 1
-   :widths: 16 44 40
-
-   * - Run
-     - Stimulus
-     - Result on the present RTL (run R47)
-   * - ``short_row``
-     - A 64-byte frame (IPv4, IHL 5, 2 secure bytes), then one to three
-       frames with UDP length 88 that end at U + 7, U + 11 or U + 15 on SA 61
-       and 62 in turn, then two 64-byte frames, with and without a VLAN tag.
-       Gapless, with ``m_axis_tready`` held high.
-     - Frames behind the cut frames leave up to 3 cycles behind D + j, with
-       beat latencies of up to 34 ("frame 3 (vxlan ipv4 ihl 5 secure 2, sa
-       62, 64 bytes) beat latency 34 cycles, bound 32"). A committed frame
-       that ends before its SecTAG holds its context slot until its lanes
-       close, which holds the next broadcast to that slot.
-   * - ``short_pressure``
-     - 400 frames under random back-pressure on SA 64 to 66, half of them
-       VXLAN frames that end at U + 7 to U + 15, the rest short encrypted
-       frames, long length mismatches, one-beat and passed-through frames.
-     - With ``+seed=1`` the inserter's "second frame left ahead of its
-       decision" fires at 16.2 us, with ``+seed=3`` the lane's commit
-       assertion at 11.9 us. A frame that leaves decided while its INFO
-       waits for room in the message queue loses its INFO and END, so its
-       slot is never released.

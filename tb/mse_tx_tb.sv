@@ -1888,13 +1888,14 @@ module mse_tx_tb;
   // Early ends in a row
   // --------------------------------------------------------------------------
 
-  // A 64-byte frame, then one to three frames with UDP length 88 that end
-  // at U + 7 to I + 11 (U + 27), then two 64-byte frames, on the two SAs
-  // in turn, in five header forms. The k-th cut frame of a group ends at
-  // U + 7 + (e + 15 k) mod 21, so every end is seen first, second and
-  // third, next to other ends. The cut frames are encrypted and end before
-  // their SecTAG, and the frames behind them must keep the D + j schedule
-  // without an input stall.
+  // A frame of 2 or 124 secure bytes, then one to three frames with UDP
+  // length 88 that end at U + 7 to I + 11 (U + 27), then two frames of 2
+  // secure bytes, on the two SAs in turn, in five header forms. The k-th
+  // cut frame of a group ends at U + 7 + (e + 15 k) mod 21, so every end is
+  // seen first, second and third, next to other ends. The cut frames are
+  // encrypted and end before their SecTAG, and the frames behind them must
+  // keep the D + j schedule without an input stall. Behind the longer first
+  // frame the cut frames' decisions meet its queued messages.
   task automatic run_short_row();
     bit [7:0] pool[2];
     bit       ipv6[5] = '{1'b0, 1'b0, 1'b1, 1'b1, 1'b0};
@@ -1908,22 +1909,23 @@ module mse_tx_tb;
     setup_sa(8'h62, make_attr(1, 0, 0, 2'd2, 1));
     start_listed_run();
 
-    for (int form = 0; form < 5; form++)
-      for (int count = 1; count <= 3; count++)
-        for (int e = 0; e < 21; e++) begin
-          stream_begin();
-          ends = "";
-          send(frames.shaped(pool[0], ipv6[form], vlan[form], ihl[form], 2, 0));
-          for (int cut = 0; cut < count; cut++) begin
-            end_offset = 7 + (e + 15 * cut) % 21;
-            ends = {ends, $sformatf(" U + %0d", end_offset)};
-            send(header_end_frame(pool[(cut + 1) % 2], ipv6[form], vlan[form], ihl[form], end_offset));
+    for (int lead = 0; lead < 2; lead++)
+      for (int form = 0; form < 5; form++)
+        for (int count = 1; count <= 3; count++)
+          for (int e = 0; e < 21; e++) begin
+            stream_begin();
+            ends = "";
+            send(frames.shaped(pool[0], ipv6[form], vlan[form], ihl[form], lead ? 124 : 2, 0));
+            for (int cut = 0; cut < count; cut++) begin
+              end_offset = 7 + (e + 15 * cut) % 21;
+              ends = {ends, $sformatf(" U + %0d", end_offset)};
+              send(header_end_frame(pool[(cut + 1) % 2], ipv6[form], vlan[form], ihl[form], end_offset));
+            end
+            send(frames.shaped(pool[(count + 1) % 2], ipv6[form], vlan[form], ihl[form], 2, 0));
+            send(frames.shaped(pool[count % 2], ipv6[form], vlan[form], ihl[form], 2, 0));
+            stream_end($sformatf("%s, first frame %0d secure bytes, %0d frames ending at%s",
+                                 header_shape(ipv6[form], vlan[form], ihl[form]), lead ? 124 : 2, count, ends));
           end
-          send(frames.shaped(pool[(count + 1) % 2], ipv6[form], vlan[form], ihl[form], 2, 0));
-          send(frames.shaped(pool[count % 2], ipv6[form], vlan[form], ihl[form], 2, 0));
-          stream_end($sformatf("%s, %0d frames ending at%s", header_shape(ipv6[form], vlan[form], ihl[form]),
-                               count, ends));
-        end
 
     check_counters();
     check_pn(8'h61);
