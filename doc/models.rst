@@ -8,8 +8,9 @@ MSE-TX Protocol Models
 Two protocols of MSE-TX are model-checked in Murphi: the register port
 crossing between ``mgmt_clk`` and ``clk``, and the frame partition's lookup,
 classification and commit of packet numbers. The commit model was written
-before its RTL. The crossing model follows the RTL of the crossing as written,
-state for state. Both models are run by ``make model`` with rumur, which
+before its RTL and now follows the lookup RTL as built, including the commit
+of bare frames. The crossing model follows the RTL of the crossing as
+written, state for state. Both models are run by ``make model`` with rumur, which
 generates a C verifier that is compiled with ``-O2 -mcx16`` and run on two
 threads. A model that finds an error, or that does not finish within five
 minutes, fails the target.
@@ -24,7 +25,8 @@ The two models are listed below.
    register_handshake.m    Clock edge     Port master, management side, synchronizers,
                                           core side, one-sided resets
    pn_commit.m             Clock cycle    Frame lookup, PN table port, VALID flops,
-                                          register operations, context slots, lanes
+                                          register operations, broadcast hold, context
+                                          slots, bare frames, lanes
    ======================= ============== =================================================
 
 Every model is kept at the smallest size at which requests collide. Fields
@@ -151,18 +153,30 @@ the acknowledge and its capture.
 -----------------------
 
 Each rule is one ``clk`` cycle. A frame's first beat names one of two SAs.
-In the next cycle the frame's lookup reads the single-port PN table, unless
-the port carries the previous commit's write-back or the context slot of the
-next commit still holds a frame whose partial hashes have not all returned.
-The context broadcast writes that slot in the cycle after the read. A frame
-is classified as VXLAN or as another frame, within a bounded number of
-cycles. A VXLAN frame is encrypted when its SA is valid, its PN is not
+In the next cycle the frame's lookup reads the single-port PN table, which
+it always gets, and sends a context request. The broadcast reaches the frame
+partition one cycle later and goes on to the slot of the next commit as soon
+as that slot holds no frame in the lanes. Until then it is held, and a newer
+request replaces it. Every lookup sends a broadcast, whether or not its frame
+is committed.
+
+A frame is classified as VXLAN or as another frame within a bounded number
+of cycles. A VXLAN frame is encrypted when its SA is valid, its PN is not
 exhausted and VALID did not change since the first beat. An encrypted frame
-commits in its classification cycle, takes the slot and writes PN + 1 back in
-the next cycle, in which the port serves no other access. A register
-operation reads or writes a PN in a cycle in which no frame uses the port,
-and sets or clears VALID or writes a key in one cycle. The partial hashes of
-the oldest frame in the lanes return after any delay.
+uses its PN at classification and writes PN + 1 back in that cycle, in which
+the port serves no other access. Its decision waits one cycle unless the
+frame's end is already known, and waits further while the inserter holds the
+previous decision. A VALID change or a key or PN write after classification
+does not alter the decision.
+
+An encrypted frame whose end ahead of its SecTAG point is known at the
+decision is a bare frame (``RESOLVE_BARE``). It is decided without waiting
+for its broadcast or a slot, and the slots and the commit tag are left as
+they are. Every other encrypted frame waits until its broadcast has gone on,
+then takes the slot and moves the commit tag. A discarded frame is decided
+at once. A register operation reads or writes a PN in a cycle in which no
+frame uses the port, and sets or clears VALID or writes a key in one cycle.
+The partial hashes of the oldest frame in the lanes return after any delay.
 
 3.2 Sizes
 ---------
@@ -178,19 +192,31 @@ The sizes and timing of the model are listed below.
    PN range                         0 to 2      0 to 2^64 - 1
    Exhausted PN                     2           2^64 - 1
    Context slots                    2           2
-   First beat to VXLAN class        3 to 4      10 or more
+   First beat to VXLAN class        2 to 3      10 or more
    Lookup to broadcast              1 cycle     3 cycles
    Register access wait, at most    3 cycles    within 64 cycles
    ================================ =========== ====================================
 
-The classification age of 3 is the smallest at which a lookup that waits only
-for a write-back has completed. Larger ages only delay the same events. The
-key, subkey and salt tables are reduced to a key generation per SA, which a
-key or PN write to an invalid SA starts afresh.
+A classification age of 2 is the smallest that leaves the PN table port a
+free cycle between a frame's lookup and its write-back, as the design always
+does. With age 1, bare frames back to back hold the port in every cycle and
+starve register access. Larger ages only delay the same events, and the
+model also passes with ages 3 to 4 (820,788 states). The end of a frame
+ahead of its SecTAG point and the inserter's hold of a decision are free
+choices in every cycle up to the decision. In the design such an end is
+seen at classification or in the cycle after, unless the decision waits
+longer, so the model covers input gaps and back-pressure. The key,
+subkey and salt tables are reduced to a key generation per SA, which a key
+or PN write to an invalid SA starts afresh.
 
-The model leaves out the SCI table, the packer, the beat queue and lane
-timing, and register reads other than of the PN (they take no PN table
-cycle).
+The model leaves out the SCI table, the packer, the beat queue, lane timing,
+the INFO, END and ICV messages, the counters, and register reads other than
+of the PN (they take no PN table cycle). It checks no latency, so it does not
+show that a bare frame keeps the D + j schedule, which is the reason for the
+bare commit. A frame starts only once the previous frame is decided, which
+stands in for the input hold of Interface Datasheet, section 3.2. The
+context request counter and the top's broadcast register are reduced to one
+pending broadcast.
 
 4 Properties
 ============
@@ -214,13 +240,17 @@ liveness check: from every reachable state some path reaches the condition.
    register_handshake   ``reg_ack`` is never high while the master is idle, so a request is
                         acknowledged at most once
    register_handshake   From every state an acknowledge is reachable without further resets
-   pn_commit            No two commits on one SA use the same PN within one key generation
-   pn_commit            A commit uses the current PN of its SA, and the slot's context
-                        holds its SA with the current key generation
-   pn_commit            The write-back is the committed PN + 1
-   pn_commit            A broadcast never writes a slot whose frame is in the lanes
+   pn_commit            No two encrypted frames on one SA use the same PN within one key
+                        generation
+   pn_commit            An encrypted frame uses the current PN of its SA, and at a commit
+                        the slot holds the frame's SA, PN and key generation
+   pn_commit            The write-back is the used PN + 1
+   pn_commit            A broadcast never writes a slot whose frame is in the lanes, and a
+                        commit never takes such a slot
+   pn_commit            Only a commit moves the commit tag, and slots return in commit
+                        order, so a bare frame leaves the slots as they are
    pn_commit            A register PN access waits at most 3 cycles for the port
-   pn_commit            A commit is always reachable
+   pn_commit            A commit with a slot is always reachable
    ==================== ===================================================================
 
 5 Results
@@ -239,18 +269,20 @@ the master reset alone switched off (``MASTER_RESET_ALONE``).
    register_handshake   Before the R4 change     Error R4                1 s
    register_handshake   As written               1,175,920  5,200,960    62 s
    register_handshake   Master reset alone off   1,021,800  4,455,528    52 s
-   pn_commit            As written               1,391,649  39,648,528   104 s
+   pn_commit            As written               747,348    15,123,504   91 s
    ==================== ======================== ========== ============ ========
 
-Each model was also run with one guard removed, to see it fail. The register
-port runs were made with the master reset alone switched off, so that R4 does
-not hide them, except the last, which has the WAIT change of R4 instead. The
-guards and the property that failed are listed below.
+Each model was also run with one seeded fault, mostly a guard removed, to
+see it fail. The fault is made in a copy of the model, so the model as
+written holds none. The register port runs were made with the master reset
+alone switched off, so that R4 does not hide them, except the last, which
+has the WAIT change of R4 instead. The faults and the property that failed
+first are listed below.
 
-.. table:: Runs with a guard removed
+.. table:: Runs with a seeded fault
 
    ==================== ============================================= ==============================================
-   Model                Guard removed                                 Failure
+   Model                Fault                                         Failure
    ==================== ============================================= ==============================================
    register_handshake   No ``withdrawn`` flag                         Acknowledge for a request not carried out (R1)
    register_handshake   Held registers cleared by ``mgmt_rst_n``      Request caught with held registers of no
@@ -258,9 +290,20 @@ guards and the property that failed are listed below.
    register_handshake   No settle after a core reset                  Read data changed while captured (R3)
    register_handshake   Settle spanning 1 mgmt_clk edge               Read data changed while captured (R3)
    register_handshake   4 clk edges per mgmt_clk period, R4 fixed     Acknowledge for a request not carried out
-   pn_commit            Lookup before a pending write-back            Committed PN is not the current PN
-   pn_commit            Lookup without waiting for a free slot        Context slot overwritten in the lanes
-   pn_commit            VALID change not checked at classification    Context slot holds another key
+   pn_commit            Bare flag removed from the commit, so a bare  Frame committed to a slot in the lanes
+                        frame takes a slot
+   pn_commit            Commit tag moved by a bare frame              Slots taken out of commit order
+   pn_commit            No PN write-back for a frame whose end is     Committed PN is not the current PN
+                        known at classification
+   pn_commit            Commit without waiting for the broadcast      Frame committed to a slot in the lanes
+   pn_commit            Broadcast not held while the slot is in the   Context slot overwritten in the lanes
+                        lanes
+   pn_commit            VALID change not checked at classification    Committed PN is not the current PN
+   pn_commit            PN write accepted for a valid SA              Committed PN is not the current PN
+   pn_commit            The same, with the current PN check removed   PN used twice under one key
+   pn_commit            Write-back of the PN as read                  Write-back is not the committed PN + 1
+   pn_commit            A PN table cycle for a one-beat frame         Register access starved by frames
+   pn_commit            No partial hash returns from the lanes        No commit reachable (liveness)
    ==================== ============================================= ==============================================
 
 The last register port run shows that the crossing needs at least five clk
@@ -323,18 +366,25 @@ reset edge, so its test must keep the table busy that long.
         lookup in every cycle, and a PN       also its last takes no lookup.  during a PN register read. The
         register read never gets the port.                                    read is acknowledged and the
                                                                               top's 64-cycle limit is kept.
-   P2   Two committed frames are still in     The input is held at the        A long VXLAN frame followed by
-        the lanes, so the next lookup waits   classifying beat of a VXLAN     shortest VXLAN frames back to
-        for a slot and the frame is           frame until its lookup and      back on two SAs, with the
-        classified before its PN and context  broadcast are done.             lanes' partial hashes late. PNs
-        exist.                                                                are consecutive per SA and every
-                                                                              ICV is correct.
+   P2   Two committed frames are still in     The lookup reads the tables at  A long VXLAN frame followed by
+        the lanes, so the next lookup waits   the request and never waits.    shortest VXLAN frames back to
+        for a slot and the frame is           Its broadcast is held while     back on two SAs, with the
+        classified before its PN and context  the slot is in use, and the     lanes' partial hashes late. PNs
+        exist.                                decision of an encrypted frame  are consecutive per SA and every
+                                              other than a bare frame waits   ICV is correct.
+                                              for it.
    ==== ===================================== =============================== ===================================
 
-The runs with a guard removed in section 5 also name bench tests that the
+The runs with a seeded fault in section 5 also name bench tests that the
 testbench must already hold: two VXLAN frames on one SA with the second
-starting in the cycle after the first is classified, and a VALID clear and set
-between a frame's first beat and its classification.
+starting in the cycle after the first is classified, a VALID clear and set
+between a frame's first beat and its classification, and VXLAN frames that
+end ahead of their SecTAG point between full frames on the same SAs, after
+which every frame's PN and the PN read back from each SA count every
+encrypted frame (run short_row). The first bare frame fault fails when a
+third bare frame in a row is decided while both slots still hold the two
+before it, the second at the first bare decision, and the third at the
+classification of the next frame on the same SA, which reads the old PN.
 
 7 Changes to the Interface
 ==========================
@@ -348,9 +398,9 @@ Interface Datasheet states each of them.
   taken again after the reset. Like a request caught before ``rst_n``, it
   can be carried out twice and is acknowledged once, so a write can take
   effect twice.
-- Section 3.2: ``s_axis_tready`` is also low at the classifying beat of a
-  VXLAN frame whose lookup waits for a context slot, until that lookup and
-  its broadcast are done.
+- Section 3.2: ``s_axis_tready`` is also low at the beat that holds byte
+  I + 12 of a VXLAN frame while its decision waits for its broadcast, or at
+  the first beat of the next frame while that broadcast is held.
 - Section 5.1: a request that the master drops early is finished without an
   acknowledge, which needs the WAIT change of R4. Such a request
   may or may not be carried out. The master must hold ``reg_req`` low for at
