@@ -335,11 +335,12 @@ command over every run of the testbench on the RTL, with
 ``signoff run signoff/LEVEL.toml --only coverage`` and
 ``signoff run signoff/LEVEL.toml --only mutants`` for each level. The bench
 check, ``--only lock,design,bench``, reports the simulation time of all runs
-together as ``rtl_simulation_s``, which is 10.1 s at the top level (on a
+together as ``rtl_simulation_s``, which is 11.4 s at the top level (on a
 fully loaded machine) against a limit of 40 s. The figures measured are
 listed below. The bars are 90% of lines and of branches, 26 of 30 mutants
 drawn over all modules and 14 of 20 drawn in control logic. They come from
-run R46, on the present RTL.
+the function checks of run R48 on the RTL and testbench of commit 21d20da,
+run alone at each level.
 
 .. table:: Coverage and mutants
 
@@ -347,8 +348,8 @@ run R46, on the present RTL.
    Level     Lines             Branches          Mutants, all Control
    ========= ================= ================= ============ ============
    mse_lane  95.9%             98.7%             26 of 30     17 of 20
-   mse_frame 99.8%             99.1%             27 of 30     17 of 20
-   mse_tx    98.6%             99.0%             29 of 30     18 of 20
+   mse_frame 99.6%             98.9%             28 of 30     17 of 20
+   mse_tx    98.5%             98.9%             29 of 30     17 of 20
    ========= ================= ================= ============ ============
 
 No code is excluded from coverage. The branches that no run reaches are the
@@ -370,8 +371,7 @@ catches them, where it is known.
      - Mutant
    * - mse_frame
      - all
-     - ``tlast & last_stop`` stuck at 0 in the ready of the input take
-       stage; bit 1 of the index two entries ahead in the return buffer's
+     - Bit 1 of the index two entries ahead in the return buffer's
        ciphertext order stuck at 0 (every ciphertext block starts two bytes
        into an output beat, so that slot is never needed); HALT raised for
        a frame whose messages are not queued
@@ -401,8 +401,9 @@ catches them, where it is known.
    * - mse_tx
      - control
      - Ingress hold at the insertion point never raised; a lane's HALT
-       cancel of a running block past the limit never raised (no run shows
-       a difference at the ports)
+       cancel of a running block past the limit never raised, and a lane's
+       HALT never taken for its current frame (no run shows a difference
+       at the ports)
 
 Apart from the reasons given, no run catches these mutants. Each is a
 listed weakness of the testbench.

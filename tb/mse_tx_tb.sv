@@ -1938,7 +1938,8 @@ module mse_tx_tb;
   // --------------------------------------------------------------------------
 
   // 400 frames with random back-pressure, half of them VXLAN frames that
-  // end at U + 7 to U + 15 and so leave before their SecTAG, the rest short
+  // end at U + 7 to I + 11 (U + 27) and so leave before their SecTAG, the
+  // later ends with a context slot whose broadcast can be held, the rest short
   // encrypted frames, long length mismatches, one-beat and passed-through
   // frames. Every frame is judged against the model, and nothing may hang.
   function automatic frame_record pressure_frame(bit [7:0] sa);
@@ -1946,7 +1947,7 @@ module mse_tx_tb;
     secure_length = 16'hFFF0 - 28;
     case (random_range(0, 9))
       0, 1, 2, 3, 4:
-        return header_end_frame(sa, random_chance(20), random_chance(20), 5, random_range(7, 15));
+        return header_end_frame(sa, random_chance(20), random_chance(20), 5, random_range(7, 27));
       5, 6:
         return frames.shaped(sa, 1'b0, random_chance(30), 5, random_range(2, 40), 0);
       7:
