@@ -782,9 +782,9 @@ below.
    * - ``+test=short_pressure``
      - 400 frames under random back-pressure on SA 64, 65 and 66 (16-byte
        SecTAG with ES and SCB), half of them VXLAN frames with UDP length 88
-       that end at U + 7 to U + 15, the rest short encrypted frames, long
-       length mismatches, one-beat and passed-through frames. Every frame
-       is judged against the model, and the run must not hang.
+       that end at U + 7 to I + 11 (U + 27), the rest short encrypted
+       frames, long length mismatches, one-beat and passed-through frames.
+       Every frame is judged against the model, and the run must not hang.
    * - ``+test=short_row``
      - A frame of 2 or 124 secure bytes, then one to three frames with UDP
        length 88 that end at U + 7 to I + 11 (U + 27), then two frames of 2
@@ -820,7 +820,7 @@ each repair are in the run records.
    mismatch_follow 0 cycles behind D + j for k = 0 to 11, worst beat latency 31
    attributes      64 frames on 32 SAs, 0 misses
    short_stop      32 frames in four cases, 0 misses
-   short_pressure  400 frames, 0 misses, no hang (seeds 1 and 2)
+   short_pressure  400 frames, 0 misses, no hang (seeds 1 to 8)
    short_row       0 cycles behind D + j, worst beat latency 31, 0 stall cycles
                    beyond the inserted beats in each of the 630 streams
    =============== ============================================================
