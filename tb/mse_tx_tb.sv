@@ -2022,24 +2022,25 @@ module mse_tx_tb;
     // take a slot. The MAC stops before the first frame's ICV leaves, so
     // the second frame's ICV waits in its slot and the second cut frame's
     // broadcast is held. That frame leaves ahead of its decision, and the
-    // frame behind it is held at its first beat until the decision.
-    for (int c = 0; c < 4; c++) begin
+    // frame behind it is held at its first beat until the decision. The
+    // stop comes late enough that the output queue takes all four frames.
+    for (int c = 0; c < 8; c++) begin
       wait_idle(100000);
       first = frames.shaped(8'h64, 1'b0, 1'b0, 5, 2, 0);
       send(first);
       send(frames.shaped(8'h65, 1'b0, 1'b0, 5, 2, 0));
-      send(header_end_frame(8'h64, 1'b0, 1'b0, 5, 27 - 3 * c));
-      send(header_end_frame(8'h65, 1'b0, 1'b0, 5, 18 + 3 * c));
+      send(header_end_frame(8'h64, 1'b0, 1'b0, 5, 18));
+      send(header_end_frame(8'h65, 1'b0, 1'b0, 5, 18 + 3 * (c % 4)));
       for (int k = 0; k < 4; k++)
         send(frames.shaped(k % 2 == 0 ? 8'h64 : 8'h65, 1'b0, 1'b0, 5, 2 + 20 * k, 0));
       while (first.accept_cycle.size() == 0)
         @(posedge clk);
-      while (cycle < first.accept_cycle[0] + 30)
+      while (cycle < first.accept_cycle[0] + 30 + 2 * c)
         @(posedge clk);
       sink_stall = 150;
       wait_idle(100000);
-      $display("%s: MAC stopped at cycle 30 for 150 cycles, cut frames ending at U + %0d and U + %0d",
-               test_name, 27 - 3 * c, 18 + 3 * c);
+      $display("%s: MAC stopped at cycle %0d for 150 cycles, cut frames ending at U + 18 and U + %0d",
+               test_name, 30 + 2 * c, 18 + 3 * (c % 4));
     end
 
     check_counters();
