@@ -335,12 +335,15 @@ command over every run of the testbench on the RTL, with
 ``signoff run signoff/LEVEL.toml --only coverage`` and
 ``signoff run signoff/LEVEL.toml --only mutants`` for each level. The bench
 check, ``--only lock,design,bench``, reports the simulation time of all runs
-together as ``rtl_simulation_s``, which is 11.4 s at the top level (on a
+together as ``rtl_simulation_s``, which is 12.7 s at the top level (on a
 fully loaded machine) against a limit of 40 s. The figures measured are
 listed below. The bars are 90% of lines and of branches, 26 of 30 mutants
 drawn over all modules and 14 of 20 drawn in control logic. They come from
-the function checks of run R48 on the RTL and testbench of commit 21d20da,
-run alone at each level.
+the function checks of run R48 on the RTL of commit 21d20da, run alone at
+each level, the lane's with the testbench of commit 235946c, the frame
+partition's with that of commit 7a8f79d and the top's with that of commit
+b819c5d, which differs from 7a8f79d only in the MAC's stop cycle of four
+``short_stop`` cases.
 
 .. table:: Coverage and mutants
 
@@ -348,7 +351,7 @@ run alone at each level.
    Level     Lines             Branches          Mutants, all Control
    ========= ================= ================= ============ ============
    mse_lane  95.9%             98.7%             26 of 30     17 of 20
-   mse_frame 99.6%             98.9%             28 of 30     17 of 20
+   mse_frame 99.6%             98.9%             28 of 30     16 of 20
    mse_tx    98.5%             98.9%             29 of 30     17 of 20
    ========= ================= ================= ============ ============
 
@@ -357,7 +360,13 @@ second entries of a lane's GHASH input queue and of its keystream commit
 queue, which section 6 explains, and a full message queue in the frame
 partition. That queue holds 16 messages, and filling it would take eight
 messages that hold return slots and eight END messages of two frames, all
-behind one block that waits for keystream.
+behind one block that waits for keystream. Two more cases of the frame
+partition are not reached: the INFO of an encrypted frame that holds a
+context slot and has left the inserter ahead of its decision, and a lookup
+request that arrives while the lookup record is still busy. The
+``short_stop`` cases with a held broadcast were written for them and pass,
+but do not reach them, for a reason not yet found. Both are listed
+weaknesses of the testbench.
 
 The mutants that survive are listed below with the reason that no run
 catches them, where it is known.
@@ -377,7 +386,9 @@ catches them, where it is known.
        a frame whose messages are not queued
    * - mse_frame
      - control
-     - HALT cleared by any END; one keystream credit bit (slot 0, lane 3)
+     - The END wait of a decision used after its frame left stuck at 1 (no
+       run makes a frame that holds a slot leave ahead of its decision, see
+       above); HALT cleared by any END; one keystream credit bit (slot 0, lane 3)
        stuck at 1; block count of the lookup loaded at every
        classification (a frame that is not VXLAN clears the lookup first)
    * - mse_lane
@@ -777,8 +788,13 @@ below.
        accepted and stays stopped for 130 cycles, so that Q's decision
        comes while its INFO waits behind P's messages. Also with the MAC
        stopped at cycle 20 and 40 and with Q ending at U + 7, U + 11 and
-       U + 27. Every frame must leave as the model says, and the counters
-       and PNs must agree.
+       U + 27. Eight more cases send two 64-byte frames and then two frames
+       cut at U + 18 to U + 27, which take a slot, with the MAC stopped at
+       cycle 30 to 44 for 150 cycles. The second frame's ICV then waits in its
+       slot, so the second cut frame's broadcast is held, that frame leaves
+       ahead of its decision, and the frame behind it waits at its first
+       beat. Every frame must leave as the model says, and the counters and
+       PNs must agree.
    * - ``+test=short_pressure``
      - 400 frames under random back-pressure on SA 64, 65 and 66 (16-byte
        SecTAG with ES and SCB), half of them VXLAN frames with UDP length 88
@@ -819,7 +835,7 @@ each repair are in the run records.
    mismatch_row    0 cycles behind D + j for n = 1 to 5, worst beat latency 31
    mismatch_follow 0 cycles behind D + j for k = 0 to 11, worst beat latency 31
    attributes      64 frames on 32 SAs, 0 misses
-   short_stop      32 frames in four cases, 0 misses
+   short_stop      96 frames in twelve cases, 0 misses
    short_pressure  400 frames, 0 misses, no hang (seeds 1 to 8)
    short_row       0 cycles behind D + j, worst beat latency 31, 0 stall cycles
                    beyond the inserted beats in each of the 630 streams

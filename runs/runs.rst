@@ -42,7 +42,8 @@ its top's rows carry the frame pin's 65 ps. R46's row is the synthesis of
 the frame partition with the ICV register, and R47's rows are the flow's
 own readings, its top's with the frame pin's 65 ps (the last ECO round
 in the fast corner's session alone, so its setup reading is the fast
-corner's).
+corner's). R48's rows are the flow's own readings of a clean build in a
+fresh clone of commit 21d20da.
 
 .. table:: Runs
 
@@ -296,6 +297,25 @@ corner's).
    R47   mse_tx     ECO        +18.6      0           -1.8      0         0         n/a    n/a
    R47   mse_tx     ECO 2      +15.5      0           +3.6      0         0         n/a    n/a
    R47   mse_tx     ECO 3      +143.9     0           +7.2      0         0         n/a    n/a
+   R48   mse_lane   synthesis  n/a        n/a         n/a       n/a       n/a       30,455 3,986
+   R48   mse_lane   placement  -5.7       -78.3       n/a       not run   not run   n/a    n/a
+   R48   mse_lane   tree       -10.5      -10.5       +3.5      not run   not run   n/a    n/a
+   R48   mse_lane   global     -23.0      -26.0       +3.4      0         not run   n/a    n/a
+   R48   mse_lane   routed     -22.1      -110.1      -1.8      0         0         n/a    n/a
+   R48   mse_lane   ECO        +2.2       0           +5.8      0         0         n/a    n/a
+   R48   mse_frame  synthesis  n/a        n/a         n/a       n/a       n/a       47,542 7,497
+   R48   mse_frame  placement  +22.2      0           n/a       not run   not run   n/a    n/a
+   R48   mse_frame  tree       +11.5      0           +3.7      not run   not run   n/a    n/a
+   R48   mse_frame  global     -35.7      -275.1      +3.0      0         not run   n/a    n/a
+   R48   mse_frame  routed     -59.5      -2,242.8    -1.3      0         0         n/a    n/a
+   R48   mse_frame  ECO        +8.8       0           +6.2      0         0         n/a    n/a
+   R48   mse_frame  ECO 2      +15.1      0           +6.1      0         0         n/a    n/a
+   R48   mse_frame  ECO 3      +11.9      0           +7.5      0         0         n/a    n/a
+   R48   mse_tx     synthesis  n/a        n/a         n/a       n/a       n/a       5,519  n/a
+   R48   mse_tx     placement  +4.7       0           n/a       not run   not run   n/a    n/a
+   R48   mse_tx     tree       -22.9      -118.5      +13.0     not run   not run   n/a    n/a
+   R48   mse_tx     global     +1.4       0           +15.0     0         not run   n/a    n/a
+   R48   mse_tx     routed     +22.1      0           -3.6      0         0         n/a    n/a
    ===== ========== ========== ========== =========== ========= ========= ========= ====== =============
 
 2 Records
@@ -404,4 +424,7 @@ Each run that decided something has a short record.
          partitions inside their die area goals, SIGNOFF PASS at every
          level; the own checks stopped at the four-state simulation's
          conversion of the RTL
+   R48   Commit without a slot for frames cut before their SecTAG, and the
+         inserter's hold of a last beat for its INFO: runs before and
+         after, the commit model, and a clean build of the repaired RTL
    ===== =====================================================================

@@ -4,18 +4,18 @@ mse_frame,bench_latency_max_cycles,31
 mse_frame,bench_throughput_permille,1000
 mse_frame,bench_workload_end_ns,15626
 mse_frame,bench_workload_start_ns,9238
-mse_frame,cell_area_um2,7682.86
+mse_frame,cell_area_um2,7682.7
 mse_frame,core_area_um2,14869.7
 mse_frame,die_area_um2,15430.1
 mse_frame,excepted_endpoints,0
 mse_frame,exceptions,2
-mse_frame,hold_slack_ns,0.006147
+mse_frame,hold_slack_ns,0.007456
 mse_frame,period_ns,0.853333
-mse_frame,power_mw,41.301
-mse_frame,setup_slack_ns,0.012115
-mse_frame,synth_cells,47314
-mse_frame,timed_endpoints,37558
-mse_frame,wire_length_um,545824
+mse_frame,power_mw,41.2668
+mse_frame,setup_slack_ns,0.011681
+mse_frame,synth_cells,47539
+mse_frame,timed_endpoints,37574
+mse_frame,wire_length_um,551350
 mse_lane,bench_extra_stall_cycles,0
 mse_lane,bench_latency_max_cycles,31
 mse_lane,bench_throughput_permille,1000
@@ -28,7 +28,7 @@ mse_lane,excepted_endpoints,0
 mse_lane,exceptions,2
 mse_lane,hold_slack_ns,0.005771
 mse_lane,period_ns,0.853333
-mse_lane,power_mw,8.91171
+mse_lane,power_mw,8.91616
 mse_lane,setup_slack_ns,0.002241
 mse_lane,synth_cells,30455
 mse_lane,timed_endpoints,20660

@@ -27,29 +27,38 @@ recorded its figures in `runs/signoff.csv`, and passed every own check,
 flat timing included, in 4 h 43 min on 15 cores. Records in
 `runs/r40_clean_checkout.rst`.
 
-The present RTL adds the frame path repair (runs R45 and R46: decision at
-classification, one ICV register that releases a context slot once the
-slot's ICV has moved into it, HALT for frames that end early, and the
-inserter's wait moved to the insertion point) and two lane timing changes
-(run R46). On it every run of the bench check passes at every level, with
-a worst beat latency of 31 cycles, throughput 1000 permille and no input
-stall beyond the inserted beats, and coverage and mutants are over their
-bars (Test Plan, section 5). Two further testbench runs fail on it and are
-listed misses with rows in `signoff/pending`: `short_row` (frames behind
-VXLAN frames that end before their SecTAG leave up to 3 cycles behind D + j,
-beat latency 34 against 32) and `short_pressure` (under back-pressure such
-frames lose their INFO and END and the engine hangs). The RTL therefore
-does not yet meet the latency bound in every case, and the next RTL change
-will need a new layout.
+The present RTL, frozen at commit 21d20da, adds the frame path repair
+(runs R45 and R46: decision at classification, one ICV register that
+releases a context slot once the slot's ICV has moved into it, HALT for
+frames that end early, the inserter's wait moved to the insertion point),
+two lane timing changes (run R46) and the commit without a slot (run R48):
+a VXLAN frame that ends within two beats of its classifying beat, ahead of
+its SecTAG, takes no context slot, and a frame's last beat waits until its
+INFO is sent. On it every run of the bench check passes at every level,
+the ten frame path runs included, with a worst beat latency of 31 cycles,
+throughput 1000 permille and no input stall beyond the inserted beats, and
+coverage and mutants are over their bars (Test Plan, section 5).
+`signoff/pending` is empty. The testbench's later commits (up to 7a8f79d)
+add directed cases and change no RTL.
 
-Run R47 lays out the present RTL in the kept build folder (the partitions
-from synthesis, `make -j3 signoff` for the sign-off and the top). With the
-synthesis buffers removed before sizing, the lane is 43.632 um wide and the
-frame partition 89.856 um, both inside the specification's die area goals.
-The lane closed at +2.2 ps setup and +5.8 ps hold after its ECO round, and
-the frame partition at +12.1 ps and +6.1 ps after three rounds (the flow's
-readings, `runs/r47_layout.rst`). The sign-off of each level and the top's
-layout were still running when this commit was made.
+Run R47 laid out the RTL before the commit without a slot (commit cabb230)
+and signed off every level (SIGNOFF PASS: lane +2.2/+5.8 ps, frame
+partition +12.1/+6.1 ps, top +16.2/+7.2 ps), but its own checks stopped at
+the four-state simulation, and that RTL still had the two faults that run
+R48 repairs (`runs/r47_layout.rst`).
+
+Run R48 is a clean `make -j3 signoff` of the present RTL in a fresh
+clone with an empty build folder (`runs/r48_slotless_commit.rst`), its
+partitions' sign-off on the testbench of commit 235946c. The lane signed
+off with SIGNOFF PASS at +2.2 ps setup (SS) and +5.8 ps hold
+(FF) after one ECO round, and the frame partition with SIGNOFF PASS at
++11.7 ps setup and +7.5 ps hold after three ECO rounds, both inside
+their die area goals (lane 43.632 um and frame partition 89.856 um wide).
+Their rows in `runs/signoff.csv` are R48's; the top's rows are still
+R47's. The top's layout was still in its ECO rounds when this commit was
+made (routed +22.1 ps setup and -3.6 ps hold with the frame pin's 65 ps),
+so the top, the own checks and flat timing of the present RTL are not
+signed off.
 
 The figures below are still R40's, the last set signed off.
 
@@ -66,7 +75,7 @@ The figures below are still R40's, the last set signed off.
 
 The outline is the 344 x 344 um square with the notch of 137.6 x 154.8 um
 at the northeast (x from 206.4 um, y from 189.2 um) kept free of cells and
-wires, 118,336 um2 of die. In run R47 the lane is 43.632 x 171.72 um and
+wires, 118,336 um2 of die. In runs R47 and R48 the lane is 43.632 x 171.72 um and
 the frame partition 89.856 x 171.72 um (Floorplan and Clocking Notes,
 section 4).
 
@@ -105,15 +114,18 @@ made its figure (records in `runs/`).
 Closed: the specification, interface datasheet (including frames that end
 inside their outer headers), protocol models, reference model (with the
 GCM-AES-256 and GCM-AES-XPN-256 frames of IEEE Std 802.1AE-2018, Annex C),
-the whole RTL at full size, the frame path repair of runs R45 and R46 as
-far as it goes (no frame lost to a VALID change after classification, the
+the whole RTL at full size, the frame path repair of runs R45, R46 and
+R48 in RTL (no frame lost to a VALID change after classification, the
 D + j schedule and no extra input stall with short streams, early ends
-followed by other frames and mismatched VXLAN frames in a row), the frame
-partition and lanes back inside their outlines (run R46), the testbench
-(twelve runs, coverage and mutants over their bars at every level), constraints for both modes at every level, the flow from synthesis
+followed by other frames, mismatched VXLAN frames in a row and frames cut
+before their SecTAG in a row, and no hang under back-pressure), the frame
+partition and lanes inside their outlines, the testbench (twelve runs,
+coverage and mutants over their bars at every level), the commit model,
+constraints for both modes at every level, the flow from synthesis
 through clock trees, routing, ECO rounds, fill, parasitics, GDS and
 partition views at every level, the top's clock plan and power grid, the
-assembled top GDS, the sign-off of every level (run R40), flat timing
+assembled top GDS, the sign-off of every level (run R40) and of both
+partitions of the present RTL (run R48), flat timing
 across the levels, the project's scan, reset, latency and physical target
 scripts, CI with coverage, the repeatability of the partition stages (run
 R41), the estimate against extraction (run R42), the hand-off views with
@@ -121,18 +133,18 @@ their read-back (`make handoff`, run R43) and the Integration Notes.
 
 Open:
 
-- Two faults of the frame path remain, each a listed miss of the
-  testbench with a row in `signoff/pending`. A committed frame that ends
-  before its SecTAG holds a context slot until its lanes close, so the
-  frames behind one to three such frames leave up to 3 cycles behind
-  D + j with beat latencies up to 34 (`short_row`). Under back-pressure a
-  frame that leaves decided while its INFO waits for room loses its INFO
-  and END, and the engine hangs (`short_pressure`). A repair of the second
-  was tried and is not in the tree: with it, two of eight seeds still end
-  on a wrong ICV byte (run R47 record).
-- Run R47's sign-off of every level, the top's layout and the own checks
-  had not finished when this commit was made, so no level of the present
-  RTL is signed off, and `runs/signoff.csv` still holds run R40's figures.
+- The top of the present RTL is not signed off: run R48's top layout,
+  its sign-off and the own checks (scan flush, four-state simulation,
+  routed-netlist workload, physical checks, flat timing) had not finished
+  when this commit was made. The hand-off views (`make handoff`) and the
+  layout picture of the top are still those of earlier runs.
+- Two cases of the frame partition are reached by no run: the INFO of an
+  encrypted frame that holds a context slot and has left the inserter
+  ahead of its decision, and a lookup request that meets a busy lookup
+  record. The `short_stop` cases with a held broadcast were written for
+  them and pass without reaching them, for a reason not yet found, and
+  the inserter's END wait for such a frame survives as a control mutant
+  (frame partition 16 of 20 in control logic, Test Plan, section 5).
 - Whether the frame inputs hold without the 65 ps of extra setup
   uncertainty that the top's repair takes at the frame partition's clock
   pin is not yet decided (`PIN_UNCERTAINTY`).
@@ -141,8 +153,13 @@ Open:
   in a second checkout). The frame partition's detailed route, the ECO
   rounds and the top's stages were not repeated. Trial folders with a
   `BUILD_SUFFIX` give their own results.
-- The protocol models of the commit pipeline still model the lookup that
-  waits for a slot, not the held broadcast and the ICV register.
+- The commit model covers the lookup, the held broadcast and the commit
+  without a slot, but not the INFO, END and ICV messages or the ICV
+  register, and it checks no latency (MSE-TX Protocol Models, section 3.2).
+- Three mutants in control logic survive at the top (a lane's HALT that
+  never cancels a running block or never takes its current frame, and the
+  input hold at the insertion point never raised), none of them seen at
+  the ports by any run (Test Plan, section 5).
 - In a flow session with both corners loaded the SDC picks one port
   budget reference register for both, which sign-off, one corner per
   session, need not pick.
