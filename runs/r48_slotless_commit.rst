@@ -135,4 +135,5 @@ The top stands as in run R47 (same partition outlines and positions). Its
 readings were +4.7 ps after placement, -22.9 ps after the tree (hold
 +13.0 ps), +1.4 ps after global routing (hold +15.0 ps) and +22.1 ps,
 -3.6 ps of hold, after detailed routing, all with the frame pin's 65 ps.
-TOP_STATE
+The top's ECO rounds, its sign-off and the own checks were still running
+when this record was written, and none of their results is recorded here.
