@@ -239,7 +239,8 @@ drives the lanes. Its pipeline is as follows.
    toggles the context tag. An encrypted decision waits one cycle after
    classification for the frame's end. A frame that ends in its classifying
    beat or in the two beats after it ends ahead of its SecTAG and carries no
-   secure data, so it is committed without a context slot. It waits for no
+   secure data, so it is committed without a context slot, and so is a
+   frame whose end ahead of its SecTAG comes later but before its decision. It waits for no
    broadcast, sends no INFO or END and leaves the tag alone, while its PN is
    still used and written back. A slot taken by such a frame would hold the
    broadcast of the frame after it. Any other VXLAN frame is discarded. A

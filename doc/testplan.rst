@@ -361,12 +361,16 @@ queue, which section 6 explains, and a full message queue in the frame
 partition. That queue holds 16 messages, and filling it would take eight
 messages that hold return slots and eight END messages of two frames, all
 behind one block that waits for keystream. Two more cases of the frame
-partition are not reached: the INFO of an encrypted frame that holds a
-context slot and has left the inserter ahead of its decision, and a lookup
-request that arrives while the lookup record is still busy. The
-``short_stop`` cases with a held broadcast were written for them and pass,
-but do not reach them, for a reason not yet found. Both are listed
-weaknesses of the testbench.
+partition are not reached. The first is the INFO of an encrypted frame
+that holds a context slot and has left the inserter ahead of its decision.
+Since the commit without a slot, no such frame exists: an end ahead of the
+SecTAG that the lookup sees before the decision makes the frame bare, and a
+frame decided before its end leaves decided. A probe with the held
+broadcast cases of ``short_stop`` (run R48) showed every cut frame decided
+bare one cycle after classification, the ingress being up to four beats
+ahead, and no broadcast held. The second is a lookup request that arrives
+while the lookup record is still busy, for which no run was found. Both
+are listed weaknesses of the testbench.
 
 The mutants that survive are listed below with the reason that no run
 catches them, where it is known.
@@ -386,9 +390,9 @@ catches them, where it is known.
        a frame whose messages are not queued
    * - mse_frame
      - control
-     - The END wait of a decision used after its frame left stuck at 1 (no
-       run makes a frame that holds a slot leave ahead of its decision, see
-       above); HALT cleared by any END; one keystream credit bit (slot 0, lane 3)
+     - The END wait of a decision used after its frame left stuck at 1
+       (only bare and discarded frames leave ahead of their decision, and
+       they send no INFO or END, see above); HALT cleared by any END; one keystream credit bit (slot 0, lane 3)
        stuck at 1; block count of the lookup loaded at every
        classification (a frame that is not VXLAN clears the lookup first)
    * - mse_lane

@@ -90,11 +90,16 @@ sign-off command on commit 21d20da, each level alone, gave the coverage and
 mutant figures of Test Plan, section 5. The branches that no run reached at
 the frame partition were a full message queue, the INFO of a frame that
 left ahead of its decision, and a lookup request that meets a busy record.
-The wider ends of ``short_pressure`` and eight ``short_stop`` cases with
-a held broadcast were added for the last two, and they pass, but the
-coverage check still finds both unreached, and the inserter's END wait for
-such a frame survives as a control mutant (Test Plan, section 5). The
-reason was not found in this run. The four-state simulation passed on the
+The wider ends of ``short_pressure`` and eight ``short_stop`` cases meant
+to hold a cut frame's broadcast were added for the last two, and they
+pass, but the coverage check still finds both unreached, and the
+inserter's END wait for such a frame survives as a control mutant (Test
+Plan, section 5). A probe of the lookup and inserter in those cases showed
+why: every cut frame was decided bare one cycle after its classification,
+since the ingress runs up to four beats ahead and its end was already
+seen, and no broadcast was held. A frame that holds a slot is decided
+before its end and leaves decided, so the INFO of a frame that left ahead
+of its decision is no longer reachable. The four-state simulation passed on the
 repaired RTL once the lookup's check register was declared ahead of its
 use.
 

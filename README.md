@@ -140,11 +140,13 @@ Open:
   layout picture of the top are still those of earlier runs.
 - Two cases of the frame partition are reached by no run: the INFO of an
   encrypted frame that holds a context slot and has left the inserter
-  ahead of its decision, and a lookup request that meets a busy lookup
-  record. The `short_stop` cases with a held broadcast were written for
-  them and pass without reaching them, for a reason not yet found, and
-  the inserter's END wait for such a frame survives as a control mutant
-  (frame partition 16 of 20 in control logic, Test Plan, section 5).
+  ahead of its decision, which the commit without a slot leaves no frame
+  to take (a probe showed every cut frame of the held-broadcast
+  `short_stop` cases decided bare), and a lookup request that meets a busy
+  lookup record. The inserter's END wait for the first case survives as a
+  control mutant (frame partition 16 of 20 in control logic, Test Plan,
+  section 5), and no held broadcast was reached by those `short_stop`
+  cases.
 - Whether the frame inputs hold without the 65 ps of extra setup
   uncertainty that the top's repair takes at the frame partition's clock
   pin is not yet decided (`PIN_UNCERTAINTY`).
