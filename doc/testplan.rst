@@ -793,12 +793,11 @@ below.
        comes while its INFO waits behind P's messages. Also with the MAC
        stopped at cycle 20 and 40 and with Q ending at U + 7, U + 11 and
        U + 27. Eight more cases send two 64-byte frames and then two frames
-       cut at U + 18 to U + 27, which take a slot, with the MAC stopped at
-       cycle 30 to 44 for 150 cycles. The second frame's ICV then waits in its
-       slot, so the second cut frame's broadcast is held, that frame leaves
-       ahead of its decision, and the frame behind it waits at its first
-       beat. Every frame must leave as the model says, and the counters and
-       PNs must agree.
+       cut at U + 18 to U + 27, with the MAC stopped at
+       cycle 30 to 44 for 150 cycles, so that the second frame's ICV waits
+       in its slot while the cut frames are decided (both are decided bare,
+       section 5). Every frame must leave as the model says, and the
+       counters and PNs must agree.
    * - ``+test=short_pressure``
      - 400 frames under random back-pressure on SA 64, 65 and 66 (16-byte
        SecTAG with ES and SCB), half of them VXLAN frames with UDP length 88

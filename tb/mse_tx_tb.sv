@@ -2018,11 +2018,9 @@ module mse_tx_tb;
                stop_at[c], q_end[c]);
     end
 
-    // Two 64-byte frames, then two frames cut at U + 18 to U + 27, which
-    // take a slot. The MAC stops before the first frame's ICV leaves, so
-    // the second frame's ICV waits in its slot and the second cut frame's
-    // broadcast is held. That frame leaves ahead of its decision, and the
-    // frame behind it is held at its first beat until the decision. The
+    // Two 64-byte frames, then two frames cut at U + 18 to U + 27, with the
+    // MAC stopped before the first frame's ICV leaves, so that the second
+    // frame's ICV waits in its slot while the cut frames are decided. The
     // stop comes late enough that the output queue takes all four frames.
     for (int c = 0; c < 8; c++) begin
       wait_idle(100000);
