@@ -140,5 +140,8 @@ The top stands as in run R47 (same partition outlines and positions). Its
 readings were +4.7 ps after placement, -22.9 ps after the tree (hold
 +13.0 ps), +1.4 ps after global routing (hold +15.0 ps) and +22.1 ps,
 -3.6 ps of hold, after detailed routing, all with the frame pin's 65 ps.
-The top's ECO rounds, its sign-off and the own checks were still running
-when this record was written, and none of their results is recorded here.
+Its first two ECO rounds read +24.8 ps setup with +7.3 ps hold, and
++20.2 ps with +8.4 ps, with 0 routing violations. The third round (hold, in
+the fast corner's session), the top's sign-off and the own checks were
+still running when this record was written, and none of their results is
+recorded here.

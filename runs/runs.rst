@@ -316,6 +316,8 @@ fresh clone of commit 21d20da.
    R48   mse_tx     tree       -22.9      -118.5      +13.0     not run   not run   n/a    n/a
    R48   mse_tx     global     +1.4       0           +15.0     0         not run   n/a    n/a
    R48   mse_tx     routed     +22.1      0           -3.6      0         0         n/a    n/a
+   R48   mse_tx     ECO        +24.8      0           +7.3      0         0         n/a    n/a
+   R48   mse_tx     ECO 2      +20.2      0           +8.4      0         0         n/a    n/a
    ===== ========== ========== ========== =========== ========= ========= ========= ====== =============
 
 2 Records

@@ -56,7 +56,8 @@ off with SIGNOFF PASS at +2.2 ps setup (SS) and +5.8 ps hold
 their die area goals (lane 43.632 um and frame partition 89.856 um wide).
 Their rows in `runs/signoff.csv` are R48's; the top's rows are still
 R47's. The top's layout was still in its ECO rounds when this commit was
-made (routed +22.1 ps setup and -3.6 ps hold with the frame pin's 65 ps),
+made (+20.2 ps setup and +8.4 ps hold after its second round, with the
+frame pin's 65 ps),
 so the top, the own checks and flat timing of the present RTL are not
 signed off.
 
