@@ -1388,6 +1388,7 @@ module mse_tx_tb;
     run_mismatch_row();
     run_mismatch_follow();
     run_short_row();
+    run_halt_row();
     run_attributes();
   endtask
 
@@ -1930,6 +1931,50 @@ module mse_tx_tb;
     check_counters();
     check_pn(8'h61);
     check_pn(8'h62);
+    close_listed_run();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Short length mismatches that keep their SecTAG, in a row
+  // --------------------------------------------------------------------------
+
+  // A 64-byte frame (2 secure bytes) or one of 124 secure bytes, then one to
+  // five frames of 63 or 64 bytes whose UDP length announces more, so each
+  // keeps its SecTAG, gets no ICV and is halted at the end of its data
+  // (Interface Datasheet 4.7), then three 64-byte frames, on two SAs in turn
+  // (8-byte and 16-byte SecTAG). A UDP length of 77 to 140 makes counter 5
+  // the last block of lane 1 by the UDP length, which that lane starts
+  // just before the HALT; 76 and 141 bound the range. Every frame behind
+  // must stay on D + j with the source gapless and the MAC ready.
+  task automatic run_halt_row();
+    bit [7:0] pool[2];
+    int       udp_length[8] = '{76, 77, 88, 100, 113, 127, 140, 141};
+    int       secure_length;
+
+    pool = '{8'h67, 8'h68};
+    setup_sa(8'h67, make_attr(0, 0, 0, 2'd2, 1));
+    setup_sa(8'h68, make_attr(1, 0, 0, 2'd3, 1));
+    start_listed_run();
+
+    for (int lead = 0; lead < 2; lead++)
+      for (int count = 1; count <= 5; count++)
+        for (int u = 0; u < 8; u++)
+          for (int length = 63; length <= 64; length++) begin
+            stream_begin();
+            secure_length = udp_length[u] - 28;
+            send(frames.shaped(pool[0], 1'b0, 1'b0, 5, lead ? 124 : 2, 0));
+            for (int k = 0; k < count; k++)
+              send(frames.shaped(pool[(k + 1) % 2], 1'b0, 1'b0, 5, secure_length,
+                                 length - vxlan_frame_length(1'b0, 1'b0, 5, secure_length)));
+            for (int k = 0; k < 3; k++)
+              send(frames.shaped(pool[(count + 1 + k) % 2], 1'b0, 1'b0, 5, 2, 0));
+            stream_end($sformatf("first frame %0d secure bytes, %0d frames of %0d bytes with UDP length %0d",
+                                 lead ? 124 : 2, count, length, udp_length[u]));
+          end
+
+    check_counters();
+    check_pn(8'h67);
+    check_pn(8'h68);
     close_listed_run();
   endtask
 
@@ -3146,6 +3191,7 @@ module mse_tx_tb;
       "mismatch_row":    run_mismatch_row();
       "mismatch_follow": run_mismatch_follow();
       "short_row":       run_short_row();
+      "halt_row":        run_halt_row();
       "short_stop": begin
         run_short_stop();
         close_listed_run();

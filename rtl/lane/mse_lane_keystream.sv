@@ -51,7 +51,7 @@ module mse_lane_keystream (
   logic [15:0]  counter;
   logic [15:0]  first_counter;
   logic [16:0]  next_counter;
-  logic [16:0]  running_block;
+  logic [15:0]  running_block;
   logic [15:0]  commit_limit;
   logic         commit_work;
   logic         push_frame;
@@ -150,15 +150,19 @@ module mse_lane_keystream (
 
   // A HALT brings the limit of a frame that ended early down to its last
   // block sent. A block already past it is cancelled, one still needed runs
-  // on, and blocks already made stay until the frame's END.
-  // The running block's number comes from the counter alone, so that the
-  // HALT limit meets only a comparator on its way to the AES unit's done
-  // and the head entry's clock gate.
-  assign running_block     = {1'b0, counter} - 17'd4;
+  // on, and blocks already made stay until the frame's END. The running
+  // block keeps its own number, and its slot tag is the AES unit's, so the
+  // cancel holds whether or not its frame is still queued here: a frame
+  // leaves the queue as its last block starts. A slot is written again only
+  // after its frame's END, so a running block of the HALT's slot is the
+  // halted frame's, unless it is a speculative block that no commit has
+  // reached yet. The HALT limit meets only a comparator on its way to the
+  // AES unit's done.
   assign halt_current      = halt && current_valid && !speculative && (current_tag == halt_tag);
   assign halt_finished     = halt_current && (counter > halt_limit);
-  assign halt_cancel       = halt_current && aes_busy && (aes_tag == current_tag)
-                          && !running_block[16] && (running_block[15:0] > halt_limit);
+  assign halt_cancel       = halt && aes_busy && (aes_tag == halt_tag)
+                          && !(speculative && current_valid && (current_tag == halt_tag))
+                          && (running_block > halt_limit);
   assign waiting_limit_now = (halt && waiting_tag == halt_tag) ? halt_limit : waiting_limit;
 
   always_ff @(posedge clk) begin
@@ -239,6 +243,13 @@ module mse_lane_keystream (
       counter <= first_counter;
     end else if (start) begin
       counter <= next_counter[15:0];
+    end
+  end
+
+  // number of the block in the AES unit
+  always_ff @(posedge clk) begin
+    if (start) begin
+      running_block <= counter;
     end
   end
 
