@@ -27,14 +27,15 @@ design files, sign-off configurations and the specification's limits.
    ========== ============ ========================= ============= ============= ===================
    Top        mse_tx       1                         10,000 cells  5,519 cells   Channels <= 12 um
    Frame      mse_frame    u_frame                   19,000 cells  47,542 cells  52%
-   Lane       mse_lane     u_lane0 to u_lane3        22,000 cells  30,455 cells  58%
-   All                     With four lanes           117,000 cells 174,881 cells
+   Lane       mse_lane     u_lane0 to u_lane3        22,000 cells  30,365 cells  58%
+   All                     With four lanes           117,000 cells 174,521 cells
    ========== ============ ========================= ============= ============= ===================
 
 The synthesized sizes are the standard cells before scan insertion, which
 swaps each flop for a scan flop and adds no cell, from the synthesis of the
-present RTL in run R48, and the breakdowns below from runs R46 (partitions)
-and R40 (top). A lane is 8,455 cells over its estimate. Its AES round and key schedule use 20
+present RTL in run R49 (the frame partition's in run R48, whose RTL is the
+same), and the breakdowns below from runs R46 (partitions) and R40 (top).
+A lane is 8,365 cells over its estimate. Its AES round and key schedule use 20
 S-boxes, which take 10,946 cells (1,569 of them buffers), and 2,755 of
 its 3,053 inverters stand at a flop's input or output, because the kit's
 DFFHQNx1 has only an inverted output. Its GHASH takes 6,071 cells and its
@@ -42,7 +43,9 @@ two context slots 1,728 flops. The frame partition is 28,542 cells over. It
 holds the SA attributes in 1,536 flops behind 256-way selects, a broadcast
 station bank of 865 flops at each chain's edge and the return buffer's 1,024
 flops. The frame path repair added 289 cells to the RTL of commit 901dd1f
-(run R46), and the commit without a slot 225 more (run R48). The top
+(run R46), and the commit without a slot 225 more (run R48). The lane's
+HALT cancel by the running block's own number (16 flops in place of a
+subtractor) gave 90 cells fewer than run R48's lane (run R49). The top
 is 4,481 cells under, because its tables are SRAMs and its own logic is
 mainly the staging and broadcast registers (1,807 flops, 1,614 inverters
 and 1,848 other cells). ``GHASH_DIGIT`` is 16 in the RTL, the smallest width
@@ -298,8 +301,12 @@ Each lane contains the following units.
    by frame in commit order. The first block of a frame is started as soon
    as its broadcast arrives, before the commit, and is reported for credit
    only once the frame's INFO confirms it. A broadcast that rewrites the
-   slot of a dropped speculative block restarts it in the same cycle, and a
-   HALT lowers the current frame's last block.
+   slot of a dropped speculative block restarts it in the same cycle. A
+   HALT lowers the halted frame's last block and cancels the block running
+   beyond the HALT's position, which the lane knows by the block number and
+   slot tag that it keeps with the running block, so the cancel holds also
+   for a block started as the frame's last, after the frame has left the
+   lane's commit queue.
 4. XOR of plaintext and keystream.
 5. Digit-serial GHASH with a one-cycle accumulate loop, ``GHASH_DIGIT`` bits
    a cycle, and a short input queue.
@@ -496,5 +503,8 @@ the reason. It is frozen a fourth time at commit 21d20da, which commits a
 frame that ends within two beats of its classifying beat without a context
 slot and holds a frame's last beat until its INFO is sent (section 3.2,
 items 3 and 4), with the ``short_row``, ``short_stop`` and
-``short_pressure`` runs as the reason. That RTL is laid out by a new run of
-the flow (run R48).
+``short_pressure`` runs as the reason (run R48). It is frozen a fifth time
+at commit a74c806, which changes only the lane's HALT cancel (section 3.3,
+item 3), with the ``halt_row`` run as the reason. That RTL is laid out by
+run R49, which reuses the frame partition's layout of run R48, since the
+frame partition's RTL and flow inputs are unchanged.

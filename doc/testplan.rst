@@ -335,15 +335,12 @@ command over every run of the testbench on the RTL, with
 ``signoff run signoff/LEVEL.toml --only coverage`` and
 ``signoff run signoff/LEVEL.toml --only mutants`` for each level. The bench
 check, ``--only lock,design,bench``, reports the simulation time of all runs
-together as ``rtl_simulation_s``, which is 12.7 s at the top level (on a
-fully loaded machine) against a limit of 40 s. The figures measured are
+together as ``rtl_simulation_s``, which is 14.0 s at the top level (with a
+layout running beside it) against a limit of 40 s. The figures measured are
 listed below. The bars are 90% of lines and of branches, 26 of 30 mutants
 drawn over all modules and 14 of 20 drawn in control logic. They come from
-the function checks of run R48 on the RTL of commit 21d20da, run alone at
-each level, the lane's with the testbench of commit 235946c, the frame
-partition's with that of commit 7a8f79d and the top's with that of commit
-b819c5d, which differs from 7a8f79d only in the MAC's stop cycle of four
-``short_stop`` cases.
+the function checks of run R49 on commit a74c806 (RTL and testbench), one
+run at each level, the three side by side.
 
 .. table:: Coverage and mutants
 
@@ -351,8 +348,8 @@ b819c5d, which differs from 7a8f79d only in the MAC's stop cycle of four
    Level     Lines             Branches          Mutants, all Control
    ========= ================= ================= ============ ============
    mse_lane  95.9%             98.7%             26 of 30     17 of 20
-   mse_frame 99.6%             98.9%             28 of 30     16 of 20
-   mse_tx    98.5%             98.9%             29 of 30     17 of 20
+   mse_frame 99.6%             98.9%             28 of 30     17 of 20
+   mse_tx    98.5%             98.9%             29 of 30     19 of 20
    ========= ================= ================= ============ ============
 
 No code is excluded from coverage. The branches that no run reaches are the
@@ -368,7 +365,9 @@ SecTAG that the lookup sees before the decision makes the frame bare, and a
 frame decided before its end leaves decided. A probe with the held
 broadcast cases of ``short_stop`` (run R48) showed every cut frame decided
 bare one cycle after classification, the ingress being up to four beats
-ahead, and no broadcast held. The second is a lookup request that arrives
+ahead, and no broadcast held. In run R49 the mutant check proved the
+inserter's END wait for such a frame stuck at 1 equivalent to the design,
+where in run R48 it had counted it as a survivor. The second is a lookup request that arrives
 while the lookup record is still busy, for which no run was found. Both
 are listed weaknesses of the testbench.
 
@@ -390,9 +389,7 @@ catches them, where it is known.
        a frame whose messages are not queued
    * - mse_frame
      - control
-     - The END wait of a decision used after its frame left stuck at 1
-       (only bare and discarded frames leave ahead of their decision, and
-       they send no INFO or END, see above); HALT cleared by any END; one keystream credit bit (slot 0, lane 3)
+     - HALT cleared by any END; one keystream credit bit (slot 0, lane 3)
        stuck at 1; block count of the lookup loaded at every
        classification (a frame that is not VXLAN clears the lookup first)
    * - mse_lane
@@ -415,10 +412,9 @@ catches them, where it is known.
        least one cycle after its write)
    * - mse_tx
      - control
-     - Ingress hold at the insertion point never raised; a lane's HALT
-       cancel of a running block past the limit never raised, and a lane's
-       HALT never taken for its current frame (no run shows a difference
-       at the ports)
+     - A lane's HALT never taken for its current frame, so that the lane
+       keeps making the frame's blocks past the HALT's position until its
+       END (no run shows a difference at the ports)
 
 Apart from the reasons given, no run catches these mutants. Each is a
 listed weakness of the testbench.
@@ -641,11 +637,20 @@ with the results below.
                                                              bytes) output beat 20 left 50 cycles
                                                              after the first beat was accepted,
                                                              expected 47"). The other eleven runs pass
+   bench   Lane RTL of commit f527886, whose HALT cancels    ``halt_row`` fails with 288 misses: 72 of
+           a running block only while its frame is the       160 streams 1 cycle behind D + j ("frame
+           lane's current frame                              14 (vxlan ipv4 ihl 5 secure 2, sa 67, 64
+                                                             bytes) output beat 18 left 46 cycles
+                                                             after the first beat was accepted,
+                                                             expected 45")
    ======= ================================================= ==========================================
 
 The two frame ingress faults were built with the bench check's own Verilator
-command on a copy of the checkout under ``build/tb6``. The lane fault was run
-with the same command on the mutated lane RTL that the mutant check writes.
+command on a copy of the checkout under ``build/tb6``. The first lane fault
+was run with the same command on the mutated lane RTL that the mutant check
+writes. The second was run with the testbench of commit a74c806 on the RTL
+of the commit before it, built with Verilator at -O1 outside the bench
+check (run R49).
 
 7 What Is Not Checked
 =====================
@@ -704,15 +709,15 @@ lane modules too, those runs pass from every start (run R23).
 8 Frame Path Runs
 =================
 
-Ten runs hold the frame path to the schedule and the stall cases with short
-and cut VXLAN frames, to the decision at classification, and to progress
-under back-pressure. Each judges
+Eleven runs hold the frame path to the schedule and the stall cases with
+short and cut VXLAN frames, to the decision at classification, and to
+progress under back-pressure. Each judges
 every output frame against the model and lists its misses instead of
 stopping at the first. A miss is printed on a line that starts with
 ``TIMING MISS``, ``STALL MISS``, ``FRAME MISS`` or ``REGISTER MISS``, and the
 run fails at its end with the number of misses and the first one. The input
 stall check gives one line for each run of unexpected stall cycles at one
-beat. All ten are in the bench check's runs.
+beat. All eleven are in the bench check's runs.
 
 Except in ``valid_change``, ``short_stop``, ``short_pressure`` and
 ``attributes``, frames are sent in streams
@@ -812,6 +817,16 @@ below.
        e = 0 to 20, so every end comes first, second and third. Five header
        forms (IPv4 IHL 5 with and without a VLAN tag, IPv6 with and without,
        IPv4 IHL 15).
+   * - ``+test=halt_row``
+     - A frame of 2 or 124 secure bytes on SA 67 (8-byte SecTAG), then one
+       to five frames of 63 or 64 bytes (IPv4, IHL 5) with UDP length 76,
+       77, 88, 100, 113, 127, 140 or 141, on SA 68 (16-byte SecTAG) and 67
+       in turn, then three frames of 2 secure bytes, 160 streams. Each cut
+       frame ends after its SecTAG and before its ICV, so it keeps its
+       SecTAG, gets no ICV and is halted at its last block sent. With UDP
+       length 77 to 140, lane 1's last block by the UDP length (counter 5)
+       starts just before the HALT, which must cancel it although the
+       frame has left the lane's commit queue; 76 and 141 bound that range.
    * - ``+test=attributes``
      - Two SAs in each group of 16 SA indices, both with SCB set, one with
        SC set and one without (entries 0 and 8 of the group), each AN value, and two VXLAN frames of 64 to
@@ -821,8 +836,8 @@ below.
 Each run can also be started alone with its own name in ``+test``
 (``latency``, ``valid_change``, ``short_stop``, ``short_pressure``,
 ``short_stream``, ``short_end``, ``mismatch_row``, ``mismatch_follow``,
-``short_row``, ``attributes``). Their results on the present RTL, each run
-started alone, are listed below (run R48). Their results on the RTL before
+``short_row``, ``halt_row``, ``attributes``). Their results on the present
+RTL (commit a74c806), each run started alone, are listed below (run R49). Their results on the RTL before
 each repair are in the run records.
 
 .. table:: Results of the frame path runs
@@ -842,4 +857,6 @@ each repair are in the run records.
    short_pressure  400 frames, 0 misses, no hang (seeds 1 to 8)
    short_row       0 cycles behind D + j, worst beat latency 31, 0 stall cycles
                    beyond the inserted beats in each of the 630 streams
+   halt_row        0 cycles behind D + j, worst beat latency 31, 0 stall cycles
+                   beyond the inserted beats in each of the 160 streams
    =============== ============================================================

@@ -142,6 +142,7 @@ readings were +4.7 ps after placement, -22.9 ps after the tree (hold
 -3.6 ps of hold, after detailed routing, all with the frame pin's 65 ps.
 Its first two ECO rounds read +24.8 ps setup with +7.3 ps hold, and
 +20.2 ps with +8.4 ps, with 0 routing violations. The third round (hold, in
-the fast corner's session), the top's sign-off and the own checks were
-still running when this record was written, and none of their results is
-recorded here.
+the fast corner's session) was still running when the session's stop
+ended the run, so the top, the own checks and flat timing of this RTL were
+never signed off. Run R49 takes the frame partition of this run, with its
+stage databases, into the layout of the next RTL.

@@ -429,4 +429,7 @@ Each run that decided something has a short record.
    R48   Commit without a slot for frames cut before their SecTAG, and the
          inserter's hold of a last beat for its INFO: runs before and
          after, the commit model, and a clean build of the repaired RTL
+   R49   A HALT cancels its frame's running block also after the frame left
+         the lane's commit queue: the run halt_row before and after, and
+         the layout of the lane and the top in a copy of R48's build folder
    ===== =====================================================================

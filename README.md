@@ -27,19 +27,22 @@ recorded its figures in `runs/signoff.csv`, and passed every own check,
 flat timing included, in 4 h 43 min on 15 cores. Records in
 `runs/r40_clean_checkout.rst`.
 
-The present RTL, frozen at commit 21d20da, adds the frame path repair
+The present RTL, frozen at commit a74c806, adds the frame path repair
 (runs R45 and R46: decision at classification, one ICV register that
 releases a context slot once the slot's ICV has moved into it, HALT for
 frames that end early, the inserter's wait moved to the insertion point),
-two lane timing changes (run R46) and the commit without a slot (run R48):
+two lane timing changes (run R46), the commit without a slot (run R48):
 a VXLAN frame that ends within two beats of its classifying beat, ahead of
 its SecTAG, takes no context slot, and a frame's last beat waits until its
-INFO is sent. On it every run of the bench check passes at every level,
-the ten frame path runs included, with a worst beat latency of 31 cycles,
-throughput 1000 permille and no input stall beyond the inserted beats, and
-coverage and mutants are over their bars (Test Plan, section 5).
-`signoff/pending` is empty. The testbench's later commits (up to 7a8f79d)
-add directed cases and change no RTL.
+INFO is sent, and the lane's HALT cancel by the running block's own number
+(run R49), which stops a halted frame's block also when it was started as
+the frame's last. On it every run of the bench check passes at every
+level, the eleven frame path runs included, with a worst beat latency of
+31 cycles, throughput 1000 permille and no input stall beyond the inserted
+beats, and coverage and mutants are over their bars (Test Plan, section
+5). `signoff/pending` is empty. No script or patch of an earlier ECO or
+metal change stands outside the flow: every ECO round is a stage of the
+flow (`flow/scripts/eco.tcl`).
 
 Run R47 laid out the RTL before the commit without a slot (commit cabb230)
 and signed off every level (SIGNOFF PASS: lane +2.2/+5.8 ps, frame
@@ -47,19 +50,24 @@ partition +12.1/+6.1 ps, top +16.2/+7.2 ps), but its own checks stopped at
 the four-state simulation, and that RTL still had the two faults that run
 R48 repairs (`runs/r47_layout.rst`).
 
-Run R48 is a clean `make -j3 signoff` of the present RTL in a fresh
-clone with an empty build folder (`runs/r48_slotless_commit.rst`), its
-partitions' sign-off on the testbench of commit 235946c. The lane signed
+Run R48 is a clean `make -j3 signoff` of the RTL of commit 21d20da in a
+fresh clone with an empty build folder (`runs/r48_slotless_commit.rst`),
+its partitions' sign-off on the testbench of commit 235946c. The lane signed
 off with SIGNOFF PASS at +2.2 ps setup (SS) and +5.8 ps hold
 (FF) after one ECO round, and the frame partition with SIGNOFF PASS at
 +11.7 ps setup and +7.5 ps hold after three ECO rounds, both inside
 their die area goals (lane 43.632 um and frame partition 89.856 um wide).
 Their rows in `runs/signoff.csv` are R48's; the top's rows are still
-R47's. The top's layout was still in its ECO rounds when this commit was
-made (+20.2 ps setup and +8.4 ps hold after its second round, with the
-frame pin's 65 ps),
-so the top, the own checks and flat timing of the present RTL are not
-signed off.
+R47's. The session's stop ended the run in the top's third ECO round
+(+20.2 ps setup and +8.4 ps hold after its second round, with the frame
+pin's 65 ps), so that RTL's top was never signed off.
+
+Run R49 (`runs/r49_halt_cancel.rst`) is a `make -j3 signoff` of commit
+a74c806 in a fresh clone whose build folder is a copy of R48's: the frame
+partition, whose inputs are unchanged, keeps R48's layout, and the lane
+and the top are built again from synthesis. It was still running when
+this commit was made, so the lane, the top, the own checks and flat timing
+of the present RTL are not yet signed off.
 
 The figures below are still R40's, the last set signed off.
 
@@ -115,18 +123,19 @@ made its figure (records in `runs/`).
 Closed: the specification, interface datasheet (including frames that end
 inside their outer headers), protocol models, reference model (with the
 GCM-AES-256 and GCM-AES-XPN-256 frames of IEEE Std 802.1AE-2018, Annex C),
-the whole RTL at full size, the frame path repair of runs R45, R46 and
-R48 in RTL (no frame lost to a VALID change after classification, the
+the whole RTL at full size, the frame path repair of runs R45, R46, R48
+and R49 in RTL (no frame lost to a VALID change after classification, the
 D + j schedule and no extra input stall with short streams, early ends
-followed by other frames, mismatched VXLAN frames in a row and frames cut
-before their SecTAG in a row, and no hang under back-pressure), the frame
+followed by other frames, mismatched VXLAN frames in a row, frames cut
+before their SecTAG in a row and short mismatches that keep their SecTAG
+in a row, and no hang under back-pressure), the frame
 partition and lanes inside their outlines, the testbench (twelve runs,
 coverage and mutants over their bars at every level), the commit model,
 constraints for both modes at every level, the flow from synthesis
 through clock trees, routing, ECO rounds, fill, parasitics, GDS and
 partition views at every level, the top's clock plan and power grid, the
-assembled top GDS, the sign-off of every level (run R40) and of both
-partitions of the present RTL (run R48), flat timing
+assembled top GDS, the sign-off of every level (run R40) and of the
+present RTL's frame partition (run R48), flat timing
 across the levels, the project's scan, reset, latency and physical target
 scripts, CI with coverage, the repeatability of the partition stages (run
 R41), the estimate against extraction (run R42), the hand-off views with
@@ -134,8 +143,8 @@ their read-back (`make handoff`, run R43) and the Integration Notes.
 
 Open:
 
-- The top of the present RTL is not signed off: run R48's top layout,
-  its sign-off and the own checks (scan flush, four-state simulation,
+- The lane and the top of the present RTL are not signed off: run R49's
+  layout, sign-off and own checks (scan flush, four-state simulation,
   routed-netlist workload, physical checks, flat timing) had not finished
   when this commit was made. The hand-off views (`make handoff`) and the
   layout picture of the top are still those of earlier runs.
@@ -144,10 +153,9 @@ Open:
   ahead of its decision, which the commit without a slot leaves no frame
   to take (a probe showed every cut frame of the held-broadcast
   `short_stop` cases decided bare), and a lookup request that meets a busy
-  lookup record. The inserter's END wait for the first case survives as a
-  control mutant (frame partition 16 of 20 in control logic, Test Plan,
-  section 5), and no held broadcast was reached by those `short_stop`
-  cases.
+  lookup record. The mutant check proves the inserter's END wait for the
+  first case, stuck at 1, equivalent to the design (run R49), and no held
+  broadcast was reached by those `short_stop` cases.
 - Whether the frame inputs hold without the 65 ps of extra setup
   uncertainty that the top's repair takes at the frame partition's clock
   pin is not yet decided (`PIN_UNCERTAINTY`).
@@ -159,10 +167,9 @@ Open:
 - The commit model covers the lookup, the held broadcast and the commit
   without a slot, but not the INFO, END and ICV messages or the ICV
   register, and it checks no latency (MSE-TX Protocol Models, section 3.2).
-- Three mutants in control logic survive at the top (a lane's HALT that
-  never cancels a running block or never takes its current frame, and the
-  input hold at the insertion point never raised), none of them seen at
-  the ports by any run (Test Plan, section 5).
+- One mutant in control logic survives at the top (a lane's HALT never
+  taken for its current frame), seen at the ports by no run (Test Plan,
+  section 5).
 - In a flow session with both corners loaded the SDC picks one port
   budget reference register for both, which sign-off, one corner per
   session, need not pick.
