@@ -183,7 +183,11 @@ $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_1_cts.odb $(call S,$(SCRIPTS)/global_ro
 $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb $(call S,$(SCRIPTS)/detail_route.tcl)
 	$(call STAGE,detail_route,5_2_route)
 
-$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_2_route.odb $(call S,$(SCRIPTS)/eco.tcl) $(call S,$(SCRIPTS)/channel_repeaters.tcl) $(call S,$(SCRIPTS)/port_skew.tcl) $(call S,$(SCRIPTS)/block_rebalance.tcl)
+# The ECO's optional steps are inputs only of the levels that take them.
+ECO_STEPS = $(if $(CHANNEL_REPEATERS),$(SCRIPTS)/channel_repeaters.tcl) \
+            $(if $(PORT_SKEW_WINDOW),$(SCRIPTS)/port_skew.tcl) \
+            $(if $(BLOCK_REBALANCE_LATE),$(SCRIPTS)/block_rebalance.tcl)
+$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_2_route.odb $(call S,$(SCRIPTS)/eco.tcl) $(call S,$(ECO_STEPS))
 	$(call STAGE,eco,5_3_eco)
 
 # A second round on the first one's database, for the levels that need it,

@@ -79,6 +79,7 @@ proc mse_clock_net_drives_buffers {net} {
 # buffer later, nearer the leaves.
 proc mse_trunk_flops {limit} {
   set moved 0
+  set index 0
   foreach net [$::block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [$net getFirstOutput]
@@ -91,7 +92,11 @@ proc mse_trunk_flops {limit} {
       set slew [get_property [get_pins [$inst getName]/CLK] slew_max]
       if {$slew eq "" || $slew <= $limit} continue
       set box [$inst getBBox]
-      set name trunk_flop_$moved
+      # Names go on from those of earlier rounds.
+      while {[$::block findInst trunk_flop_$index] ne "NULL" || [$::block findNet trunk_flop_${index}_net] ne "NULL"} {
+        incr index
+      }
+      set name trunk_flop_$index
       set out [mse_clock_buffer $name $::mse_delay_buffer $net \
                  [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMax] + [$::block getDbUnitsPerMicron]}]]
       $iterm disconnect
