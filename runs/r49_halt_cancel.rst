@@ -97,3 +97,80 @@ copy of run R48's. Every stage input has a content stamp, so the frame
 partition, whose RTL, constraints and flow are unchanged, kept run R48's
 layout and views, and the lane and the top were built again from
 synthesis.
+
+The lane's readings are in the runs table. Its routed reading was
+-0.1 ps of setup with +0.6 ps of hold, and its one ECO round read +0.4 ps
+with +5.0 ps of hold and 0 routing violations. Global routing ended
+without overflow.
+
+.. table:: Run R49, sign-off of the partitions
+
+   ========== ============ =========== ============ =========== ==========
+   Level      Setup (ps)   Hold (ps)   Synth cells  Die (um2)   ECO rounds
+   ========== ============ =========== ============ =========== ==========
+   mse_lane   +1.1         +5.0        30,365       7,492.5     1
+   mse_frame  +11.7        +7.5        47,539       15,430.1    3
+   ========== ============ =========== ============ =========== ==========
+
+Both levels passed every check of the sign-off command (SIGNOFF PASS) on
+the testbench of commit a74c806, and ``runs/signoff.csv`` holds their
+recorded figures. The frame partition's figures equal run R48's, its
+layout being the same.
+
+The top's second ECO round stopped with "invalid command name NULL". The
+round's trunk flop step, which gives a flop hung on a clock trunk with
+more than 60 ps of clock slew a buffer of its own, had named its first
+new buffer ``trunk_flop_0``, which the first round had already made for
+one of six such flops on the ``mgmt_clk`` trunk, so the buffer was never
+created. No earlier run had needed the step in two rounds. The step's
+names now go on from those of earlier rounds, as the channel repeaters'
+do (commit aefe495). The first ECO round's optional steps (channel
+repeaters, port skew, block rebalance), which only the top takes, became
+inputs of the top's first round alone, so the partitions' ECO rounds,
+whose inputs were unchanged, were not redone. The top was run again from
+its first ECO round with ``make layout-mse_tx``, then signed off with the
+sign-off command and the own checks (``make own-checks``), one after the
+other.
+
+.. table:: Run R49, sign-off of the top
+
+   ========== ============ =========== ============ =========== ==========
+   Level      Setup (ps)   Hold (ps)   Synth cells  Die (um2)   ECO rounds
+   ========== ============ =========== ============ =========== ==========
+   mse_tx     +18.3        +7.1        5,510        118,336     3
+   ========== ============ =========== ============ =========== ==========
+
+The top's readings, with the frame pin's 65 ps, were +6.5 ps after
+placement, -32.0 ps after the tree (hold +14.6 ps), -3.8 ps after global
+routing (hold +15.0 ps, no overflow) and +15.7 ps with -0.1 ps of hold
+after detailed routing. Its ECO rounds read +18.9 ps with +0.3 ps of hold,
++16.5 ps with +7.9 ps, and in the fast corner's session +7.1 ps of hold,
+each with 0 routing violations. The first round, run again after the fix,
+read the same as before it. Sign-off passed every check (SIGNOFF PASS),
+with +18.3 ps of setup at SS and +7.1 ps of hold at FF; its rows in
+``runs/signoff.csv`` are this run's. The top's clock slew at typical was
+56.7 ps against 60 ps, on the ``mgmt_clk`` register port flops.
+
+The own checks (``make own-checks``) passed: scan flush of every level's
+final netlist, the four-state simulation (9,886 core cycles, 0 unknown
+values), the workload on the routed netlists (throughput 1000, 0 extra
+stall cycles, worst beat latency 31), SLVT share (all levels 0.64%),
+starting utilization (lane 57.80%, frame 51.99%), channels, clock latency,
+the IR drop split (VDD 1.551%, VSS 1.497% in all) and flat timing:
+
+.. table:: Run R49, flat timing
+
+   ======== ====== ============ ==========
+   Corner   Mode   Setup (ps)   Hold (ps)
+   ======== ====== ============ ==========
+   SS       func   +7.4         +22.8
+   SS       shift  +388.4       +22.8
+   FF       func   +166.1       +5.4
+   FF       shift  +562.3       +5.4
+   ======== ====== ============ ==========
+
+The clock latency report read the functional mode at the slow corner in
+all four of its runs for each level, since the flow's ``-run`` target
+drops the caller's ``PHYS_MODE`` and ``PHYS_CORNER``; the other mode and
+the fast corner were not read by it. ``make handoff`` wrote the hand-off
+views of every level from these databases and read every view back.

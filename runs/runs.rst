@@ -43,7 +43,11 @@ the frame partition with the ICV register, and R47's rows are the flow's
 own readings, its top's with the frame pin's 65 ps (the last ECO round
 in the fast corner's session alone, so its setup reading is the fast
 corner's). R48's rows are the flow's own readings of a clean build in a
-fresh clone of commit 21d20da.
+fresh clone of commit 21d20da, and R49's the flow's own readings of the
+lane and the top of commit a74c806 beside R48's frame partition, its
+top's with the frame pin's 65 ps, its top's third ECO round in the fast
+corner's session alone (so its setup reading is the fast corner's), and
+its last top row from sign-off.
 
 .. table:: Runs
 
@@ -318,6 +322,21 @@ fresh clone of commit 21d20da.
    R48   mse_tx     routed     +22.1      0           -3.6      0         0         n/a    n/a
    R48   mse_tx     ECO        +24.8      0           +7.3      0         0         n/a    n/a
    R48   mse_tx     ECO 2      +20.2      0           +8.4      0         0         n/a    n/a
+   R49   mse_lane   synthesis  n/a        n/a         n/a       n/a       n/a       30,365 3,978
+   R49   mse_lane   placement  -2.8       -20.3       n/a       not run   not run   n/a    n/a
+   R49   mse_lane   tree       +15.7      0           +3.2      not run   not run   n/a    n/a
+   R49   mse_lane   global     +2.4       0           +3.8      0         not run   n/a    n/a
+   R49   mse_lane   routed     -0.1       -0.1        +0.6      0         0         n/a    n/a
+   R49   mse_lane   ECO        +0.4       0           +5.0      0         0         n/a    n/a
+   R49   mse_tx     synthesis  n/a        n/a         n/a       n/a       n/a       5,519  n/a
+   R49   mse_tx     placement  +6.5       0           n/a       not run   not run   n/a    n/a
+   R49   mse_tx     tree       -32.0      -173.3      +14.6     not run   not run   n/a    n/a
+   R49   mse_tx     global     -3.8       -5.5        +15.0     0         not run   n/a    n/a
+   R49   mse_tx     routed     +15.7      0           -0.1      0         0         n/a    n/a
+   R49   mse_tx     ECO        +18.9      0           +0.3      0         0         n/a    n/a
+   R49   mse_tx     ECO 2      +16.5      0           +7.9      0         0         n/a    n/a
+   R49   mse_tx     ECO 3      +139.7     0           +7.1      0         0         n/a    n/a
+   R49   mse_tx     sign-off   +18.3      0           +7.1      n/a       0         5,510  n/a
    ===== ========== ========== ========== =========== ========= ========= ========= ====== =============
 
 2 Records

@@ -11,7 +11,7 @@ cipher lane (`mse_lane`) and four SRAM tables, in an L-shaped outline of
 
 ![Routed top level](runs/mse_tx.png)
 
-The top level as routed (run R40): the partition row along the south leg
+The top level as routed (run R49): the partition row along the south leg
 (lanes 0 and 1, the frame partition, lanes 2 and 3), the four table SRAMs
 along the north edge of the west leg, the top's logic in the band between
 them, and the notch for the MAC and PCS at the northeast. Flops are red,
@@ -19,106 +19,85 @@ logic green, buffers orange, partitions and SRAMs blue.
 
 ## Status
 
-The signed-off set is run R40: one uninterrupted `make -j3 signoff` in a
-fresh clone of commit cb346bb (RTL frozen at commit 1f2ce9a) with an empty
-build folder, which built every level to GDS, signed off each level with
-every check (SIGNOFF PASS) and the specification's locked limits compared,
-recorded its figures in `runs/signoff.csv`, and passed every own check,
-flat timing included, in 4 h 43 min on 15 cores. Records in
-`runs/r40_clean_checkout.rst`.
+The signed-off set is run R49 (`runs/r49_halt_cancel.rst`): the RTL
+frozen at commit a74c806, every level built to GDS, signed off with every
+check of the sign-off command (SIGNOFF PASS at the lane, the frame
+partition and the top, the specification's locked limits compared), its
+figures recorded in `runs/signoff.csv`, and every own check passed, flat
+timing included. The lane and the top were built from synthesis in a
+fresh clone of commit a74c806, the top's ECO rounds again from its first
+round on the flow of commit aefe495 (a name clash in the second round's
+trunk flop step, fixed there). The frame partition, whose RTL,
+constraints and flow inputs are unchanged since run R48, kept R48's
+layout in a copy of R48's build folder, as the content stamps of its
+inputs decide; it was signed off again in R49. Run R40 was the last set
+built in one uninterrupted `make -j3 signoff` from an empty build folder
+(`runs/r40_clean_checkout.rst`).
 
-The present RTL, frozen at commit a74c806, adds the frame path repair
-(runs R45 and R46: decision at classification, one ICV register that
-releases a context slot once the slot's ICV has moved into it, HALT for
-frames that end early, the inserter's wait moved to the insertion point),
-two lane timing changes (run R46), the commit without a slot (run R48):
-a VXLAN frame that ends within two beats of its classifying beat, ahead of
-its SecTAG, takes no context slot, and a frame's last beat waits until its
-INFO is sent, and the lane's HALT cancel by the running block's own number
-(run R49), which stops a halted frame's block also when it was started as
-the frame's last. On it every run of the bench check passes at every
-level, the eleven frame path runs included, with a worst beat latency of
-31 cycles, throughput 1000 permille and no input stall beyond the inserted
-beats, and coverage and mutants are over their bars (Test Plan, section
-5). `signoff/pending` is empty. No script or patch of an earlier ECO or
-metal change stands outside the flow: every ECO round is a stage of the
-flow (`flow/scripts/eco.tcl`).
+The present RTL adds, to the RTL of run R40, the frame path repair (runs
+R45 and R46: decision at classification, one ICV register that releases
+a context slot once the slot's ICV has moved into it, HALT for frames
+that end early, the inserter's wait moved to the insertion point), two
+lane timing changes (run R46), the commit without a slot (run R48: a
+VXLAN frame that ends within two beats of its classifying beat, ahead of
+its SecTAG, takes no context slot, and a frame's last beat waits until
+its INFO is sent), and the lane's HALT cancel by the running block's own
+number (run R49), which stops a halted frame's block also when it was
+started as the frame's last. On it every run of the bench check passes at
+every level, the eleven frame path runs included, with a worst beat
+latency of 31 cycles, throughput 1000 permille and no input stall beyond
+the inserted beats, and coverage and mutants are over their bars (Test
+Plan, section 5). `signoff/pending` is empty. No script or patch of an
+earlier ECO or metal change stands outside the flow: every ECO round is a
+stage of the flow (`flow/scripts/eco.tcl`), run by `make`.
 
-Run R47 laid out the RTL before the commit without a slot (commit cabb230)
-and signed off every level (SIGNOFF PASS: lane +2.2/+5.8 ps, frame
-partition +12.1/+6.1 ps, top +16.2/+7.2 ps), but its own checks stopped at
-the four-state simulation, and that RTL still had the two faults that run
-R48 repairs (`runs/r47_layout.rst`).
-
-Run R48 is a clean `make -j3 signoff` of the RTL of commit 21d20da in a
-fresh clone with an empty build folder (`runs/r48_slotless_commit.rst`),
-its partitions' sign-off on the testbench of commit 235946c. The lane signed
-off with SIGNOFF PASS at +2.2 ps setup (SS) and +5.8 ps hold
-(FF) after one ECO round, and the frame partition with SIGNOFF PASS at
-+11.7 ps setup and +7.5 ps hold after three ECO rounds, both inside
-their die area goals (lane 43.632 um and frame partition 89.856 um wide).
-Their rows in `runs/signoff.csv` are R48's; the top's rows are still
-R47's. The session's stop ended the run in the top's third ECO round
-(+20.2 ps setup and +8.4 ps hold after its second round, with the frame
-pin's 65 ps), so that RTL's top was never signed off.
-
-Run R49 (`runs/r49_halt_cancel.rst`) is a `make -j3 signoff` of commit
-a74c806 in a fresh clone whose build folder is a copy of R48's: the frame
-partition, whose inputs are unchanged, keeps R48's layout, and the lane
-and the top are built again from synthesis. It was still running when
-this commit was made, so the lane, the top, the own checks and flat timing
-of the present RTL are not yet signed off.
-
-The figures below are still R40's, the last set signed off.
-
-- The lane (run R40): setup +4.1 ps at SS, hold +3.0 ps at FF, after one
+- The lane (run R49): setup +1.1 ps at SS, hold +5.0 ps at FF, after one
   ECO round.
-- The frame partition (run R40): setup +13.2 ps at SS, hold +3.5 ps at FF,
-  after three ECO rounds.
-- The top (run R40, on the partitions' final views): setup +23.0 ps at SS,
-  hold +5.5 ps at FF, after three ECO rounds, the last of them for hold in
-  a session of the fast corner alone.
-- Flat timing: setup +1.4 ps at SS and +137.3 ps at FF in `func`, hold
-  +18.5 ps at SS and +3.0 ps at FF; `shift` passes with at least +427.6
-  ps of setup.
+- The frame partition (run R48's layout, signed off in R49): setup
+  +11.7 ps at SS, hold +7.5 ps at FF, after three ECO rounds.
+- The top (run R49, on the partitions' final views): setup +18.3 ps at
+  SS, hold +7.1 ps at FF, after three ECO rounds, the last of them for
+  hold in a session of the fast corner alone.
+- Flat timing (run R49): setup +7.4 ps at SS and +166.1 ps at FF in
+  `func`, hold +22.8 ps at SS and +5.4 ps at FF; `shift` passes with
+  +388.4 ps of setup at SS.
 
 The outline is the 344 x 344 um square with the notch of 137.6 x 154.8 um
 at the northeast (x from 206.4 um, y from 189.2 um) kept free of cells and
-wires, 118,336 um2 of die. In runs R47 and R48 the lane is 43.632 x 171.72 um and
-the frame partition 89.856 x 171.72 um (Floorplan and Clocking Notes,
-section 4).
+wires, 118,336 um2 of die. The lane is 43.632 x 171.72 um and the frame
+partition 89.856 x 171.72 um (Floorplan and Clocking Notes, section 4).
 
-The figures below come from the sign-off runs of run R40, recorded in
-`runs/signoff.csv`, on the RTL of commit 1f2ce9a, the flow of commit cb346bb and the
-sign-off configuration that has stood since commit a23849e, and from the project's own
-scripts on the same layouts in the same run. Each row names the run that
-made its figure (records in `runs/`).
+The figures below come from the sign-off runs of run R49, recorded in
+`runs/signoff.csv`, on the RTL of commit a74c806, the flow of commit
+aefe495 and the sign-off configuration that has stood since commit
+a23849e, and from the project's own scripts on the same layouts in the
+same run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained workload | 1000 permille | 1000 (RTL and routed netlists) | testbench `test=workload`, `make -C sim latency` (R40) |
-| Input stall beyond inserted beats | 0 cycles | 0 (RTL and routed netlists) | testbench `test=workload` (R40) |
-| Worst beat latency | at most 32 cycles | 31 on the RTL; 31 on the routed netlists | testbench, `make -C sim latency` (R40) |
-| Setup at SS, routed, lane | no negative slack | +4.1 ps | R40, sign-off |
-| Hold at FF, routed, lane | no negative slack | +3.0 ps func and shift | R40, sign-off |
-| Setup at SS, routed, frame partition | no negative slack | +13.2 ps, estimate (SRAMs' typical-only Liberty with a 10% derate) | R40, sign-off |
-| Hold at FF, routed, frame partition | no negative slack | +3.5 ps func and shift, estimate (SRAMs' typical-only Liberty with a 10% derate) | R40, sign-off |
-| Setup at SS, routed, top | no negative slack | +23.0 ps, estimate (SRAMs' typical-only Liberty with a 10% derate, partitions as their timing views) | R40, sign-off |
-| Hold at FF, routed, top | no negative slack | +5.5 ps func and shift, estimate (SRAMs' typical-only Liberty with a 10% derate, partitions as their timing views) | R40, sign-off |
-| Flat timing, routed | no negative slack | setup +1.4 ps SS, +137.3 ps FF in func; hold +18.5 ps SS, +3.0 ps FF; shift setup +427.6 ps SS; the measured figure for the interfaces between levels | R40, `scripts/flat_timing.sh` |
-| Shift mode, routed | no negative slack | setup +2.19 ns (lane), +2.10 ns (frame), +427.6 ps (top) | R40, sign-off |
-| Static IR drop per rail | 1% per partition, 2% top, 3% in all | lane 0.366% VDD and 0.347% VSS, frame 0.573% and 0.576%, top 1.032% and 1.089%; summed 1.605% VDD, 1.665% VSS; estimate (SRAMs' typical power) | R40, sign-off `ir`, `make -f scripts/Makefile.phys ir-drop` |
-| DRC, LVS, routing | clean | lane, frame and top clean (0 DRC markers, 0 shorts, 0 opens, router 0 violations) | R40, sign-off |
-| Clock slew at typical | at most 60 ps | lane 36.8 ps, frame 16.8 ps, top 24.8 ps | R40, sign-off `clocks` |
-| Port register skew | 5% of the period (42.7 ps) | lane 21.0 ps, frame 17.5 ps, top 30.4 ps on `clk` (4.2 ps on `mgmt_clk`, limit 500 ps) | R40, sign-off `clocks` |
-| Slew, electrical | Liberty's limits | lane, frame and top clean | R40, sign-off `electrical` |
-| SLVT share | at most 28% | lane 0%, frame 2.30%, top 0%, all levels 0.58% | R40, `make -f scripts/Makefile.phys slvt` |
-| Starting utilization | lane 58%, frame 52% | 57.88%, 51.94% (68.4% and 59.9% routed) | R40, `make -f scripts/Makefile.phys utilization` |
-| Top channels | at most 12 um | 8.016 to 8.208 um between partitions, 8.64 um south strip, 10.0 to 11.08 um at the SRAMs | R40, `make -f scripts/Makefile.phys channels` |
-| Coverage, lines and branches | 90% | lane 96.5% and 99.2%, frame 100% and 99.8%, top 98.9% and 99.6% | R40, sign-off `coverage` (frozen RTL) |
-| Mutants caught | 26 of 30, 14 of 20 in control | lane 26 and 15, frame 28 and 17, top 28 and 18 | R40, sign-off `mutants` |
-| Scan chains | every flop but synchronizer first stages | lane 2 x 2,258, frame 2,024 and 3 x 2,025, top 16 chains flushed on the final netlists | R40, `make -C sim scan` |
-| Unknown control outputs after reset | none | none in 9,886 core cycles | R40, `make -C sim xprop` (frozen RTL) |
+| Throughput, sustained workload | 1000 permille | 1000 (RTL and routed netlists) | testbench `test=workload`, `make -C sim latency` (R49) |
+| Input stall beyond inserted beats | 0 cycles | 0 (RTL and routed netlists) | testbench `test=workload` (R49) |
+| Worst beat latency | at most 32 cycles | 31 on the RTL; 31 on the routed netlists | testbench, `make -C sim latency` (R49) |
+| Setup at SS, routed, lane | no negative slack | +1.1 ps | R49, sign-off |
+| Hold at FF, routed, lane | no negative slack | +5.0 ps func and shift | R49, sign-off |
+| Setup at SS, routed, frame partition | no negative slack | +11.7 ps, estimate (SRAMs' typical-only Liberty with a 10% derate) | R49 sign-off of R48's layout |
+| Hold at FF, routed, frame partition | no negative slack | +7.5 ps func and shift, estimate (SRAMs' typical-only Liberty with a 10% derate) | R49 sign-off of R48's layout |
+| Setup at SS, routed, top | no negative slack | +18.3 ps, estimate (SRAMs' typical-only Liberty with a 10% derate, partitions as their timing views) | R49, sign-off |
+| Hold at FF, routed, top | no negative slack | +7.1 ps func and shift, estimate (SRAMs' typical-only Liberty with a 10% derate, partitions as their timing views) | R49, sign-off |
+| Flat timing, routed | no negative slack | setup +7.4 ps SS, +166.1 ps FF in func; hold +22.8 ps SS, +5.4 ps FF; shift setup +388.4 ps SS; the measured figure for the interfaces between levels | R49, `scripts/flat_timing.sh` |
+| Shift mode, routed | no negative slack | setup +2.18 ns (lane), +2.11 ns (frame), +388.4 ps (top) | R49, sign-off |
+| Static IR drop per rail | 1% per partition, 2% top, 3% in all | lane 0.288% VDD and 0.278% VSS, frame 0.515% and 0.404%, top 1.036% and 1.093%; summed 1.551% VDD, 1.497% VSS; estimate (SRAMs' typical power) | R49, sign-off `ir`, `make -f scripts/Makefile.phys ir-drop` |
+| DRC, LVS, routing | clean | lane, frame and top clean (0 DRC markers, 0 shorts, 0 opens, router 0 violations) | R49, sign-off |
+| Clock slew at typical | at most 60 ps | lane 36.7 ps, frame 15.9 ps, top 56.7 ps | R49, sign-off `clocks` |
+| Port register skew | 5% of the period (42.7 ps) | lane 28.4 ps, frame 18.1 ps, top 15.7 ps on `clk` (52.6 ps on `mgmt_clk`, limit 500 ps) | R49, sign-off `clocks` |
+| Slew, electrical | Liberty's limits | lane, frame and top clean | R49, sign-off `electrical` |
+| SLVT share | at most 28% | lane 0%, frame 2.52%, top 0%, all levels 0.64% | R49, `make -f scripts/Makefile.phys slvt` |
+| Starting utilization | lane 58%, frame 52% | 57.80%, 51.99% (71.3% and 62.7% routed) | R49, `make -f scripts/Makefile.phys utilization` |
+| Top channels | at most 12 um | 8.016 to 8.208 um between partitions, 8.64 um south strip, 10.0 to 11.08 um at the SRAMs | R49, `make -f scripts/Makefile.phys channels` |
+| Coverage, lines and branches | 90% | lane 95.9% and 98.7%, frame 99.6% and 98.9%, top 98.5% and 98.9% | R49, sign-off `coverage` (frozen RTL) |
+| Mutants caught | 26 of 30, 14 of 20 in control | lane 26 and 17, frame 28 and 17, top 29 and 19 | R49, sign-off `mutants` |
+| Scan chains | every flop but synchronizer first stages | lane 2,266 and 2,267, frame 2,048 and 3 x 2,049, top 16 chains flushed on the final netlists, 0 errors | R49, `make -C sim scan` |
+| Unknown control outputs after reset | none | none in 9,886 core cycles | R49, `make -C sim xprop` (frozen RTL) |
 
 Closed: the specification, interface datasheet (including frames that end
 inside their outer headers), protocol models, reference model (with the
@@ -128,26 +107,30 @@ and R49 in RTL (no frame lost to a VALID change after classification, the
 D + j schedule and no extra input stall with short streams, early ends
 followed by other frames, mismatched VXLAN frames in a row, frames cut
 before their SecTAG in a row and short mismatches that keep their SecTAG
-in a row, and no hang under back-pressure), the frame
-partition and lanes inside their outlines, the testbench (twelve runs,
-coverage and mutants over their bars at every level), the commit model,
-constraints for both modes at every level, the flow from synthesis
-through clock trees, routing, ECO rounds, fill, parasitics, GDS and
-partition views at every level, the top's clock plan and power grid, the
-assembled top GDS, the sign-off of every level (run R40) and of the
-present RTL's frame partition (run R48), flat timing
-across the levels, the project's scan, reset, latency and physical target
+in a row, and no hang under back-pressure), the frame partition and lanes
+inside their outlines, the testbench (twelve runs, coverage and mutants
+over their bars at every level), the commit model, constraints for both
+modes at every level, the flow from synthesis through clock trees,
+routing, ECO rounds, fill, parasitics, GDS and partition views at every
+level, the top's clock plan and power grid, the assembled top GDS, the
+sign-off of every level of the present RTL (run R49), flat timing across
+the levels, the project's scan, reset, latency and physical target
 scripts, CI with coverage, the repeatability of the partition stages (run
 R41), the estimate against extraction (run R42), the hand-off views with
-their read-back (`make handoff`, run R43) and the Integration Notes.
+their read-back (`make handoff`, run R49) and the Integration Notes.
 
 Open:
 
-- The lane and the top of the present RTL are not signed off: run R49's
-  layout, sign-off and own checks (scan flush, four-state simulation,
-  routed-netlist workload, physical checks, flat timing) had not finished
-  when this commit was made. The hand-off views (`make handoff`) and the
-  layout picture of the top are still those of earlier runs.
+- Run R49 is not one build from an empty folder: the frame partition's
+  layout is run R48's (same inputs by their content stamps), and the top's
+  ECO rounds ran again after the fix of commit aefe495. A single clean
+  `make -j3 signoff` of the present commit has not been run.
+- The clock latency report of the own checks (`make -f
+  scripts/Makefile.phys clock-latency`) reads the functional mode at the
+  slow corner in all four of its runs for each level: the flow's `-run`
+  target drops the caller's `PHYS_MODE` and `PHYS_CORNER`, so the shift
+  mode and the fast corner are not read by it. The sign-off command's
+  `clocks` check reads every mode and corner.
 - Two cases of the frame partition are reached by no run: the INFO of an
   encrypted frame that holds a context slot and has left the inserter
   ahead of its decision, which the commit without a slot leaves no frame
@@ -161,9 +144,10 @@ Open:
   pin is not yet decided (`PIN_UNCERTAINTY`).
 - Repeatability was shown for every partition stage through global route
   and for the lane's detailed route (identical databases in one folder and
-  in a second checkout). The frame partition's detailed route, the ECO
-  rounds and the top's stages were not repeated. Trial folders with a
-  `BUILD_SUFFIX` give their own results.
+  in a second checkout), and the top's first ECO round of run R49 read the
+  same when run again. The frame partition's detailed route, its ECO
+  rounds and the top's other stages were not repeated. Trial folders with
+  a `BUILD_SUFFIX` give their own results.
 - The commit model covers the lookup, the held broadcast and the commit
   without a slot, but not the INFO, END and ICV messages or the ICV
   register, and it checks no latency (MSE-TX Protocol Models, section 3.2).
@@ -176,6 +160,11 @@ Open:
 - The ECO rounds route every net again, which moves the worst endpoint by
   up to 4.5 ps (R40) and 4.2 ps (R44). Routing only the changed nets made
   the detailed router stop with a segmentation fault (run R41).
+- The lane's setup margin at sign-off is +1.1 ps at SS, inside the ECO
+  reroute variation above.
+- The Integration Notes give run R40's figures (IR drop, clock insertion
+  delay, reference arrivals, scan chains, power); they were not measured
+  again on run R49's layouts.
 - No locked limit was found to misstate the requirements.
 
 ## Using it
