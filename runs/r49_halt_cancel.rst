@@ -169,8 +169,11 @@ the IR drop split (VDD 1.551%, VSS 1.497% in all) and flat timing:
    FF       shift  +562.3       +5.4
    ======== ====== ============ ==========
 
-The clock latency report read the functional mode at the slow corner in
-all four of its runs for each level, since the flow's ``-run`` target
-drops the caller's ``PHYS_MODE`` and ``PHYS_CORNER``; the other mode and
-the fast corner were not read by it. ``make handoff`` wrote the hand-off
+In these own checks the clock latency report read the functional mode
+at the slow corner in all four of its runs for each level, since the
+flow's ``-run`` target drops the variables of its caller's environment
+(``PHYS_MODE``, ``PHYS_CORNER``, ``PHYS_STAGE``). They now go on the
+flow's command line, and the report alone was run again on these
+layouts (``make -f scripts/Makefile.phys clock-latency``), reading both
+modes at both corners. ``make handoff`` wrote the hand-off
 views of every level from these databases and read every view back.

@@ -125,12 +125,13 @@ Open:
   layout is run R48's (same inputs by their content stamps), and the top's
   ECO rounds ran again after the fix of commit aefe495. A single clean
   `make -j3 signoff` of the present commit has not been run.
-- The clock latency report of the own checks (`make -f
-  scripts/Makefile.phys clock-latency`) reads the functional mode at the
-  slow corner in all four of its runs for each level: the flow's `-run`
-  target drops the caller's `PHYS_MODE` and `PHYS_CORNER`, so the shift
-  mode and the fast corner are not read by it. The sign-off command's
-  `clocks` check reads every mode and corner.
+- In run R49's own checks the clock latency report (`make -f
+  scripts/Makefile.phys clock-latency`) read the functional mode at the
+  slow corner in all four of its runs for each level, since the flow's
+  `-run` target drops its caller's environment. The mode, corner and
+  stage now go on the flow's command line, and the report was run again
+  alone on R49's layouts with every mode and corner read; the own checks
+  as a whole were not run again.
 - Two cases of the frame partition are reached by no run: the INFO of an
   encrypted frame that holds a context slot and has left the inserter
   ahead of its decision, which the commit without a slot leaves no frame
