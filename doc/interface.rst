@@ -639,10 +639,12 @@ Message kinds are handled as follows.
 Every message of a frame (AAD, AAD_MASK, DATA, LEN, END, HALT) leaves the
 frame partition after that frame's INFO, on both chains, and in order except
 HALT. A frame that ends before its commit has its END sent right after
-its INFO. A frame that ends early gets at most one HALT, sent ahead of the
-frame's queued messages in a cycle in which the oldest of them waits for
-keystream, so that the lanes stop making blocks that the frame will never
-use before its END reaches them. The LEN block of a frame is sent ahead of
+its INFO. A frame that ends early while messages of any frame are queued
+gets one HALT, sent in the cycle after the frame's end is found and ahead of
+the queued messages, which hold for that cycle. The lanes then stop making
+blocks that the frame will never use before its END reaches them. A frame
+whose end is found with no message queued gets no HALT, since its END leaves
+at once. The LEN block of a frame is sent ahead of
 its last DATA block, which can wait for keystream. The two go to different
 lanes.
 

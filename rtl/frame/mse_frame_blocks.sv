@@ -212,6 +212,10 @@ module mse_frame_blocks import mse_pkg::*; #(
   logic [3:0]            report_valid;
   logic [3:0]            report_tag;
   logic                  credit_here;
+  logic                  halt_pending;
+  logic                  halt_held_tag;
+  logic [15:0]           halt_held_limit;
+  logic                  halt_go;
 
   // credit per slot and lane, with this cycle's reports
   logic [1:0][3:0]      credit_open;
@@ -270,7 +274,7 @@ module mse_frame_blocks import mse_pkg::*; #(
   assign needs_credit = (head_kind == KIND_DATA) | (head_kind == KIND_AAD_MASK);
   assign credit_here  = !needs_credit | credit_open[head_tag][head_lane];
   assign bypass_keeps = needs_credit;
-  assign send         = (queued | push_take) & credit_here;
+  assign send         = (queued | push_take) & credit_here & !halt_go;
   assign send_west    = send & ((head_kind == KIND_INFO) | !head_lane[1]);
   assign send_east    = send & ((head_kind == KIND_INFO) | head_lane[1]);
 
@@ -284,7 +288,7 @@ module mse_frame_blocks import mse_pkg::*; #(
                       | credit_open[entry_tag][entry_lane];
   assign push_credit  = !((push_kind == KIND_DATA) | (push_kind == KIND_AAD_MASK))
                       | credit_open[push_tag][push_lane];
-  assign send_frees   = queued & ((entry_kind == KIND_INFO) | (entry_kind == KIND_AAD) | (entry_kind == KIND_LEN));
+  assign send_frees   = queued & !halt_go & ((entry_kind == KIND_INFO) | (entry_kind == KIND_AAD) | (entry_kind == KIND_LEN));
 
   logic order_in;
   logic order_out;
@@ -300,7 +304,7 @@ module mse_frame_blocks import mse_pkg::*; #(
   // none are formed from registers, and the late push handshake selects.
   assign order_more       = order_count + 1'b1;
   assign order_less       = order_count - 1'b1;
-  assign order_out        = queued & entry_credit;
+  assign order_out        = queued & entry_credit & !halt_go;
   assign order_in         = queued ? push_take : (push_take & !push_credit);
   assign order_pushed     = order_out ? order_count : order_more;
   assign order_kept       = order_out ? order_less : order_count;
@@ -358,24 +362,18 @@ module mse_frame_blocks import mse_pkg::*; #(
   // --------------------------------------------------------------------------
   // HALT
   // --------------------------------------------------------------------------
-  // A HALT waits here while its frame's first END is queued, and takes
-  // both chains in a cycle in which the order's head waits for keystream,
-  // so it passes the queued messages. The choice uses registers only.
-  logic        halt_pending;
-  logic        halt_held_tag;
-  logic [15:0] halt_held_limit;
-  logic        halt_go;
-  logic        halt_end_sent;
-
-  assign halt_go       = halt_pending & queued & !entry_credit;
-  assign halt_end_sent = send & (head_kind == KIND_END) & (head_tag == halt_held_tag);
+  // A HALT whose frame's first END is queued takes both chains in the
+  // next cycle, ahead of the queued messages, which hold for that cycle.
+  // The END is pushed in the HALT's own cycle, so the order is never empty
+  // while a HALT is held. The choice uses registers only.
+  assign halt_go = halt_pending & queued;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       halt_pending <= 1'b0;
     end else if (halt_valid) begin
       halt_pending <= queued;
-    end else if (halt_go || halt_end_sent) begin
+    end else if (halt_go) begin
       halt_pending <= 1'b0;
     end
   end
@@ -798,6 +796,8 @@ module mse_frame_blocks import mse_pkg::*; #(
         else $error("HALT and a queued message sent in one cycle");
       assert (!(halt_valid && halt_pending))
         else $error("HALT of a frame while the previous one is held");
+      assert (!(halt_pending && !queued))
+        else $error("HALT held with no queued message");
       assert (!(result_valid && !slot_busy[result_slot]))
         else $error("lane result for a free slot");
       assert (!(result_valid && result_mask != slot_mask_kind[result_slot]))
