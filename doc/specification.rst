@@ -279,9 +279,9 @@ drives the lanes. Its pipeline is as follows.
    overflow the return buffer. Input gaps and back-pressure only delay beats.
 9. A frame whose last beat disagrees with its UDP length ends at that beat
    with ``m_axis_tuser`` set, and every lane still working on it is sent END.
-   A HALT ahead of the frame's queued messages first stops the lanes' work
-   beyond the last block sent, so that keystream for the following frame is
-   not delayed.
+   A HALT, sent in the cycle after the end is found and ahead of the frame's
+   queued messages, first stops the lanes' work beyond the last block sent,
+   so that keystream for the following frame is not delayed.
 
 3.3 Cipher lane
 ---------------
@@ -505,6 +505,7 @@ slot and holds a frame's last beat until its INFO is sent (section 3.2,
 items 3 and 4), with the ``short_row``, ``short_stop`` and
 ``short_pressure`` runs as the reason (run R48). It is frozen a fifth time
 at commit a74c806, which changes only the lane's HALT cancel (section 3.3,
-item 3), with the ``halt_row`` run as the reason. That RTL is laid out by
-run R49, which reuses the frame partition's layout of run R48, since the
-frame partition's RTL and flow inputs are unchanged.
+item 3), with the ``halt_row`` run as the reason. It is frozen a sixth
+time at commit 695dda5, which sends a held HALT in the cycle after the
+frame's end is found whether or not a queued message waits for keystream
+(section 3.2, item 9), with the ``halt_unqueued`` run as the reason.

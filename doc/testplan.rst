@@ -643,14 +643,23 @@ with the results below.
                                                              bytes) output beat 18 left 46 cycles
                                                              after the first beat was accepted,
                                                              expected 45")
+   bench   Frame partition RTL of commit 5c877ca, which      ``halt_unqueued`` fails with 60 misses: 12
+           sends a held HALT only in a cycle in which the    of 36 streams (A cut after 17 or 18 secure
+           order's head waits for keystream                  bytes) 1 cycle behind D + j after a 2-cycle
+                                                             output gap ("frame 1 (vxlan ipv4 ihl 5
+                                                             secure 4, sa 69, 66 bytes) output beat 18
+                                                             left 46 cycles after the first beat was
+                                                             accepted, expected 45")
    ======= ================================================= ==========================================
 
 The two frame ingress faults were built with the bench check's own Verilator
 command on a copy of the checkout under ``build/tb6``. The first lane fault
 was run with the same command on the mutated lane RTL that the mutant check
 writes. The second was run with the testbench of commit a74c806 on the RTL
-of the commit before it, built with Verilator at -O1 outside the bench
-check (run R49).
+of the commit before it, built with Verilator at -O1 outside the bench check
+(run R49). The frame partition's HALT fault was run with the testbench of
+run R50 on the RTL of commit 5c877ca, built with Verilator outside the bench
+check.
 
 7 What Is Not Checked
 =====================
@@ -709,7 +718,7 @@ lane modules too, those runs pass from every start (run R23).
 8 Frame Path Runs
 =================
 
-Eleven runs hold the frame path to the schedule and the stall cases with
+Twelve runs hold the frame path to the schedule and the stall cases with
 short and cut VXLAN frames, to the decision at classification, and to
 progress under back-pressure. Each judges
 every output frame against the model and lists its misses instead of
@@ -717,7 +726,7 @@ stopping at the first. A miss is printed on a line that starts with
 ``TIMING MISS``, ``STALL MISS``, ``FRAME MISS`` or ``REGISTER MISS``, and the
 run fails at its end with the number of misses and the first one. The input
 stall check gives one line for each run of unexpected stall cycles at one
-beat. All eleven are in the bench check's runs.
+beat. All twelve are in the bench check's runs.
 
 Except in ``valid_change``, ``short_stop``, ``short_pressure`` and
 ``attributes``, frames are sent in streams
@@ -827,6 +836,19 @@ below.
        length 77 to 140, lane 1's last block by the UDP length (counter 5)
        starts just before the HALT, which must cancel it although the
        frame has left the lane's commit queue; 76 and 141 bound that range.
+   * - ``+test=halt_unqueued``
+     - Frame A of 80 bytes (IPv4, IHL 5, UDP length FFF0) on SA 69 (8-byte
+       SecTAG), cut after 18 secure bytes so that it keeps its SecTAG and
+       gets no ICV, then frames of 66, 81 and 72 bytes on SA 69, 6A
+       (16-byte SecTAG) and 69, so that the third is held for the second's
+       ICV beats. A is also cut after 17 secure bytes, and after 1, 16, 19
+       and 32 to bound the range. Each length goes first, behind a 64-byte
+       frame, behind a 132-byte frame on either SA, and behind a 132-byte
+       frame and a 121-byte frame with UDP length 110 on the two SAs in
+       turn, 36 streams. A's queued messages all get their keystream in
+       time, so its HALT must leave without a message that waits. Besides
+       D + j, every output beat must leave one cycle after the one before
+       it, within a frame and into the next.
    * - ``+test=attributes``
      - Two SAs in each group of 16 SA indices, both with SCB set, one with
        SC set and one without (entries 0 and 8 of the group), each AN value, and two VXLAN frames of 64 to
@@ -836,9 +858,10 @@ below.
 Each run can also be started alone with its own name in ``+test``
 (``latency``, ``valid_change``, ``short_stop``, ``short_pressure``,
 ``short_stream``, ``short_end``, ``mismatch_row``, ``mismatch_follow``,
-``short_row``, ``halt_row``, ``attributes``). Their results on the present
-RTL (commit a74c806), each run started alone, are listed below (run R49). Their results on the RTL before
-each repair are in the run records.
+``short_row``, ``halt_row``, ``halt_unqueued``, ``attributes``). Their
+results on the present RTL (commit 695dda5), from one ``frame_path`` run,
+which runs all twelve in turn, are listed below (run R50). Their results on
+the RTL before each repair are in the run records.
 
 .. table:: Results of the frame path runs
 
@@ -854,9 +877,12 @@ each repair are in the run records.
    mismatch_follow 0 cycles behind D + j for k = 0 to 11, worst beat latency 31
    attributes      64 frames on 32 SAs, 0 misses
    short_stop      96 frames in twelve cases, 0 misses
-   short_pressure  400 frames, 0 misses, no hang (seeds 1 to 8)
+   short_pressure  400 frames, 0 misses, no hang
    short_row       0 cycles behind D + j, worst beat latency 31, 0 stall cycles
                    beyond the inserted beats in each of the 630 streams
    halt_row        0 cycles behind D + j, worst beat latency 31, 0 stall cycles
                    beyond the inserted beats in each of the 160 streams
+   halt_unqueued   0 cycles behind D + j, no output gap, worst beat latency
+                   31, 0 stall cycles beyond the inserted beats in each of the
+                   36 streams
    =============== ============================================================

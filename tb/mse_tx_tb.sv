@@ -175,6 +175,8 @@ module mse_tx_tb;
   int          stall_miss_beat;
   int          stall_miss_cycles;
   string       stall_miss_after;
+  bit          gap_check;
+  longint      previous_out_cycle;
 
   // workload figures
   bit          measuring;
@@ -409,6 +411,13 @@ module mse_tx_tb;
                                  expected_time));
       end
     end
+    // Beats of one frame, and of frames accepted back to back, leave in
+    // consecutive cycles while the MAC is ready.
+    if (gap_check && (out_beat > 0 || f.back_to_back) && cycle != previous_out_cycle + 1)
+      timing_failure($sformatf("%s output beat %0d left %0d cycles after the output beat before it, expected 1",
+                               frame_name(f), out_beat, cycle - previous_out_cycle));
+    previous_out_cycle = cycle;
+
     if (measuring) begin
       if (output_beats == 0)
         first_departure = cycle;
@@ -1389,6 +1398,7 @@ module mse_tx_tb;
     run_mismatch_follow();
     run_short_row();
     run_halt_row();
+    run_halt_unqueued();
     run_attributes();
   endtask
 
@@ -1975,6 +1985,69 @@ module mse_tx_tb;
     check_counters();
     check_pn(8'h67);
     check_pn(8'h68);
+    close_listed_run();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Short length mismatch followed by a frame with an ICV
+  // --------------------------------------------------------------------------
+
+  // Frame A (80 bytes, 18 secure bytes, UDP length FFF0) on SA 69 keeps its
+  // SecTAG and gets no ICV, and B (66 bytes, SA 69), C (81 bytes, SA 6A)
+  // and D (72 bytes, SA 69) follow back to back, with the source gapless
+  // and the MAC ready, so that C is held for B's ICV beats. SA 69 has an
+  // 8-byte SecTAG and SA 6A a 16-byte one. A is also cut after 17
+  // secure bytes, and after 1, 16, 19 and 32 to bound the range. Each
+  // length goes first, behind a 64-byte frame on SA 6A, behind a 132-byte
+  // frame on either SA, and behind a 132-byte frame and a 121-byte frame
+  // with UDP length 110 on the two SAs in turn. Every output beat must
+  // leave on D + j, with no gap from one beat to the next.
+  task automatic run_halt_unqueued();
+    bit [7:0]    pool[2];
+    int          secure[6] = '{18, 17, 1, 16, 19, 32};
+    string       ahead[6]  = '{"first", "behind 64 bytes on sa 6A", "behind 132 bytes on sa 69",
+                               "behind 132 bytes on sa 6A", "behind 132 bytes on sa 69 and 121 bytes on sa 6A",
+                               "behind 132 bytes on sa 6A and 121 bytes on sa 69"};
+    int          announced;
+    frame_record group[4];
+
+    pool = '{8'h69, 8'h6A};
+    setup_sa(8'h69, make_attr(0, 0, 0, 2'd1, 1));
+    setup_sa(8'h6A, make_attr(1, 0, 0, 2'd2, 1));
+    start_listed_run();
+    gap_check = 1'b1;
+    announced = 16'hFFF0 - 28;
+
+    for (int lead = 0; lead < 6; lead++)
+      foreach (secure[a]) begin
+        stream_begin();
+        case (lead)
+          1: send(frames.shaped(pool[1], 1'b0, 1'b0, 5, 2, 0));
+          2: send(frames.shaped(pool[0], 1'b0, 1'b0, 5, 70, 0));
+          3: send(frames.shaped(pool[1], 1'b0, 1'b0, 5, 70, 0));
+          4, 5: begin
+            send(frames.shaped(pool[lead - 4], 1'b0, 1'b0, 5, 70, 0));
+            send(frames.shaped(pool[5 - lead], 1'b0, 1'b0, 5, 82, 59 - 82));
+          end
+        endcase
+        group[0] = frames.shaped(pool[0], 1'b0, 1'b0, 5, announced, secure[a] - announced);
+        group[1] = frames.shaped(pool[0], 1'b0, 1'b0, 5, 4, 0);
+        group[2] = frames.shaped(pool[1], 1'b0, 1'b0, 5, 19, 0);
+        group[3] = frames.shaped(pool[0], 1'b0, 1'b0, 5, 10, 0);
+        foreach (group[k])
+          send(group[k]);
+        stream_end($sformatf("A of %0d bytes (UDP length FFF0, secure length %0d) %s, then 66, 81 and 72 bytes",
+                             group[0].data.size(), secure[a], ahead[lead]));
+        $display("%s: B, C and D accepted %0d, %0d and %0d cycles after A", test_name,
+                 group[1].accept_cycle[0] - group[0].accept_cycle[0],
+                 group[2].accept_cycle[0] - group[0].accept_cycle[0],
+                 group[3].accept_cycle[0] - group[0].accept_cycle[0]);
+      end
+    gap_check = 1'b0;
+
+    check_counters();
+    check_pn(8'h69);
+    check_pn(8'h6A);
     close_listed_run();
   endtask
 
@@ -3192,6 +3265,7 @@ module mse_tx_tb;
       "mismatch_follow": run_mismatch_follow();
       "short_row":       run_short_row();
       "halt_row":        run_halt_row();
+      "halt_unqueued":   run_halt_unqueued();
       "short_stop": begin
         run_short_stop();
         close_listed_run();
