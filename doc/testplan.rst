@@ -335,12 +335,14 @@ command over every run of the testbench on the RTL, with
 ``signoff run signoff/LEVEL.toml --only coverage`` and
 ``signoff run signoff/LEVEL.toml --only mutants`` for each level. The bench
 check, ``--only lock,design,bench``, reports the simulation time of all runs
-together as ``rtl_simulation_s``, which is 14.0 s at the top level (with a
-layout running beside it) against a limit of 40 s. The figures measured are
+together as ``rtl_simulation_s``, against a limit of 40 s. In run R50 it
+was 36.2 s at the top level and 37.7 s at the frame partition, measured
+beside two layouts and another function check, with more threads than the
+machine's 15 cores. The margin is small on a loaded machine. The figures measured are
 listed below. The bars are 90% of lines and of branches, 26 of 30 mutants
 drawn over all modules and 14 of 20 drawn in control logic. They come from
-the function checks of run R49 on commit a74c806 (RTL and testbench), one
-run at each level, the three side by side.
+the function checks of run R50 on commit c5dc65b (RTL of commit 695dda5),
+one run at each level, beside the layouts of run R50.
 
 .. table:: Coverage and mutants
 
@@ -348,7 +350,7 @@ run at each level, the three side by side.
    Level     Lines             Branches          Mutants, all Control
    ========= ================= ================= ============ ============
    mse_lane  95.9%             98.7%             26 of 30     17 of 20
-   mse_frame 99.6%             98.9%             28 of 30     17 of 20
+   mse_frame 99.6%             98.9%             29 of 30     18 of 20
    mse_tx    98.5%             98.9%             29 of 30     19 of 20
    ========= ================= ================= ============ ============
 
@@ -365,9 +367,9 @@ SecTAG that the lookup sees before the decision makes the frame bare, and a
 frame decided before its end leaves decided. A probe with the held
 broadcast cases of ``short_stop`` (run R48) showed every cut frame decided
 bare one cycle after classification, the ingress being up to four beats
-ahead, and no broadcast held. In run R49 the mutant check proved the
-inserter's END wait for such a frame stuck at 1 equivalent to the design,
-where in run R48 it had counted it as a survivor. The second is a lookup request that arrives
+ahead, and no broadcast held. The mutant check proves the inserter's END
+wait for such a frame stuck at 1 equivalent to the design (runs R49 and
+R50). The second is a lookup request that arrives
 while the lookup record is still busy, for which no run was found. Both
 are listed weaknesses of the testbench.
 
@@ -385,12 +387,11 @@ catches them, where it is known.
      - all
      - Bit 1 of the index two entries ahead in the return buffer's
        ciphertext order stuck at 0 (every ciphertext block starts two bytes
-       into an output beat, so that slot is never needed); HALT raised for
-       a frame whose messages are not queued
+       into an output beat, so that slot is never needed)
    * - mse_frame
      - control
-     - HALT cleared by any END; one keystream credit bit (slot 0, lane 3)
-       stuck at 1; block count of the lookup loaded at every
+     - Bit 0 of one keystream credit count (entry 6 of the slot and lane
+       array) stuck at 1; block count of the lookup loaded at every
        classification (a frame that is not VXLAN clears the lookup first)
    * - mse_lane
      - all
