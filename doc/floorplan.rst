@@ -74,18 +74,17 @@ the placed wires again. Scan insertion replaces each DFFHQNx1 (0.2916 um2) by an
 the die on every side, and the die width is rounded up to 0.432 um, the
 common multiple of the site width and the M3 and M5 track pitches.
 
-The outlines of the present RTL (the lane's from run R49, the frame
-partition's from run R48) follow from the figures below.
+The outlines of the present RTL (run R50) follow from the figures below.
 
 .. table:: Partition outlines
 
    ===================== ============= ============= ===========
    Quantity              Lane          Frame         Unit
    ===================== ============= ============= ===========
-   Scan netlist area     4,058.9       6,092.2       um2
+   Scan netlist area     4,058.9       6,093.6       um2
    Macro area            0             1,638.6       um2
    Starting utilization  58            52            %
-   Core area needed      6,998.1       14,866.9      um2
+   Core area needed      6,998.1       14,869.6      um2
    Core height           169.56        169.56        um
    Core width            41.418        87.696        um
    Die                   43.632 x      89.856 x      um

@@ -26,24 +26,25 @@ design files, sign-off configurations and the specification's limits.
    Level      Module       Instances                 Planned size  Synthesized   Start utilization
    ========== ============ ========================= ============= ============= ===================
    Top        mse_tx       1                         10,000 cells  5,519 cells   Channels <= 12 um
-   Frame      mse_frame    u_frame                   19,000 cells  47,542 cells  52%
+   Frame      mse_frame    u_frame                   19,000 cells  47,373 cells  52%
    Lane       mse_lane     u_lane0 to u_lane3        22,000 cells  30,365 cells  58%
-   All                     With four lanes           117,000 cells 174,521 cells
+   All                     With four lanes           117,000 cells 174,352 cells
    ========== ============ ========================= ============= ============= ===================
 
 The synthesized sizes are the standard cells before scan insertion, which
 swaps each flop for a scan flop and adds no cell, from the synthesis of the
-present RTL in run R49 (the frame partition's in run R48, whose RTL is the
-same), and the breakdowns below from runs R46 (partitions) and R40 (top).
+present RTL in run R50 (the top's in run R49, whose RTL is the same), and
+the breakdowns below from runs R46 (partitions) and R40 (top).
 A lane is 8,365 cells over its estimate. Its AES round and key schedule use 20
 S-boxes, which take 10,946 cells (1,569 of them buffers), and 2,755 of
 its 3,053 inverters stand at a flop's input or output, because the kit's
 DFFHQNx1 has only an inverted output. Its GHASH takes 6,071 cells and its
-two context slots 1,728 flops. The frame partition is 28,542 cells over. It
+two context slots 1,728 flops. The frame partition is 28,373 cells over. It
 holds the SA attributes in 1,536 flops behind 256-way selects, a broadcast
 station bank of 865 flops at each chain's edge and the return buffer's 1,024
 flops. The frame path repair added 289 cells to the RTL of commit 901dd1f
-(run R46), and the commit without a slot 225 more (run R48). The lane's
+(run R46), the commit without a slot 225 more (run R48), and the HALT sent
+without a waiting message 169 fewer than run R48's (run R50). The lane's
 HALT cancel by the running block's own number (16 flops in place of a
 subtractor) gave 90 cells fewer than run R48's lane (run R49). The top
 is 4,481 cells under, because its tables are SRAMs and its own logic is

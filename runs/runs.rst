@@ -47,7 +47,10 @@ fresh clone of commit 21d20da, and R49's the flow's own readings of the
 lane and the top of commit a74c806 beside R48's frame partition, its
 top's with the frame pin's 65 ps, its top's third ECO round in the fast
 corner's session alone (so its setup reading is the fast corner's), and
-its last top row from sign-off.
+its last top row from sign-off. R50's rows are the flow's own readings of
+the lane and the frame partition of commit 695dda5, built from an empty
+build folder; the frame partition's later ECO rounds and the top had not
+run when they were taken.
 
 .. table:: Runs
 
@@ -337,6 +340,18 @@ its last top row from sign-off.
    R49   mse_tx     ECO 2      +16.5      0           +7.9      0         0         n/a    n/a
    R49   mse_tx     ECO 3      +139.7     0           +7.1      0         0         n/a    n/a
    R49   mse_tx     sign-off   +18.3      0           +7.1      n/a       0         5,510  n/a
+   R50   mse_lane   synthesis  n/a        n/a         n/a       n/a       n/a       30,365 3,978
+   R50   mse_lane   placement  -2.8       -20.3       n/a       not run   not run   n/a    n/a
+   R50   mse_lane   tree       +15.7      0           +3.2      not run   not run   n/a    n/a
+   R50   mse_lane   global     +2.4       0           +3.8      0         not run   n/a    n/a
+   R50   mse_lane   routed     -0.1       -0.1        +0.6      0         0         n/a    n/a
+   R50   mse_lane   ECO        +0.4       0           +5.0      0         0         n/a    n/a
+   R50   mse_frame  synthesis  n/a        n/a         n/a       n/a       n/a       47,373 7,483
+   R50   mse_frame  placement  +16.9      0           n/a       not run   not run   n/a    n/a
+   R50   mse_frame  tree       +11.2      0           +3.7      not run   not run   n/a    n/a
+   R50   mse_frame  global     -39.2      -833.1      -3.7      0         not run   n/a    n/a
+   R50   mse_frame  routed     -62.8      -3,156.8    -3.2      0         0         n/a    n/a
+   R50   mse_frame  ECO        +0.9       0           +6.8      0         0         n/a    n/a
    ===== ========== ========== ========== =========== ========= ========= ========= ====== =============
 
 2 Records
@@ -451,4 +466,7 @@ Each run that decided something has a short record.
    R49   A HALT cancels its frame's running block also after the frame left
          the lane's commit queue: the run halt_row before and after, and
          the layout of the lane and the top in a copy of R48's build folder
+   R50   A frame's HALT sent without a waiting message: the run
+         halt_unqueued before and after, and the layout of the repaired RTL
+         from an empty build folder, the lane signed off
    ===== =====================================================================

@@ -19,19 +19,34 @@ logic green, buffers orange, partitions and SRAMs blue.
 
 ## Status
 
-The signed-off set is run R49 (`runs/r49_halt_cancel.rst`): the RTL
-frozen at commit a74c806, every level built to GDS, signed off with every
-check of the sign-off command (SIGNOFF PASS at the lane, the frame
-partition and the top, the specification's locked limits compared), its
-figures recorded in `runs/signoff.csv`, and every own check passed, flat
-timing included. The lane and the top were built from synthesis in a
-fresh clone of commit a74c806, the top's ECO rounds again from its first
-round on the flow of commit aefe495 (a name clash in the second round's
-trunk flop step, fixed there). The frame partition, whose RTL,
-constraints and flow inputs are unchanged since run R48, kept R48's
-layout in a copy of R48's build folder, as the content stamps of its
-inputs decide; it was signed off again in R49. Run R40 was the last set
-built in one uninterrupted `make -j3 signoff` from an empty build folder
+The RTL is frozen at commit 695dda5. It sends a frame's HALT in the cycle
+after the frame's early end is found, whether or not one of its queued
+messages waits for keystream, so a short length mismatch no longer puts
+the frames behind it one cycle behind D + j (`runs/r50_halt_unqueued.rst`).
+On it every run of the bench check passes at every level, the twelve frame
+path runs with `halt_unqueued` included, with a worst beat latency of 31
+cycles, throughput 1000 permille and no input stall beyond the inserted
+beats, and coverage and mutants are over their bars (Test Plan, section 5).
+
+**The layout of commit 695dda5 is not finished, and no level of it is
+signed off except the lane, whose RTL is unchanged.** Run R50 builds it
+with `make` from an empty build folder. The lane was built to GDS and
+signed off (SIGNOFF PASS, setup +1.1 ps at SS, hold +5.0 ps at FF), every
+flow reading and sign-off figure equal to run R49's. The frame partition
+had finished the first of its three ECO rounds (+0.9 ps of setup, +6.8 ps
+of hold) and was in its second, and the top had not started, when these
+figures were taken. Each ECO round routes every net again, which took
+about 1.5 to 2 hours a round beside the other runs.
+
+The last finished and signed-off set is run R49 (`runs/r49_halt_cancel.rst`)
+of the RTL of commit a74c806, **which does not contain the HALT change of
+commit 695dda5**: every level built to GDS, signed off with every check of
+the sign-off command (SIGNOFF PASS at the lane, the frame partition and the
+top, the specification's locked limits compared), its figures recorded in
+`runs/signoff.csv`, and every own check passed, flat timing included. Its
+frame partition kept run R48's layout, whose inputs were the same by their
+content stamps. Run R40 was the last set built in one uninterrupted
+`make -j3 signoff` from an empty build folder
 (`runs/r40_clean_checkout.rst`).
 
 The present RTL adds, to the RTL of run R40, the frame path repair (runs
@@ -41,15 +56,14 @@ that end early, the inserter's wait moved to the insertion point), two
 lane timing changes (run R46), the commit without a slot (run R48: a
 VXLAN frame that ends within two beats of its classifying beat, ahead of
 its SecTAG, takes no context slot, and a frame's last beat waits until
-its INFO is sent), and the lane's HALT cancel by the running block's own
+its INFO is sent), the lane's HALT cancel by the running block's own
 number (run R49), which stops a halted frame's block also when it was
-started as the frame's last. On it every run of the bench check passes at
-every level, the eleven frame path runs included, with a worst beat
-latency of 31 cycles, throughput 1000 permille and no input stall beyond
-the inserted beats, and coverage and mutants are over their bars (Test
-Plan, section 5). `signoff/pending` is empty. No script or patch of an
-earlier ECO or metal change stands outside the flow: every ECO round is a
-stage of the flow (`flow/scripts/eco.tcl`), run by `make`.
+started as the frame's last, and the HALT sent without a waiting message
+(run R50). `signoff/pending` is empty. No script or patch of an earlier
+ECO or metal change stands outside the flow: every ECO round is a stage of
+the flow (`flow/scripts/eco.tcl`), run by `make`.
+
+The figures of run R49 (RTL of commit a74c806):
 
 - The lane (run R49): setup +1.1 ps at SS, hold +5.0 ps at FF, after one
   ECO round.
@@ -67,17 +81,19 @@ at the northeast (x from 206.4 um, y from 189.2 um) kept free of cells and
 wires, 118,336 um2 of die. The lane is 43.632 x 171.72 um and the frame
 partition 89.856 x 171.72 um (Floorplan and Clocking Notes, section 4).
 
-The figures below come from the sign-off runs of run R49, recorded in
-`runs/signoff.csv`, on the RTL of commit a74c806, the flow of commit
+The layout figures below come from the sign-off runs of run R49, recorded
+in `runs/signoff.csv`, on the RTL of commit a74c806, the flow of commit
 aefe495 and the sign-off configuration that has stood since commit
 a23849e, and from the project's own scripts on the same layouts in the
-same run.
+same run. The function figures (throughput, stalls and latency on the RTL,
+coverage and mutants) come from the function checks of run R50 on the RTL
+of commit 695dda5.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained workload | 1000 permille | 1000 (RTL and routed netlists) | testbench `test=workload`, `make -C sim latency` (R49) |
-| Input stall beyond inserted beats | 0 cycles | 0 (RTL and routed netlists) | testbench `test=workload` (R49) |
-| Worst beat latency | at most 32 cycles | 31 on the RTL; 31 on the routed netlists | testbench, `make -C sim latency` (R49) |
+| Throughput, sustained workload | 1000 permille | 1000 on the RTL of 695dda5 (R50) and the routed netlists of a74c806 (R49) | testbench `test=workload`, `make -C sim latency` |
+| Input stall beyond inserted beats | 0 cycles | 0 on the RTL of 695dda5 (R50) and the routed netlists of a74c806 (R49) | testbench `test=workload`, `make -C sim latency` |
+| Worst beat latency | at most 32 cycles | 31 on the RTL of 695dda5 (R50); 31 on the routed netlists of a74c806 (R49) | testbench, `make -C sim latency` |
 | Setup at SS, routed, lane | no negative slack | +1.1 ps | R49, sign-off |
 | Hold at FF, routed, lane | no negative slack | +5.0 ps func and shift | R49, sign-off |
 | Setup at SS, routed, frame partition | no negative slack | +11.7 ps, estimate (SRAMs' typical-only Liberty with a 10% derate) | R49 sign-off of R48's layout |
@@ -94,37 +110,42 @@ same run.
 | SLVT share | at most 28% | lane 0%, frame 2.52%, top 0%, all levels 0.64% | R49, `make -f scripts/Makefile.phys slvt` |
 | Starting utilization | lane 58%, frame 52% | 57.80%, 51.99% (71.3% and 62.7% routed) | R49, `make -f scripts/Makefile.phys utilization` |
 | Top channels | at most 12 um | 8.016 to 8.208 um between partitions, 8.64 um south strip, 10.0 to 11.08 um at the SRAMs | R49, `make -f scripts/Makefile.phys channels` |
-| Coverage, lines and branches | 90% | lane 95.9% and 98.7%, frame 99.6% and 98.9%, top 98.5% and 98.9% | R49, sign-off `coverage` (frozen RTL) |
-| Mutants caught | 26 of 30, 14 of 20 in control | lane 26 and 17, frame 28 and 17, top 29 and 19 | R49, sign-off `mutants` |
+| Coverage, lines and branches | 90% | lane 95.9% and 98.7%, frame 99.6% and 98.9%, top 98.5% and 98.9% | R50, sign-off `coverage` (RTL of 695dda5) |
+| Mutants caught | 26 of 30, 14 of 20 in control | lane 26 and 17, frame 29 and 18, top 29 and 19 | R50, sign-off `mutants` (RTL of 695dda5) |
 | Scan chains | every flop but synchronizer first stages | lane 2,266 and 2,267, frame 2,048 and 3 x 2,049, top 16 chains flushed on the final netlists, 0 errors | R49, `make -C sim scan` |
 | Unknown control outputs after reset | none | none in 9,886 core cycles | R49, `make -C sim xprop` (frozen RTL) |
 
 Closed: the specification, interface datasheet (including frames that end
 inside their outer headers), protocol models, reference model (with the
 GCM-AES-256 and GCM-AES-XPN-256 frames of IEEE Std 802.1AE-2018, Annex C),
-the whole RTL at full size, the frame path repair of runs R45, R46, R48
-and R49 in RTL (no frame lost to a VALID change after classification, the
-D + j schedule and no extra input stall with short streams, early ends
+the whole RTL at full size, the frame path repair of runs R45, R46, R48,
+R49 and R50 in RTL (no frame lost to a VALID change after classification,
+the D + j schedule and no extra input stall with short streams, early ends
 followed by other frames, mismatched VXLAN frames in a row, frames cut
-before their SecTAG in a row and short mismatches that keep their SecTAG
-in a row, and no hang under back-pressure), the frame partition and lanes
-inside their outlines, the testbench (twelve runs, coverage and mutants
-over their bars at every level), the commit model, constraints for both
-modes at every level, the flow from synthesis through clock trees,
-routing, ECO rounds, fill, parasitics, GDS and partition views at every
-level, the top's clock plan and power grid, the assembled top GDS, the
-sign-off of every level of the present RTL (run R49), flat timing across
-the levels, the project's scan, reset, latency and physical target
-scripts, CI with coverage, the repeatability of the partition stages (run
-R41), the estimate against extraction (run R42), the hand-off views with
-their read-back (`make handoff`, run R49) and the Integration Notes.
+before their SecTAG in a row, short mismatches that keep their SecTAG in a
+row or whose queued messages need no wait, and no hang under
+back-pressure), the frame partition and lanes inside their outlines, the
+testbench (twelve runs, coverage and mutants over their bars at every
+level), the commit model, constraints for both modes at every level, the
+flow from synthesis through clock trees, routing, ECO rounds, fill,
+parasitics, GDS and partition views at every level, the top's clock plan
+and power grid, the assembled top GDS, the sign-off of every level of the
+RTL of commit a74c806 (run R49), flat timing across the levels, the
+project's scan, reset, latency and physical target scripts, CI with
+coverage, the repeatability of the partition stages (run R41), the
+estimate against extraction (run R42), the hand-off views with their
+read-back (`make handoff`, run R49) and the Integration Notes.
 
 Open:
 
+- The layout and sign-off of the present RTL (commit 695dda5): run R50
+  had signed off the lane only, the frame partition was in its ECO rounds
+  and the top not started (Status). The frame partition, the top, flat
+  timing, the own checks and the hand-off views are still to be run on
+  it, and the figures of this page then to be taken from that run.
 - Run R49 is not one build from an empty folder: the frame partition's
   layout is run R48's (same inputs by their content stamps), and the top's
-  ECO rounds ran again after the fix of commit aefe495. A single clean
-  `make -j3 signoff` of the present commit has not been run.
+  ECO rounds ran again after the fix of commit aefe495.
 - In run R49's own checks the clock latency report (`make -f
   scripts/Makefile.phys clock-latency`) read the functional mode at the
   slow corner in all four of its runs for each level, since the flow's
@@ -145,8 +166,9 @@ Open:
   pin is not yet decided (`PIN_UNCERTAINTY`).
 - Repeatability was shown for every partition stage through global route
   and for the lane's detailed route (identical databases in one folder and
-  in a second checkout), and the top's first ECO round of run R49 read the
-  same when run again. The frame partition's detailed route, its ECO
+  in a second checkout), the lane's detailed route and ECO round read
+  exactly as run R49's in run R50 on a new machine, and the top's first
+  ECO round of run R49 read the same when run again. The frame partition's detailed route, its ECO
   rounds and the top's other stages were not repeated. Trial folders with
   a `BUILD_SUFFIX` give their own results.
 - The commit model covers the lookup, the held broadcast and the commit
